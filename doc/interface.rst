@@ -1,0 +1,603 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of Peniche-LLR, the block ``peniche_llr`` and its channel partition ``llr_part``. A testbench is written from it. Every figure that verification needs is given here once.
+
+Conventions
+-----------
+
+Every stream uses valid/ready. A beat is transferred on a rising edge of ``clk`` where both valid and ready are high. A source holds its valid high and its payload stable until the beat is transferred. Every ready and valid output of the block comes straight from a register, so a ready output can never depend on the valid input of the same cycle.
+
+A codeword has 16,384 cells. Cell ``c`` is bit ``c mod 64`` of word ``c / 64``, so a codeword is 256 words of 64 bits. All multi-bit fields are little-endian: bit 0 is the least significant.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.125 GHz (0.8888 ns)
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous at the port
+   * - ``aclk``
+     - in
+     - AXI4-Lite clock, ``clk`` divided by two outside the block, rising with every other rising edge of ``clk``
+   * - ``aresetn``
+     - in
+     - AXI reset, active low, asynchronous at the port
+
+Each reset is synchronized in its own clock domain by two flip-flops and used synchronously after that. The core reset then passes two more register stages on its way to the partitions, and the top keeps a copy of the last stage, called ``core_ready`` below, for the AXI slave.
+
+.. list-table:: Reset lengths and effects
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it resets
+     - effect seen at the ports
+   * - ``rst_n``
+     - 8 cycles of ``clk``
+     - partitions, RS engine, core side of the register bridge
+     - every ``clk`` ready and valid output is low from the second ``clk`` edge after ``rst_n`` falls until the reset has ended and its work is done (below). Stream state, retries, RS contexts and every register of the partitions and the RS engine return to their reset values. An AXI transaction that is in flight when ``rst_n`` falls is completed with SLVERR.
+   * - ``aresetn``
+     - 8 cycles of ``aclk``
+     - AXI slave, AXI side of the register bridge, ``irq``
+     - the AXI ready and valid outputs and ``irq`` are low. The core side is not reset: a configuration access already started in a partition or the RS engine finishes there, and its response is dropped.
+
+The lengths cover the two synchronizer stages and the two reset pipeline stages with margin. Each reset may start at any cycle and may overlap the other in any way.
+
+After ``rst_n`` rises, each partition clears its count SRAM, which takes 64 cycles, and only then raises ``seqN_ready``. The first cycle in which ``seqN_ready`` is high is therefore at least 68 cycles after the synchronized reset ends. ``fbN_ready`` and ``rs_ready`` rise within 8 cycles of the end of ``rst_n``. The AXI slave accepts a transaction only when ``aresetn`` is released and ``core_ready`` is high, so an access in the first cycle after either reset ends is held (its ready stays low) until both domains are out of reset, and is then served normally.
+
+Block ports
+-----------
+
+Channel ``N`` is 0 to 3. All wide interfaces are on the south edge, in the order of the tables below; AXI4-Lite, clocks, resets and scan are on the north edge.
+
+.. list-table:: Sequencer read data (one per channel)
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``seqN_valid``
+     - 1
+     - in
+     - beat valid
+   * - ``seqN_ready``
+     - 1
+     - out
+     - beat accepted
+   * - ``seqN_data``
+     - 32
+     - in
+     - read data: beat ``2w`` holds bits 31:0 of word ``w``, beat ``2w+1`` bits 63:32
+   * - ``seqN_die``
+     - 3
+     - in
+     - die on the channel
+   * - ``seqN_page_type``
+     - 2
+     - in
+     - page type (lower, middle, upper, top)
+   * - ``seqN_read_index``
+     - 3
+     - in
+     - index of the re-read (0 to 6) that the beat belongs to
+   * - ``seqN_page_addr``
+     - 27
+     - in
+     - NAND row address; bits 2:0 are the codeword's index in the page
+   * - ``seqN_last``
+     - 1
+     - in
+     - last beat of the retry's input phase
+
+.. list-table:: LLRs to the decoder (one per channel)
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``llrN_valid``
+     - 1
+     - out
+     - beat valid
+   * - ``llrN_ready``
+     - 1
+     - in
+     - beat accepted
+   * - ``llrN_data``
+     - 256
+     - out
+     - 64 LLRs of word ``w``: bits ``4i+3:4i`` are the LLR of cell ``64w+i``
+   * - ``llrN_last``
+     - 1
+     - out
+     - last beat (word 255)
+
+.. list-table:: Decoder feedback (one per channel)
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``fbN_valid``
+     - 1
+     - in
+     - beat valid
+   * - ``fbN_ready``
+     - 1
+     - out
+     - beat accepted
+   * - ``fbN_data``
+     - 64
+     - in
+     - corrected bits of word ``w``, in the order of the LLR beats
+   * - ``fbN_ok``
+     - 1
+     - in
+     - decoder success; the same on every beat of a codeword, taken from the first beat
+   * - ``fbN_last``
+     - 1
+     - in
+     - last beat of the feedback codeword
+
+.. list-table:: RS stripe input
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``rs_valid``
+     - 1
+     - in
+     - beat valid
+   * - ``rs_ready``
+     - 1
+     - out
+     - beat accepted
+   * - ``rs_data``
+     - 64
+     - in
+     - one word of a die's codeword
+   * - ``rs_stripe``
+     - 1
+     - in
+     - stripe context (0 or 1)
+   * - ``rs_die``
+     - 5
+     - in
+     - die index in the stripe, {channel, die}
+   * - ``rs_first``
+     - 1
+     - in
+     - first beat of a new stripe (word 0 of its first die)
+   * - ``rs_last``
+     - 1
+     - in
+     - last beat of the stripe (word 255 of its last die)
+
+.. list-table:: Rebuild data
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``rb_valid``
+     - 1
+     - out
+     - beat valid
+   * - ``rb_ready``
+     - 1
+     - in
+     - beat accepted
+   * - ``rb_data``
+     - 64
+     - out
+     - one word of a rebuilt codeword
+   * - ``rb_index``
+     - 1
+     - out
+     - 0 for the first lost die of the command, 1 for the second
+   * - ``rb_last``
+     - 1
+     - out
+     - last beat of the rebuild
+
+.. list-table:: AXI4-Lite slave (``aclk``)
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - 1, 1
+     - in, out
+   * - ``s_axi_awaddr``
+     - 32
+     - in
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - 1, 1
+     - in, out
+   * - ``s_axi_wdata``
+     - 32
+     - in
+   * - ``s_axi_wstrb``
+     - 4
+     - in
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - 1, 1
+     - out, in
+   * - ``s_axi_bresp``
+     - 2
+     - out
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - 1, 1
+     - in, out
+   * - ``s_axi_araddr``
+     - 32
+     - in
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - 1, 1
+     - out, in
+   * - ``s_axi_rdata``
+     - 32
+     - out
+   * - ``s_axi_rresp``
+     - 2
+     - out
+   * - ``irq``
+     - 1
+     - out
+
+.. list-table:: Scan
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``scan_en``
+     - 1
+     - in
+     - shift enable; also the test enable of every clock gate
+   * - ``scan_in``
+     - 20
+     - in
+     - chain inputs: bits ``4N+3:4N`` for partition ``N``, bits 19:16 for the top's own logic
+   * - ``scan_out``
+     - 20
+     - out
+     - chain outputs, numbered as ``scan_in``
+
+``scan_en`` must be low in functional operation. In shift, the tester drives ``clk`` and ``aclk`` as two clocks of 100 MHz and the external divider is bypassed.
+
+Read retry (partition)
+----------------------
+
+A retry runs through four phases: input, merge, feedback and count. A partition takes no new read data until its retry is released.
+
+Input
+~~~~~
+
+While ``seqN_ready`` is high, the partition accepts read beats. Each beat is written to plane ``seqN_read_index``. Each read of 16,384 cells is 512 beats, and beats of one read come in word order. The partition keeps a beat count for each plane. The die, page type and page address are taken from the first beat of the retry and the same fields of later beats are ignored.
+
+The beat with ``seqN_last`` ends the input phase. The read count ``N`` is the number of complete planes (512 beats). The input is correct only when planes 0 to ``N-1`` are complete, ``N`` is at least 1, and no other plane received a beat. A plane that received fewer than 512 beats (a short read), a complete plane above a missing one (a gap), a beat for a plane that already has 512 (a repeated read, which is dropped), or a beat with read index 7 (dropped) is an input error.
+
+On an input error the partition sets ``INPUT_ERROR`` in ``STATUS``, records the cause in ``ERROR_CAUSE``, runs no merge, and releases the retry at once: ``seqN_ready`` rises again within 4 cycles. No LLR and no feedback belong to such a retry.
+
+Merge
+~~~~~
+
+The merge pass reads the same word of planes 0 to 6 in each cycle. For each cell, its bin is the number of planes below ``N`` in which the cell reads as one, from 0 to ``N``. The LLR table entry for (die, page type, ``N``) is fetched once at the start of the merge. Entry bits ``4b+3:4b`` are the LLR of bin ``b``. The pass gives 256 beats on ``llrN_data``, words 0 to 255, with ``llrN_last`` on word 255.
+
+LLRs are 4-bit sign-magnitude: bit 3 is the sign (1 for a cell that more likely holds a one) and bits 2:0 the magnitude. The block passes the table bits through unchanged.
+
+Cycle 0 is the cycle in which the first read address of the merge stands at the plane SRAMs' pins. The first beat is valid on ``llrN_valid`` no later than cycle 6. With ``llrN_ready`` held high, one beat is given every cycle. ``llrN_ready`` may be low at any time; no beat is lost or repeated.
+
+Feedback
+~~~~~~~~
+
+The decoder returns the corrected codeword as 256 beats of 64 bits, with ``fbN_ok`` giving its result and ``fbN_last`` on the last beat. A count pass runs when ``fbN_ok`` is high on the first beat and ``N`` equals ``COUNT_READS``. Otherwise the beats are accepted one per cycle, dropped, and the retry is released at ``fbN_last``. The beat with ``fbN_last`` ends the codeword whatever the number of beats before it; a count pass counts the beats it received.
+
+Feedback beats are always accepted. Beats that arrive while no merged retry is waiting for feedback (during input, during the merge, or after an input error) are dropped and set ``STRAY_FEEDBACK`` in ``STATUS``.
+
+Count
+~~~~~
+
+During a count pass, each beat is taken in ``64 / COUNT_LANES`` cycles, so ``fbN_ready`` is high in one cycle out of that number. The partition reads the planes again for the beat's word and puts each cell into one of 16 categories, (true bit ``t``, bin ``b``), where ``t`` is the corrected bit. It counts the cells of each category over the codeword.
+
+After ``fbN_last`` the count store adds the 16 counts into the context's two count rows (below). When any counter of the context would reach 2^31 or more, all 16 counters of the context are first halved (shifted right by one, rounding down), and the new counts are then added. The retry is released when the update is written, at most 16 cycles after ``fbN_last``.
+
+A write of ``COUNT_READS``, or a clear command for the same context, while a count pass is running cancels that pass's update: the pass runs on to ``fbN_last``, the count rows are not changed by it, and ``UPDATE_CANCELLED`` is set in ``STATUS``.
+
+Timing of a seven-read retry with no stalls: 3,584 input cycles, 256 merge cycles plus pipeline, 256 count cycles at 64 lanes plus the count store update.
+
+Count rows
+~~~~~~~~~~
+
+The count SRAM has 64 rows of eight 32-bit counters. Row ``r = {die, page_type, t}`` (6 bits, ``t`` the least significant) holds in counter ``b`` the number of cells of bin ``b`` whose true bit was ``t``. A context is one (die, page type) pair and owns rows ``2k`` and ``2k+1``, where ``k = {die, page_type}``.
+
+Every row is cleared to zero by hardware after a core reset (before ``seqN_ready`` first rises), after every write of ``COUNT_READS`` (64 cycles, during which ``CONTROL.CLEAR_BUSY`` reads 1), and for one context by the ``CLEAR`` command.
+
+Recalibration
+~~~~~~~~~~~~~
+
+The ``RECAL`` command reads the two rows of a context and writes the table entry for (die, page type, ``COUNT_READS``). For each bin ``b``, with ``n0`` and ``n1`` the counters of rows ``t = 0`` and ``t = 1``:
+
+1. ``q(n)`` is a log2 estimate of ``n + 1`` in quarter steps: with ``m = n + 1``, ``p`` the position of the leading one of ``m`` and ``f`` the two bits of ``m`` just below it (zero where ``p < 2``, and ``m`` shifted left for ``p = 1``, so ``f = {m[0], 0}``), ``q = 4p + f``.
+2. ``d = q(n0) - q(n1)``.
+3. The magnitude is ``min(7, |d| >> RECAL_SHIFT)``. The sign is 1 when ``d < 0`` and the magnitude is not zero, otherwise 0.
+
+For example, ``n0 = 1000`` and ``n1 = 30`` give ``m0 = 1001`` (``p = 9``, ``f = 3``, ``q = 39``) and ``m1 = 31`` (``p = 4``, ``f = 3``, ``q = 19``), so ``d = 20``; with ``RECAL_SHIFT = 1`` the LLR is +7 (``4'b0111``). Bins above ``COUNT_READS`` have zero counts and get LLR 0.
+
+RS engine (top)
+---------------
+
+Field and parity
+~~~~~~~~~~~~~~~~
+
+Bytes are elements of GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1 (0x11D) and the generator g = 0x02. A stripe has up to 32 dies, indexed by ``rs_die``. Two of them, at the indices in ``RS_PQ_DIE``, hold the parity P and Q. For each byte position:
+
+* P = sum of d_i over the data dies,
+* Q = sum of g^i d_i over the data dies,
+
+where i is the data die's index and the sums are XOR. Byte ``j`` of a word is bits ``8j+7:8j``.
+
+Accumulation
+~~~~~~~~~~~~
+
+The engine keeps two syndrome words for every word of each stripe context: S_P and S_Q, 256 words each, in its SRAMs. A data die i adds d to S_P and g^i d to S_Q. The P die adds its data to S_P only and the Q die adds its data to S_Q only. With every die received, both syndromes are zero.
+
+Dies of one stripe arrive one at a time, each as 256 beats in word order. The two stripe contexts may interleave beat by beat. The beat with ``rs_first`` starts a new stripe: the engine restarts its word count for that context at 0 and the first die writes its contributions instead of adding them (a die that does not feed a syndrome writes zero there). The beat with ``rs_last`` completes the stripe and sets ``STRIPE_DONE`` for the context.
+
+A beat whose ``rs_die`` differs from the previous beat of its context while the context's word count is not 0, or ``rs_last`` on a word other than 255, is an order error: ``ORDER_ERROR`` is set for the context and the beat is taken as if the order were correct. A beat with ``rs_first`` in the middle of a die abandons the old stripe.
+
+Each context's S_P and S_Q are each split into an even and an odd bank by word. A word is read, summed and written back over two cycles, and consecutive beats of one context alternate banks, so beats can be accepted every cycle. When a beat would use the bank whose write-back is in progress (only possible at a restart by ``rs_first``), ``rs_ready`` is low for one cycle and the beat is taken on the next.
+
+Rebuild
+~~~~~~~
+
+The ``RS_CMD`` register starts a rebuild of one stripe context with one or two lost dies ``a`` and ``b``. The lost dies are those that were not sent. The engine outputs, for each word ``w`` from 0 to 255, the rebuilt word of die ``a`` (``rb_index = 0``) and then, for a two-die rebuild, of die ``b`` (``rb_index = 1``). ``rb_last`` is on the final beat (512 beats for two dies, 256 for one).
+
+.. list-table:: Rebuilt value for each byte, from the syndromes S_P and S_Q
+   :header-rows: 1
+
+   * - lost
+     - die a
+     - die b
+   * - data x, data y
+     - d_x = (S_Q + g^y S_P) / (g^x + g^y)
+     - d_y = S_P + d_x
+   * - data x, P
+     - d_x = g^-x S_Q
+     - P = S_P + d_x
+   * - data x, Q
+     - d_x = S_P
+     - Q = S_Q + g^x d_x
+   * - P, Q
+     - P = S_P
+     - Q = S_Q
+   * - one data die x
+     - d_x = S_P
+     -
+   * - P alone
+     - P = S_P
+     -
+   * - Q alone
+     - Q = S_Q
+     -
+
+The table names each pair in one order. A command may name its two dies in either order, and ``rb_index`` 0 is always die ``a`` of the command.
+
+A context is locked from the rebuild command until its last ``rb`` beat. RS beats for a locked context are held in the input buffer with ``rs_ready`` low, so beats of the other context behind it also wait. The rebuild starts only after the context's last write-back. A command for a context that is already rebuilding, or with ``a`` equal to ``b``, is ignored and sets ``CMD_ERROR``.
+
+Register map
+------------
+
+The AXI4-Lite slave decodes byte addresses. Every register is 32 bits at a word-aligned address; unlisted bits read 0 and ignore writes.
+
+.. list-table:: Address space
+   :header-rows: 1
+
+   * - byte address
+     - contents
+   * - 0x0000 to 0x0FFF
+     - block registers
+   * - 0x1000 + 0x1000 N to 0x1FFF + 0x1000 N
+     - registers of partition ``N``, at word address ``(addr >> 2) & 0x3FF`` of its configuration bus
+
+AXI responses: OKAY for a served access. A write with ``s_axi_wstrb`` other than 4'b1111 is not performed and answers SLVERR. An address at or above 0x5000, or an unlisted register address, answers DECERR (reads return 0). An access that meets a core reset answers SLVERR. The slave serves one transaction at a time; when a read and a write are both waiting, the write is served first.
+
+Block registers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``BLOCK_ID``
+     - RO
+     - 0x504C0001
+     - identification
+   * - 0x004
+     - ``IRQ_STATUS``
+     - RO
+     - 0
+     - bits 3:0 interrupt of partition 0 to 3, bit 4 RS engine
+   * - 0x008
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 4:0, as ``IRQ_STATUS``
+   * - 0x010
+     - ``RS_PQ_DIE``
+     - RW
+     - 0x00001F1E
+     - bits 4:0 P die (30), bits 12:8 Q die (31)
+   * - 0x014
+     - ``RS_CMD``
+     - WO
+     -
+     - bit 0 context, bits 12:8 die a, bits 20:16 die b, bit 24 two dies; a write starts the rebuild
+   * - 0x018
+     - ``RS_STATUS``
+     - R/W1C
+     - 0
+     - bit 0 ``STRIPE_DONE`` context 0, bit 1 context 1, bit 2 ``REBUILD_DONE``, bit 3 ``CMD_ERROR``, bit 4 ``ORDER_ERROR`` context 0, bit 5 context 1; bit 8 rebuild busy (RO), bits 10:9 context locked (RO)
+   * - 0x01C
+     - ``RS_IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 5:0, as ``RS_STATUS``; the RS engine's interrupt is the OR of the enabled status bits
+
+``irq`` is registered on ``aclk`` and is the OR of the enabled bits of ``IRQ_STATUS``.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+Word addresses on the configuration bus (byte offset in the window is four times this):
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``CAPABILITY``
+     - RO
+     - 0x00000040
+     - bits 7:0 ``COUNT_LANES``
+   * - 0x001
+     - ``COUNT_READS``
+     - RW
+     - 7
+     - bits 2:0, 1 to 7 (a write of 0 stores 7); every write clears all count rows and cancels a running count pass's update
+   * - 0x002
+     - ``RECAL_SHIFT``
+     - RW
+     - 1
+     - bits 1:0
+   * - 0x003
+     - ``STATUS``
+     - R/W1C
+     - 0
+     - bit 0 ``INPUT_ERROR``, bit 1 ``RETRY_DONE``, bit 2 ``COMMAND_DONE``, bit 3 ``STRAY_FEEDBACK``, bit 4 ``UPDATE_CANCELLED``; bits 15:8 (RO) state: bit 8 busy with a retry, bit 9 merge, bit 10 waiting for feedback, bit 11 count pass, bit 12 command busy, bit 13 clear busy
+   * - 0x004
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 4:0, as ``STATUS``; the partition interrupt is the OR of the enabled status bits
+   * - 0x005
+     - ``ERROR_CAUSE``
+     - RO
+     - 0
+     - cause of the last input error: bit 0 short read, bit 1 gap, bit 2 repeated read, bit 3 no complete plane, bit 4 read index 7; bits 10:8 read count of the last retry
+   * - 0x006
+     - ``COMMAND``
+     - WO
+     -
+     - bits 4:0 context {die, page type}; bit 8 ``RECAL``, bit 9 ``CLEAR``
+   * - 0x100 to 0x1FF
+     - ``TABLE``
+     - RW
+     - undefined
+     - LLR table entry ``{die, page_type, read_count}`` at word 0x100 + that index
+   * - 0x200 to 0x3FF
+     - ``COUNT``
+     - RW
+     - 0 after reset
+     - counter ``b`` of count row ``r`` at word 0x200 + 8r + b
+
+``RETRY_DONE`` is set when a retry is released. ``COMMAND_DONE`` is set when a ``RECAL`` or ``CLEAR`` command has finished. A ``COMMAND`` write with both or neither of bits 8 and 9 does nothing.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+Each SRAM has one port, which the units share. The configuration bus holds ``cfg_ack`` back (and so the AXI response) until its access has been done, so a register access never fails for a busy port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - table access during a merge
+     - the merge uses the entry it fetched at its start; a write takes effect for later merges
+   * - table write and ``RECAL`` to the same entry
+     - served in the order they reach the partition; the later one stays
+   * - count row access during a count pass or its update
+     - the access is served before or after the update, in arrival order; a write made before the update is added to
+   * - ``COUNT_READS`` write during a count pass
+     - the pass's update is cancelled and every row is cleared
+   * - ``CLEAR`` of the pass's own context during a count pass
+     - the pass's update is cancelled and the context's rows are cleared
+   * - ``CLEAR`` of another context, or ``RECAL``, during an update
+     - waits until the update is written
+   * - ``COMMAND`` write while a command is busy
+     - the write is held (``cfg_ack`` waits) until the running command ends, and then starts
+   * - feedback during input or merge
+     - accepted and dropped, sets ``STRAY_FEEDBACK``
+   * - RS beat for a context being rebuilt
+     - held with ``rs_ready`` low until the rebuild's last beat
+   * - both stripe contexts at once
+     - free order, beat by beat; each context uses its own SRAMs
+   * - RS beat on the bank being written back
+     - ``rs_ready`` low for one cycle, then taken
+
+Partition ports
+---------------
+
+``llr_part`` has the channel's stream ports without the channel number (``seq_*``, ``llr_*``, ``fb_*``), ``clk``, ``rst_n``, ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``, ``irq`` and the configuration bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``cfg_req``
+     - 1
+     - in
+     - access request, held until ``cfg_ack``
+   * - ``cfg_write``
+     - 1
+     - in
+     - 1 for a write
+   * - ``cfg_addr``
+     - 10
+     - in
+     - word address
+   * - ``cfg_wdata``
+     - 32
+     - in
+     - write data
+   * - ``cfg_rdata``
+     - 32
+     - out
+     - read data, valid with ``cfg_ack``
+   * - ``cfg_ack``
+     - 1
+     - out
+     - one-cycle pulse when the access is done; ``cfg_req`` falls in the next cycle
+
+The partition's ``rst_n`` is synchronous to ``clk``, already synchronized at the top. A ``cfg_req`` is held until ``cfg_ack``, and the next request starts no earlier than the cycle after ``cfg_req`` falls.
