@@ -1,0 +1,55 @@
+include = "signoff/peniche_llr.limits.toml"
+design = "designs/peniche_llr.json"
+patience = 4
+
+# clk and aclk are two ports of one clock; the tester drives both in shift
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/peniche_llr/synth.v"
+odb = "build/peniche_llr/final.odb"
+gds = "build/peniche_llr/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/peniche_llr.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/peniche_llr.shift.sdc"]
+
+[[macro]]
+name = "llr_part"
+lef = "build/llr_part/views/llr_part.lef"
+gds = "build/llr_part/final.gds"
+lib = { slow = "build/llr_part/views/llr_part_SS.lib", typical = "build/llr_part/views/llr_part_TT.lib", fast = "build/llr_part/views/llr_part_FF.lib" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/mem/sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/mem/sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/mem/sim/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/mem/sim/fakeram7_256x32.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+reason = "both resets are asynchronous at the port and pass a two-flop synchronizer in their own clock domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement, four in each partition and four in the top"
+
+[power]
+workload = "test=workload"
