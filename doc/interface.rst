@@ -293,7 +293,7 @@ Input
 
 While ``seqN_ready`` is high, the partition accepts read beats. Each beat is written to plane ``seqN_read_index``. Each read of 16,384 cells is 512 beats, and beats of one read come in word order. The partition keeps a beat count for each plane. The die, page type and page address are taken from the first beat of the retry and the same fields of later beats are ignored.
 
-The beat with ``seqN_last`` ends the input phase. The read count ``N`` is the number of complete planes (512 beats). The input is correct only when planes 0 to ``N-1`` are complete, ``N`` is at least 1, and no other plane received a beat. A plane that received fewer than 512 beats (a short read), a complete plane above a missing one (a gap), a beat for a plane that already has 512 (a repeated read, which is dropped), or a beat with read index 7 (dropped) is an input error.
+The beat with ``seqN_last`` ends the input phase. The read count ``N`` is the number of complete planes (512 beats). The input is correct only when planes 0 to ``N-1`` are complete, ``N`` is at least 1, and no other plane received a beat. A plane that received fewer than 512 beats (a short read), a complete plane above a missing one (a gap), a beat for a plane that already has 512 (a repeated read, which is dropped), or a beat with read index 7 (dropped) is an input error. A plane counts as missing for the gap rule whenever it is not complete, so a short plane below a complete one is both a short read and a gap. ``ERROR_CAUSE`` gets every cause that applies.
 
 On an input error the partition sets ``INPUT_ERROR`` in ``STATUS``, records the cause in ``ERROR_CAUSE``, runs no merge, and releases the retry at once: ``seqN_ready`` rises again within 4 cycles. No LLR and no feedback belong to such a retry.
 
@@ -336,7 +336,7 @@ Recalibration
 
 The ``RECAL`` command reads the two rows of a context and writes the table entry for (die, page type, ``COUNT_READS``). For each bin ``b``, with ``n0`` and ``n1`` the counters of rows ``t = 0`` and ``t = 1``:
 
-1. ``q(n)`` is a log2 estimate of ``n + 1`` in quarter steps: with ``m = n + 1``, ``p`` the position of the leading one of ``m`` and ``f`` the two bits of ``m`` just below it (zero where ``p < 2``, and ``m`` shifted left for ``p = 1``, so ``f = {m[0], 0}``), ``q = 4p + f``.
+1. ``q(n)`` is a log2 estimate of ``n + 1`` in quarter steps: with ``m = n + 1`` taken on 33 bits (a counter written as 0xFFFFFFFF gives ``p = 32``), ``p`` the position of the leading one of ``m`` and ``f`` the two bits of ``m`` just below it (zero where ``p < 2``, and ``m`` shifted left for ``p = 1``, so ``f = {m[0], 0}``), ``q = 4p + f``.
 2. ``d = q(n0) - q(n1)``.
 3. The magnitude is ``min(7, |d| >> RECAL_SHIFT)``. The sign is 1 when ``d < 0`` and the magnitude is not zero, otherwise 0.
 
