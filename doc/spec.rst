@@ -138,7 +138,7 @@ RS engine
 
 The accumulation loop is one cycle by architecture. A word is read from its bank in one cycle, and in the next cycle the read data passes the XOR with the incoming word and the write-back mux (which selects the incoming word alone for the first die of a stripe) and is written back to the same macro. In that second cycle the next word of the stripe is read from the other bank, so each bank alternates between a read and a write and the engine takes a beat every cycle. The XOR and mux of each bank are placed at its pin edge. The two contexts use separate SRAMs and may interleave beat by beat. A restart by ``rs_first`` can land on the bank that is being written back, and ``rs_ready`` then drops for one cycle. An RTL assertion checks that no bank is read and written back in one cycle.
 
-A rebuild reads S_P and S_Q word by word and forms one or two lost codewords. The coefficients (``g^-x`` and ``1 / (g^x + g^y)``) are computed once per command from log and antilog tables in logic, and eight general GF(2^8) multipliers then serve each word. A context is locked from its command to its last ``rb`` beat, and ``rb_ready`` stalls are handled as on the LLR port, by holding the output and repeating the reads in flight.
+A rebuild reads S_P and S_Q word by word and forms one or two lost codewords. The coefficients (``g^-x`` and ``1 / (g^x + g^y)``) are computed once per command from log and antilog tables in logic, and eight general GF(2^8) multipliers then serve each word. A context is locked from its command to its last ``rb`` beat. The rebuild issues a read only against free space in a short output buffer that holds as many beats as the read pipeline can have in flight, so ``rb_ready`` can stall at any time. The output is 64 bits wide, so the buffer is cheap here, unlike on the 256-bit LLR port.
 
 Configuration path and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
