@@ -44,11 +44,11 @@ Each reset is synchronized in its own clock domain by two flip-flops and used sy
    * - ``rst_n``
      - 8 cycles of ``clk``
      - partitions, RS engine, core side of the register bridge
-     - every ``clk`` ready and valid output is low from the second ``clk`` edge after ``rst_n`` falls until the reset has ended and its work is done (below). Stream state, retries, RS contexts and every register of the partitions and the RS engine return to their reset values. An AXI transaction that is in flight when ``rst_n`` falls is completed with SLVERR.
+     - every ``clk`` ready and valid output is low from the sixth ``clk`` edge after ``rst_n`` falls (two synchronizer stages, two reset pipeline stages and the output register) until the reset has ended and its work is done (below). Stream state, retries, RS contexts and every register of the partitions and the RS engine return to their reset values. An AXI transaction that is in flight when ``rst_n`` falls is completed with SLVERR.
    * - ``aresetn``
      - 8 cycles of ``aclk``
      - AXI slave, AXI side of the register bridge, ``irq``
-     - the AXI ready and valid outputs and ``irq`` are low. The core side is not reset: a configuration access already started in a partition or the RS engine finishes there, and its response is dropped.
+     - the AXI ready and valid outputs and ``irq`` are low from the fourth ``aclk`` edge after ``aresetn`` falls. The core side is not reset: a configuration access already started in a partition or the RS engine finishes there, and its response is dropped. A new AXI transaction is accepted only once that access has finished.
 
 The lengths cover the two synchronizer stages and the two reset pipeline stages with margin. Each reset may start at any cycle and may overlap the other in any way.
 
