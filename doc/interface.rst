@@ -401,7 +401,9 @@ The ``RS_CMD`` register starts a rebuild of one stripe context with one or two l
 
 The table names each pair in one order. A command may name its two dies in either order, and ``rb_index`` 0 is always die ``a`` of the command.
 
-A context is locked from the rebuild command until its last ``rb`` beat. RS beats for a locked context are held in the input buffer with ``rs_ready`` low, so beats of the other context behind it also wait. The rebuild starts only after the context's last write-back. A command for a context that is already rebuilding, or with ``a`` equal to ``b``, is ignored and sets ``CMD_ERROR``.
+One rebuild runs at a time. A command written while a rebuild runs waits, with its context already locked, and starts when the running one ends. A one-die rebuild gives one beat per cycle while ``rb_ready`` is high. A two-die rebuild gives about five beats in six cycles.
+
+A context is locked from the rebuild command until its last ``rb`` beat. RS beats for a locked context are held in the input buffer with ``rs_ready`` low, so beats of the other context behind it also wait. The rebuild starts only after the context's last write-back. A command for a context that is already locked, or a two-die command with ``a`` equal to ``b``, is ignored and sets ``CMD_ERROR``. A beat with ``rs_first`` in the middle of a die is a restart, not an order error.
 
 Register map
 ------------
@@ -418,7 +420,7 @@ The AXI4-Lite slave decodes byte addresses. Every register is 32 bits at a word-
    * - 0x1000 + 0x1000 N to 0x1FFF + 0x1000 N
      - registers of partition ``N``, at word address ``(addr >> 2) & 0x3FF`` of its configuration bus
 
-AXI responses: OKAY for a served access. A write with ``s_axi_wstrb`` other than 4'b1111 is not performed and answers SLVERR. An address at or above 0x5000, or an unlisted register address, answers DECERR (reads return 0). An access that meets a core reset answers SLVERR. The slave serves one transaction at a time; when a read and a write are both waiting, the write is served first.
+AXI responses: OKAY for a served access. Address bits 1:0 are ignored. A write to a read-only register answers OKAY and changes nothing, and a write-only register reads 0. A write with ``s_axi_wstrb`` other than 4'b1111 is not performed and answers SLVERR. An address at or above 0x5000, or an unlisted register address, answers DECERR (reads return 0). An access that meets a core reset answers SLVERR. The slave serves one transaction at a time; when a read and a write are both waiting, the write is served first.
 
 Block registers
 ~~~~~~~~~~~~~~~
