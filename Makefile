@@ -1,0 +1,112 @@
+# Peniche-LLR build: synthesis, floorplan and placement of both levels, CI.
+#
+# A stage reruns when the content of its inputs or settings changes: each
+# stage has a stamp holding their hashes, rewritten only when it differs.
+
+NUM_THREADS ?= 4
+PYTHON ?= python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+export NUM_THREADS
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+
+BUILD := build
+STAMP := $(PYTHON) flow/scripts/stamp.py
+TOOLS := yosys=$(shell $(YOSYS) -V 2>/dev/null) openroad=$(shell $(OPENROAD) -version 2>/dev/null) threads=$(NUM_THREADS)
+PLATFORM := flow/scripts/platform.tcl
+COMMON := $(PLATFORM) flow/scripts/common.tcl flow/scripts/scan.tcl
+
+rtl_of = $(shell $(PYTHON) flow/scripts/design_files.py designs/$(1).json)
+
+.PHONY: FORCE
+FORCE:
+
+# stage(level, stage, input, files): stamp and database of one OpenROAD stage
+define stage
+$(BUILD)/$(1)/$(2).stamp: FORCE | $(3)
+	@$$(STAMP) $$@ $(3) $(4) $(COMMON) flow/scripts/$(2).tcl flow/$(1)/setup.tcl -- $$(TOOLS)
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) $$(OPENROAD) -exit -no_init -no_splash -threads $$(NUM_THREADS) \
+	    -log $(BUILD)/$(1)/$(2).log flow/scripts/$(2).tcl
+endef
+
+# synthesis(level): stamp and netlist
+define synthesis
+$(BUILD)/$(1)/synth.stamp: FORCE
+	@$$(STAMP) $$@ designs/$(1).json $$(call rtl_of,$(1)) flow/scripts/synth.tcl flow/scripts/abc_delay.script \
+	    $(PLATFORM) flow/$(1)/setup.tcl -- $$(TOOLS)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$$(call rtl_of,$(1))" \
+	    $$(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c flow/scripts/synth.tcl
+	@grep -A3 "Number of cells" $(BUILD)/$(1)/synth_stat.txt | head -4; grep "Chip area" $(BUILD)/$(1)/synth_stat.txt
+endef
+
+# llr_part
+PART := $(BUILD)/llr_part
+PART_SDC := constraints/margins.sdc constraints/llr_part.func.sdc
+
+$(eval $(call synthesis,llr_part))
+$(eval $(call stage,llr_part,floorplan,$(PART)/synth.v,$(PART_SDC) flow/llr_part/floorplan.tcl flow/llr_part/pdn.tcl))
+$(eval $(call stage,llr_part,global_place,$(PART)/floorplan.odb,$(PART_SDC)))
+$(eval $(call stage,llr_part,place,$(PART)/global_place.odb,$(PART_SDC)))
+
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+PART_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef \
+	$(LEF_DIR)/fakeram7_256x32.lef
+
+$(PART)/place.png: $(PART)/place.odb flow/scripts/image.py
+	klayout -zz -r flow/scripts/image.py -rd def_file=$(PART)/place.def -rd lef_files="$(PART_LEFS)" -rd image=$@
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-image part-check part-early
+part-synth: $(PART)/synth.v
+part-floorplan: $(PART)/floorplan.odb
+part-global-place: $(PART)/global_place.odb
+part-place: $(PART)/place.odb part-image
+part-image: $(PART)/place.png
+
+part-check: $(PART)/place.odb
+	DESIGN=llr_part CHECK_LEGAL=1 CHECK_DB=$(PART)/place.odb $(OPENROAD) -exit -no_init -no_splash scripts/ci/check_floorplan.tcl
+
+part-early: $(PART)/place.odb
+	$(SIGNOFF) run signoff/llr_part.toml --early $(PART)/place.odb
+
+# peniche_llr (synthesis only for now; the partition stands as a black box)
+TOP := $(BUILD)/peniche_llr
+
+$(eval $(call synthesis,peniche_llr))
+
+.PHONY: top-synth top-early
+top-synth: $(TOP)/synth.v
+
+top-early: $(TOP)/synth.v
+	$(SIGNOFF) run signoff/peniche_llr.toml --early $(TOP)/synth.v
+
+# hand-off views and sign-off (the routed stages come later)
+.PHONY: part-views signoff
+part-views:
+	@echo "part-views: the partition's LEF and Liberty views need the routed database, which this flow does not build yet"; exit 1
+
+signoff:
+	@echo "signoff: needs final.odb and final.gds of both levels, which this flow does not build yet"; exit 1
+
+# CI: llr_part from RTL through global placement, held to its floorplan
+.PHONY: ci ci-tests ci-flow
+ci: ci-tests ci-flow
+
+ci-tests:
+	$(PYTHON) -m pytest -q model
+
+ci-flow: $(PART)/global_place.odb
+	DESIGN=llr_part CHECK_DB=$(PART)/global_place.odb $(OPENROAD) -exit -no_init -no_splash scripts/ci/check_floorplan.tcl
+
+.PHONY: clean-part clean-top
+clean-part:
+	rm -rf $(PART)
+clean-top:
+	rm -rf $(TOP)

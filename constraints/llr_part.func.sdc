@@ -1,0 +1,42 @@
+# llr_part, functional mode
+
+# clock
+create_clock -name clk -period 888.8 [get_ports clk]
+set srams {fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
+source constraints/margins.sdc
+
+# mode
+# Scan shift is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Partition budgets are the block's plus the south strip's wire and port
+# buffers (150 ps): 355 + 150 = 505 in, 400 + 150 = 550 and 480 + 150 = 630 out.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# sequencer, decoder and feedback streams (south edge)
+set stream_in [get_ports {seq_valid seq_data* seq_die* seq_page_type* seq_read_index* seq_page_addr* seq_last
+                          fb_valid fb_data* fb_ok fb_last llr_ready}]
+set_input_delay {*}$outside -max 505 $stream_in
+set_input_delay {*}$outside -min 0 $stream_in
+set llr_out [get_ports {llr_valid llr_data* llr_last}]
+set_output_delay {*}$outside -max 550 $llr_out
+set_output_delay {*}$outside -min 0 $llr_out
+set ready_out [get_ports {seq_ready fb_ready}]
+set_output_delay {*}$outside -max 630 $ready_out
+set_output_delay {*}$outside -min 0 $ready_out
+
+# configuration bus, interrupt, reset and scan inputs (north edge)
+set north_in [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* rst_n scan_in*}]
+set_input_delay {*}$outside -max 450 $north_in
+set_input_delay {*}$outside -min 0 $north_in
+set north_out [get_ports {cfg_rdata* cfg_ack irq}]
+set_output_delay {*}$outside -max 450 $north_out
+set_output_delay {*}$outside -min 0 $north_out
+
+# scan_out needs no budget here: each chain ends on an AND with scan_en, so
+# the port is constant while scan_en is 0.

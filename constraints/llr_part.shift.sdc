@@ -1,0 +1,23 @@
+# llr_part, scan shift mode
+
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set srams {fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
+source constraints/margins.sdc
+
+# mode
+# The tester holds scan_en high while it shifts the chains.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ports, tester budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
