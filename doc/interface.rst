@@ -519,6 +519,11 @@ Word addresses on the configuration bus (byte offset in the window is four times
      - WO
      -
      - bits 4:0 context {die, page type}; bit 8 ``RECAL``, bit 9 ``CLEAR``
+   * - 0x007
+     - ``PAGE_ADDR``
+     - RO
+     - undefined
+     - bits 26:0 ``seqN_page_addr`` of the first beat of the current or last retry
    * - 0x100 to 0x1FF
      - ``TABLE``
      - RW
