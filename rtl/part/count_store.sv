@@ -7,8 +7,8 @@
 // one counter. The macro has no write mask, so a register write
 // reads the row, replaces the counter and writes the row back. The update
 // reads both rows of the context while the last counts are still in the lane
-// pipeline, halves all 16 counters if any sum would reach 2^31, and writes the
-// sums straight from the adders to the pins.
+// pipeline, halves all 16 counters in their registers if any sum would reach
+// 2^31, and writes the sums straight from the adders to the pins.
 module count_store (
   input  logic              clk,
   input  logic              rst_n,
@@ -71,7 +71,7 @@ module count_store (
   logic [4:0] rows_target;
   logic       cancel_event;
 
-  assign committed = operation == UPDATE && step >= 6'd5;
+  assign committed = operation == UPDATE && step >= 6'd6;
   assign cancel_event = count_pass_active && !committed
                      && (clear_all_request || (clear_request && clear_context == pass_context));
   assign update_cancelled = cancel_event && !cancelled;
@@ -104,7 +104,7 @@ module count_store (
     case (operation)
       CLEAR_ALL: operation_end = step == 6'd63;
       CLEAR: operation_end = step == 6'd1;
-      UPDATE: operation_end = update_abort || step == 6'd6;
+      UPDATE: operation_end = update_abort || step == 6'd7;
       ROWS: operation_end = step == 6'd4;
       COUNTER: operation_end = step == 6'd3;
       default: operation_end = 1'b0;
@@ -253,10 +253,10 @@ module count_store (
         issue_zero = 1'b1;
       end
       UPDATE: begin
-        issue_enable = !update_abort && (step <= 6'd1 || step >= 6'd5);
-        issue_write = step >= 6'd5;
-        issue_address = {update_target, step == 6'd1 || step == 6'd6};
-        issue_row_one = step == 6'd1 || step == 6'd6;
+        issue_enable = !update_abort && (step <= 6'd1 || step >= 6'd6);
+        issue_write = step >= 6'd6;
+        issue_address = {update_target, step == 6'd1 || step == 6'd7};
+        issue_row_one = step == 6'd1 || step == 6'd7;
         issue_sums = 1'b1;
       end
       ROWS: begin
@@ -340,8 +340,8 @@ module count_store (
     read_data_row_one <= read_address_row_one;
   end
 
-  // Sums of the update. The same adders first find whether any counter would
-  // reach 2^31 and, in the next two cycles, give the halved or plain sums.
+  // Sums of the update. The adders first find whether any counter would reach
+  // 2^31, and after the rows are halved in place they give the written sums.
   logic [15:0][31:0] counter_value;
 
   assign counter_value = {row_one, row_zero};
@@ -349,7 +349,7 @@ module count_store (
   always_comb begin
     need_halving = 1'b0;
     for (int c = 0; c < 16; c++) begin
-      sum[c] = {1'b0, halve ? counter_value[c] >> 1 : counter_value[c]} + 33'(category_count[c]);
+      sum[c] = {1'b0, counter_value[c]} + 33'(category_count[c]);
       need_halving = need_halving || sum[c][32] || sum[c][31];
     end
   end
@@ -365,6 +365,9 @@ module count_store (
   // Row registers, gated per counter
   logic capture_row_zero;
   logic capture_row_one;
+  logic halve_rows;
+
+  assign halve_rows = operation == UPDATE && step == 6'd5 && halve;
 
   assign capture_row_zero = read_data_valid && !read_data_row_one;
   assign capture_row_one = read_data_valid && read_data_row_one;
@@ -380,20 +383,22 @@ module count_store (
 
     clock_gate u_zero_gate (
       .clk         (clk),
-      .enable      (capture_row_zero),
+      .enable      (capture_row_zero || halve_rows),
       .test_enable (scan_en),
       .gated_clk   (zero_clock)
     );
 
     clock_gate u_one_gate (
       .clk         (clk),
-      .enable      (capture_row_one),
+      .enable      (capture_row_one || halve_rows),
       .test_enable (scan_en),
       .gated_clk   (one_clock)
     );
 
     always_ff @(posedge zero_clock) begin
-      if (replace) begin
+      if (halve_rows) begin
+        zero_value <= zero_value >> 1;
+      end else if (replace) begin
         zero_value <= counter_write_data;
       end else begin
         zero_value <= read_data[32 * c +: 32];
@@ -401,7 +406,11 @@ module count_store (
     end
 
     always_ff @(posedge one_clock) begin
-      one_value <= read_data[32 * c +: 32];
+      if (halve_rows) begin
+        one_value <= one_value >> 1;
+      end else begin
+        one_value <= read_data[32 * c +: 32];
+      end
     end
 
     assign row_zero[32 * c +: 32] = zero_value;

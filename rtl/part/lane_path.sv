@@ -200,9 +200,9 @@ module lane_path #(
   logic       carry_count;
   logic       carry_last;
   logic [1:0] carry_group;
-  logic       head_valid;
-  logic       head_count_last;
-  logic [1:0] head_group;
+  logic       count_bins_valid;
+  logic       count_last;
+  logic [1:0] count_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -210,13 +210,13 @@ module lane_path #(
       data_valid <= 1'b0;
       capture_valid <= 1'b0;
       carry_valid <= 1'b0;
-      head_valid <= 1'b0;
+      count_bins_valid <= 1'b0;
     end else begin
       address_valid <= read_issue;
       data_valid <= address_valid;
       capture_valid <= data_valid;
       carry_valid <= capture_valid;
-      head_valid <= carry_valid && carry_count;
+      count_bins_valid <= carry_valid && carry_count;
     end
   end
 
@@ -233,8 +233,8 @@ module lane_path #(
     carry_count <= capture_count;
     carry_last <= capture_last;
     carry_group <= capture_group;
-    head_count_last <= carry_last;
-    head_group <= carry_group;
+    count_last <= carry_last;
+    count_group <= carry_group;
   end
 
   // True bits travel beside the plane data
@@ -242,7 +242,7 @@ module lane_path #(
   logic [COUNT_LANES-1:0] data_truth;
   logic [COUNT_LANES-1:0] capture_truth;
   logic [COUNT_LANES-1:0] carry_truth;
-  logic [COUNT_LANES-1:0] head_truth;
+  logic [COUNT_LANES-1:0] count_truth;
   logic [4:0]             truth_clock;
 
   clock_gate u_truth_gate0 (.clk(clk), .enable(count_issue), .test_enable(scan_en), .gated_clk(truth_clock[0]));
@@ -268,7 +268,7 @@ module lane_path #(
   end
 
   always_ff @(posedge truth_clock[4]) begin
-    head_truth <= carry_truth;
+    count_truth <= carry_truth;
   end
 
   // Read data capture at each macro, then carried to the lanes
@@ -317,8 +317,7 @@ module lane_path #(
     end
   end
 
-  // Bin buffer. A count pass finds it empty, so its beats are written to the
-  // entry at the read pointer without moving it, and the head is their bin stage.
+  // Bin buffer of the merge pass
   logic [FIFO_DEPTH-1:0][63:0][2:0] fifo_bins;
   logic [FIFO_DEPTH-1:0]            fifo_last;
   logic [FIFO_DEPTH-1:0]            fifo_clock;
@@ -338,7 +337,7 @@ module lane_path #(
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (carry_valid && write_pointer == 3'(e)),
+      .enable      (merge_write && write_pointer == 3'(e)),
       .test_enable (scan_en),
       .gated_clk   (fifo_clock[e])
     );
@@ -488,6 +487,21 @@ module lane_path #(
 
   assign merge_done = llr_pop && llr_last;
 
+  // Bin stage of the count pass
+  logic [63:0][2:0] count_bins;
+  logic             count_bins_clock;
+
+  clock_gate u_count_bins_gate (
+    .clk         (clk),
+    .enable      (carry_valid && carry_count),
+    .test_enable (scan_en),
+    .gated_clk   (count_bins_clock)
+  );
+
+  always_ff @(posedge count_bins_clock) begin
+    count_bins <= lane_bins;
+  end
+
   // Category counts of eight lanes
   logic [COUNT_LANES-1:0][3:0]                category;
   logic [POPCOUNT_GROUPS-1:0][15:0][3:0]      lane_sum;
@@ -498,7 +512,7 @@ module lane_path #(
 
   always_comb begin
     for (int j = 0; j < COUNT_LANES; j++) begin
-      category[j] = {head_truth[j], head_bins[COUNT_LANES * head_group + j]};
+      category[j] = {count_truth[j], count_bins[COUNT_LANES * count_group + j]};
     end
   end
 
@@ -518,7 +532,7 @@ module lane_path #(
     end
   end
 
-  clock_gate u_lane_sum_gate (.clk(clk), .enable(head_valid), .test_enable(scan_en), .gated_clk(lane_sum_clock));
+  clock_gate u_lane_sum_gate (.clk(clk), .enable(count_bins_valid), .test_enable(scan_en), .gated_clk(lane_sum_clock));
 
   always_ff @(posedge lane_sum_clock) begin
     lane_sum <= lane_sum_next;
@@ -528,12 +542,12 @@ module lane_path #(
     if (!rst_n) begin
       lane_sum_valid <= 1'b0;
     end else begin
-      lane_sum_valid <= head_valid;
+      lane_sum_valid <= count_bins_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    lane_sum_last <= head_count_last;
+    lane_sum_last <= count_last;
   end
 
   // Category counts of all lanes
