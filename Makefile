@@ -15,7 +15,7 @@ export TMPDIR := /tmp
 
 BUILD := build
 STAMP := $(PYTHON) flow/scripts/stamp.py
-TOOLS := yosys=$(shell $(YOSYS) -V 2>/dev/null) openroad=$(shell $(OPENROAD) -version 2>/dev/null) threads=$(NUM_THREADS)
+TOOLS := 'yosys=$(shell $(YOSYS) -V 2>/dev/null)' 'openroad=$(shell $(OPENROAD) -version 2>/dev/null)' 'threads=$(NUM_THREADS)'
 PLATFORM := flow/scripts/platform.tcl
 COMMON := $(PLATFORM) flow/scripts/common.tcl flow/scripts/scan.tcl
 
@@ -55,13 +55,8 @@ $(eval $(call stage,llr_part,floorplan,$(PART)/synth.v,$(PART_SDC) flow/llr_part
 $(eval $(call stage,llr_part,global_place,$(PART)/floorplan.odb,$(PART_SDC)))
 $(eval $(call stage,llr_part,place,$(PART)/global_place.odb,$(PART_SDC)))
 
-LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
-PART_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_64x256.lef \
-	$(LEF_DIR)/fakeram7_256x32.lef
-
 $(PART)/place.png: $(PART)/place.odb flow/scripts/image.py
-	klayout -zz -r flow/scripts/image.py -rd def_file=$(PART)/place.def -rd lef_files="$(PART_LEFS)" -rd image=$@
+	klayout -zz -r flow/scripts/image.py -rd boxes=$(PART)/place.boxes -rd image=$@
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-image part-check part-early
 part-synth: $(PART)/synth.v

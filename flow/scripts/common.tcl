@@ -16,7 +16,8 @@ proc read_physical {} {
 # Slow and fast corners. The RVT buffers are read only because the SDC
 # drives the ports with BUFx2_ASAP7_75t_R; they are never placed.
 proc read_timing {} {
-    global vts srams lib_dir
+    global vts srams lib_dir platform_dir
+    source $platform_dir/liberty_suppressions.tcl
     define_corners SS FF
     foreach corner {SS FF} {
         set libs {}
@@ -180,3 +181,33 @@ proc ordered_pins {bases} {
     return $pins
 }
 
+
+# Boxes of the die, cells, macros, halos and pins, for the stage's picture
+proc write_boxes {file_name} {
+    set block [ord::get_db_block]
+    set unit [expr {double([$block getDbUnitsPerMicron])}]
+    set file [open $file_name w]
+    set die [$block getDieArea]
+    puts $file "die [expr {[$die xMin] / $unit}] [expr {[$die yMin] / $unit}] [expr {[$die xMax] / $unit}] [expr {[$die yMax] / $unit}]"
+    foreach inst [$block getInsts] {
+        if {![$inst isPlaced]} continue
+        set master [$inst getMaster]
+        set box [$inst getBBox]
+        set kind [expr {[$master isBlock] ? "macro" : [$master isSequential] ? "flop" : "cell"}]
+        set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$kind eq "macro" && [$inst getHalo] ne "NULL"} {
+            set halo [$inst getHalo]
+            puts $file "halo [expr {([$box xMin] - [$halo xMin]) / $unit}] [expr {([$box yMin] - [$halo yMin]) / $unit}] [expr {([$box xMax] + [$halo xMax]) / $unit}] [expr {([$box yMax] + [$halo yMax]) / $unit}]"
+        }
+        puts $file "$kind [lmap edge $edges { expr {$edge / $unit} }]"
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $file "pin [lmap edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$edge / $unit} }]"
+            }
+        }
+    }
+    close $file
+}

@@ -1,23 +1,30 @@
-# Picture of a placed block from its DEF:
-# klayout -zz -r flow/scripts/image.py -rd def_file=X.def -rd lef_files="A.lef B.lef" -rd image=X.png
+# Picture of a placed block from the boxes that the stage writes:
+# klayout -zz -r flow/scripts/image.py -rd boxes=X.boxes -rd image=X.png
 import pya
 
-options = pya.LoadLayoutOptions()
-options.lefdef_config.lef_files = lef_files.split()
-options.lefdef_config.read_lef_with_def = False
-options.lefdef_config.produce_cell_outlines = True
+styles = {"die": (0x404040, 1), "cell": (0xb8b8b8, 0), "flop": (0x2f8f4f, 0),
+          "macro": (0x3060c0, 0), "halo": (0x9fc0f0, 0), "pin": (0xd02020, 0)}
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("block")
+layers = {kind: layout.layer(number, 0) for number, kind in enumerate(styles, 1)}
+for line in open(boxes):
+    kind, *numbers = line.split()
+    top.shapes(layers[kind]).insert(pya.DBox(*map(float, numbers)))
 
 view = pya.LayoutView()
-view.load_layout(def_file, options, True)
+view.show_layout(layout, False)
 view.max_hier()
-view.zoom_fit()
-
-# cell outlines, halo blockages and the port pins only
-shown = ("OUTLINE", "PLACEMENT_BLK", "M5.PIN")
-for layer in view.each_layer():
-    layer.visible = layer.source.split(" ")[0].split("@")[0] in shown
-
+view.clear_layers()
+for kind in ("die", "halo", "macro", "cell", "flop", "pin"):
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{list(styles).index(kind) + 1}/0@1"
+    properties.fill_color = properties.frame_color = styles[kind][0]
+    properties.dither_pattern = styles[kind][1]
+    view.insert_layer(view.end_layers(), properties)
 view.set_config("background-color", "#ffffff")
-view.set_config("text-visible", "false")
-view.set_config("cell-box-visible", "false")
-view.save_image(image, 1600, 2000)
+view.set_config("grid-visible", "false")
+view.zoom_fit()
+box = top.dbbox()
+width = 1600
+view.save_image(image, width, int(width * box.height() / box.width()))

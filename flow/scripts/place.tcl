@@ -18,4 +18,4 @@ check_placement -verbose
 report_stage place
 report_timing_summary place
 write_db $out/place.odb
-write_def $out/place.def
+write_boxes $out/place.boxes

@@ -21,7 +21,11 @@ set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
 
 # elaborate
-read_slang -D SYNTHESIS --top $design {*}$::env(RTL_FILES)
+set slang_args {}
+if {[info exists blackboxes]} {
+    foreach module $blackboxes { lappend slang_args --blackboxed-module $module }
+}
+read_slang -D SYNTHESIS --top $design {*}$slang_args {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
 # generic synthesis, flat

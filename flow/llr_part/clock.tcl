@@ -1,0 +1,8 @@
+# llr_part clock tree settings, for the tree stage that follows placement
+
+# Clock wires are estimated on M5, as the tree is routed there.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# The SRAM clock pins leave the macro tree and join the register tree after
+# the tree is built, which halves the hold buffers at their inputs.
+set sram_clock_pin clk

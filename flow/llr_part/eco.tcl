@@ -1,0 +1,1 @@
+# llr_part engineering change orders, applied after detailed placement (none yet)

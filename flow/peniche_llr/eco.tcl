@@ -1,0 +1,1 @@
+# peniche_llr engineering change orders, applied after detailed placement (none yet)

@@ -1,0 +1,24 @@
+# peniche_llr block settings, read by every stage
+
+set design peniche_llr
+set sdc_func constraints/peniche_llr.func.sdc
+set sdc_shift constraints/peniche_llr.shift.sdc
+set clock_port clk
+set clock_period 888.8
+
+# libraries; the partition stands as a black box until its views exist
+set vts {LVT SLVT}
+set srams {fakeram7_128x64}
+set blackboxes {llr_part}
+set dont_use $platform_dont_use
+
+# routing
+set min_route_layer M2
+set max_route_layer M7
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+
+# scan: four chains of the top's own flops, the rest in the partitions
+set scan_chains 4
+set scan_cell SDFHx1_ASAP7_75t_L
+set sync_first_stage {*u_sync*}
