@@ -230,7 +230,7 @@ module count_store (
   logic         issue_zero;
   logic         issue_sums;
   logic         pin_data_clock;
-  logic [15:0][32:0] sum;
+  logic [15:0][31:0] sum;
 
   always_comb begin
     issue_enable = 1'b0;
@@ -303,9 +303,9 @@ module count_store (
       end else if (!issue_sums) begin
         pin_data[32 * c +: 32] <= row_zero[32 * c +: 32];
       end else if (issue_row_one) begin
-        pin_data[32 * c +: 32] <= sum[8 + c][31:0];
+        pin_data[32 * c +: 32] <= sum[8 + c];
       end else begin
-        pin_data[32 * c +: 32] <= sum[c][31:0];
+        pin_data[32 * c +: 32] <= sum[c];
       end
     end
   end
@@ -349,8 +349,10 @@ module count_store (
   always_comb begin
     need_halving = 1'b0;
     for (int c = 0; c < 16; c++) begin
-      sum[c] = {1'b0, counter_value[c]} + 33'(category_count[c]);
-      need_halving = need_halving || sum[c][32] || sum[c][31];
+      logic [32:0] total;
+      total = {1'b0, counter_value[c]} + 33'(category_count[c]);
+      sum[c] = total[31:0];
+      need_halving = need_halving || total[32] || total[31];
     end
   end
 

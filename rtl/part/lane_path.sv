@@ -504,8 +504,8 @@ module lane_path #(
 
   // Category counts of eight lanes
   logic [COUNT_LANES-1:0][3:0]                category;
-  logic [POPCOUNT_GROUPS-1:0][15:0][3:0]      lane_sum;
-  logic [POPCOUNT_GROUPS-1:0][15:0][3:0]      lane_sum_next;
+  logic [64 * POPCOUNT_GROUPS - 1:0]          lane_sum;
+  logic [64 * POPCOUNT_GROUPS - 1:0]          lane_sum_next;
   logic                                       lane_sum_valid;
   logic                                       lane_sum_last;
   logic                                       lane_sum_clock;
@@ -527,7 +527,7 @@ module lane_path #(
         pair_sum_b = {1'b0, category[8 * g + 2] == 4'(c)} + {1'b0, category[8 * g + 3] == 4'(c)};
         pair_sum_c = {1'b0, category[8 * g + 4] == 4'(c)} + {1'b0, category[8 * g + 5] == 4'(c)};
         pair_sum_d = {1'b0, category[8 * g + 6] == 4'(c)} + {1'b0, category[8 * g + 7] == 4'(c)};
-        lane_sum_next[g][c] = ({2'b00, pair_sum_a} + {2'b00, pair_sum_b}) + ({2'b00, pair_sum_c} + {2'b00, pair_sum_d});
+        lane_sum_next[4 * (16 * g + c) +: 4] = ({2'b00, pair_sum_a} + {2'b00, pair_sum_b}) + ({2'b00, pair_sum_c} + {2'b00, pair_sum_d});
       end
     end
   end
@@ -561,7 +561,7 @@ module lane_path #(
     for (int c = 0; c < 16; c++) begin
       word_sum_next[c] = '0;
       for (int g = 0; g < POPCOUNT_GROUPS; g++) begin
-        word_sum_next[c] = word_sum_next[c] + 7'(lane_sum[g][c]);
+        word_sum_next[c] = word_sum_next[c] + 7'(lane_sum[4 * (16 * g + c) +: 4]);
       end
     end
   end

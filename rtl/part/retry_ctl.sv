@@ -125,8 +125,10 @@ module retry_ctl #(
         end
         FEEDBACK: begin
           if (feedback_valid) begin
-            if (start_pass) begin
-              state <= feedback_last ? UPDATE : COUNT;
+            if (start_pass && feedback_last) begin
+              state <= UPDATE;
+            end else if (start_pass) begin
+              state <= COUNT;
             end else if (!feedback_last) begin
               state <= DROP;
             end else begin

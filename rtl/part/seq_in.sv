@@ -160,7 +160,7 @@ module seq_in (
     complete_count = '0;
     gap = 1'b0;
     for (int p = 0; p < 7; p++) begin
-      complete[p] = plane_beats[p][9];
+      complete[p] = plane_beats[p] >= 10'd512;
       written[p] = plane_beats[p] != 10'd0;
       complete_count = complete_count + 3'(complete[p]);
     end
