@@ -1,14 +1,12 @@
 // Owner of the count SRAM (64 rows of eight 32-bit counters).
 //
-// One operation uses the single port at a time: the clear of every row (after
-// reset and on each COUNT_READS write), the clear of one context, the update
-// at the end of a count pass, the row reads for RECAL (both rows pass through
-// the first row register, one cycle each), and register reads and writes of
-// one counter. The macro has no write mask, so a register write
-// reads the row, replaces the counter and writes the row back. The update
-// reads both rows of the context while the last counts are still in the lane
-// pipeline, halves all 16 counters in their registers if any sum would reach
-// 2^31, and writes the sums straight from the adders to the pins.
+// One operation at a time uses the single port: the clear of every row, the
+// clear of one context, the end-of-pass update, the row reads for RECAL and
+// register accesses to one counter. The macro has no write mask, so a register
+// write reads the row, replaces the counter and writes the row back. The update
+// reads both rows while the last counts are still in the lane pipeline, halves
+// all 16 counters in place if any sum would reach 2^31, and writes the sums
+// straight from the adders to the pins.
 module count_store (
   input  logic              clk,
   input  logic              rst_n,
@@ -259,6 +257,7 @@ module count_store (
         issue_row_one = step == 6'd1 || step == 6'd7;
         issue_sums = 1'b1;
       end
+      // Both RECAL rows pass through row_zero, one cycle each
       ROWS: begin
         issue_enable = step <= 6'd1;
         issue_address = {rows_target, step[0]};

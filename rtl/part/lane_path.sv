@@ -2,12 +2,11 @@
 //
 // The seven plane SRAMs are read at one address per cycle. In the merge pass
 // each lane's bin (the number of planes below the read count that read one)
-// picks a 4-bit LLR from the table entry fetched at the start of the merge.
-// Bins wait in a six-entry buffer ahead of the LLR output flop, and a read is
-// only issued when the buffer has room for every beat in flight, so llr_ready
-// can stall the port without stalling the SRAM pipeline. In the count pass the
-// planes are read again for each feedback word, and the lanes add their
-// (true bit, bin) categories into 16 pass accumulators.
+// picks a 4-bit LLR from the table entry fetched at the start of the merge,
+// and reads are issued only while the bin buffer has room for every beat in
+// flight, so llr_ready can stall the port without stalling the SRAM pipeline.
+// In the count pass the planes are read again for each feedback word, and the
+// lanes add their (true bit, bin) categories into 16 pass accumulators.
 module lane_path #(
   parameter int COUNT_LANES = 64
 ) (
@@ -52,6 +51,10 @@ module lane_path #(
   localparam int POPCOUNT_GROUPS = COUNT_LANES / 8;
   localparam logic [1:0] LAST_GROUP = 2'(GROUPS - 1);
   localparam int FIFO_DEPTH = 6;
+
+  // A beat holds its credit from read issue until the port takes it, at least
+  // six cycles later, so seven credits (six buffer entries and the output flop)
+  // keep one beat per cycle.
   localparam logic [2:0] CREDITS = 3'd7;
 
   // Merge read issue
