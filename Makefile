@@ -43,7 +43,7 @@ $(BUILD)/$(1)/synth.stamp: FORCE
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	DESIGN=$(1) BUILD_DIR=$(BUILD)/$(1) RTL_FILES="$$(call rtl_of,$(1))" \
 	    $$(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c flow/scripts/synth.tcl
-	@grep -A3 "Number of cells" $(BUILD)/$(1)/synth_stat.txt | head -4; grep "Chip area" $(BUILD)/$(1)/synth_stat.txt
+	@cat $(BUILD)/$(1)/synth_summary.txt
 endef
 
 # llr_part

@@ -14,6 +14,9 @@ set primary [lindex $vts 0]
 set tag $vt_suffix($primary)
 set seq_lib [lindex [cell_libs $primary SS] end]
 foreach lib $libs { read_liberty -lib -overwrite $lib }
+if {[info exists inner_srams]} {
+    foreach sram $inner_srams { read_liberty -lib -overwrite [macro_lib $sram] }
+}
 
 set lib_args {}
 foreach lib $libs { lappend lib_args -liberty $lib }
@@ -52,8 +55,28 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 insbuf -buf BUFx2_ASAP7_75t_$tag A Y
 
+if {[info exists blackbox_parameters]} {
+    dict for {module names} $blackbox_parameters {
+        foreach name $names { setparam -unset $name t:$module }
+    }
+}
+
 # reports
 tee -o $out/synth_check.txt check
 tee -o $out/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
+
+# summary: logic, flops and macros, from the statistics
+set summary [dict create logic {0 0.0} flops {0 0.0} macros {0 0.0}]
+foreach line [split [exec cat $out/synth_stat.txt] \n] {
+    if {![regexp {^\s+(\d+)\s+([0-9.eE+]+)\s+(\S+)$} $line -> count cell_area cell] || $cell eq "cells"} continue
+    set kind [expr {[lsearch -exact $srams $cell] >= 0 ? "macros" : [regexp {^(DFF|SDF|ICG|DHL|DLL)} $cell] ? "flops" : "logic"}]
+    lassign [dict get $summary $kind] total_count total_area
+    dict set summary $kind [list [expr {$total_count + $count}] [expr {$total_area + $cell_area}]]
+}
+set file [open $out/synth_summary.txt w]
+dict for {kind values} $summary {
+    puts $file [format "%-7s %7d cells %10.1f um2" $kind {*}$values]
+}
+close $file
