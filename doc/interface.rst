@@ -322,7 +322,7 @@ After ``fbN_last`` the count store adds the 16 counts into the context's two cou
 
 A write of ``COUNT_READS``, or a clear command for the same context, while a count pass is running cancels that pass's update: the pass runs on to ``fbN_last``, the count rows are not changed by it, and ``UPDATE_CANCELLED`` is set in ``STATUS``.
 
-Timing of a seven-read retry with no stalls: 3,584 input cycles, 256 merge cycles plus pipeline, 256 count cycles at 64 lanes plus the count store update.
+Timing of a seven-read retry with no stalls: 3,584 input cycles, 256 merge cycles plus pipeline, 16,384 / ``COUNT_LANES`` count cycles (1,024 at the 16 lanes of this build) plus the count store update.
 
 Count rows
 ~~~~~~~~~~
@@ -487,7 +487,7 @@ Word addresses on the configuration bus (byte offset in the window is four times
    * - 0x000
      - ``CAPABILITY``
      - RO
-     - 0x00000040
+     - 0x00000010
      - bits 7:0 ``COUNT_LANES``
    * - 0x001
      - ``COUNT_READS``

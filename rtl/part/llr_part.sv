@@ -38,7 +38,7 @@ module llr_part (
 );
 
   // Lanes of the count pass: 16, 32 or 64
-  localparam int COUNT_LANES = 64;
+  localparam int COUNT_LANES = 16;
 
   // Scan chains are stitched after synthesis
   assign scan_out = 4'd0;
