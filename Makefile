@@ -91,14 +91,17 @@ signoff:
 	@echo "signoff: needs final.odb and final.gds of both levels, which this flow does not build yet"; exit 1
 
 # CI: llr_part from RTL through global placement, held to its floorplan
-.PHONY: ci ci-tests ci-flow
-ci: ci-tests ci-flow
+.PHONY: ci ci-tests ci-flow ci-early
+ci: ci-tests ci-flow ci-early
 
 ci-tests:
 	$(PYTHON) -m pytest -q model
 
 ci-flow: $(PART)/global_place.odb
 	DESIGN=llr_part CHECK_DB=$(PART)/global_place.odb $(OPENROAD) -exit -no_init -no_splash scripts/ci/check_floorplan.tcl
+
+ci-early: $(PART)/global_place.odb
+	$(SIGNOFF) run signoff/llr_part.toml --early $(PART)/global_place.odb
 
 .PHONY: clean-part clean-top
 clean-part:

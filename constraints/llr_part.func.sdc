@@ -13,8 +13,8 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Partition budgets are the block's plus the south strip's wire and port
-# buffers (150 ps): 355 + 150 = 505 in, 400 + 150 = 550 and 480 + 150 = 630 out.
+# Partition budgets are the block's plus 150 ps for the south strip's wire and
+# port buffers, so 355 + 150 = 505 ps in, 400 + 150 = 550 and 480 + 150 = 630 out.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -38,5 +38,5 @@ set north_out [get_ports {cfg_rdata* cfg_ack irq}]
 set_output_delay {*}$outside -max 450 $north_out
 set_output_delay {*}$outside -min 0 $north_out
 
-# scan_out needs no budget here: each chain ends on an AND with scan_en, so
-# the port is constant while scan_en is 0.
+# scan_out takes no budget here. Each chain ends on an AND with scan_en, so the
+# port is constant while scan_en is 0.
