@@ -1,8 +1,6 @@
 # llr_part floorplan: outline from the netlist's area, macros by the data flow, pins by interface.
 
 set block [ord::get_db_block]
-set db [ord::get_db]
-set unit [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.270
 
@@ -21,7 +19,7 @@ lassign [master_size $count_sram] count_w count_h
 lassign [master_size $table_sram] table_w table_h
 
 # final standard-cell area
-lassign [cell_areas] areas counts_by_kind
+lassign [cell_areas] areas
 array set area $areas
 set sram_inputs 0
 foreach inst [concat [dict values $planes] $count $table] {
