@@ -55,7 +55,10 @@ $(eval $(call stage,llr_part,floorplan,$(PART)/synth.v,$(PART_SDC) flow/llr_part
 $(eval $(call stage,llr_part,global_place,$(PART)/floorplan.odb,$(PART_SDC)))
 $(eval $(call stage,llr_part,place,$(PART)/global_place.odb,$(PART_SDC)))
 
-$(PART)/place.png: $(PART)/place.odb flow/scripts/image.py
+$(PART)/image.stamp: FORCE | $(PART)/place.odb
+	@$(STAMP) $@ $(PART)/place.boxes flow/scripts/image.py
+
+$(PART)/place.png: $(PART)/image.stamp
 	klayout -zz -r flow/scripts/image.py -rd boxes=$(PART)/place.boxes -rd image=$@
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-image part-check part-early
