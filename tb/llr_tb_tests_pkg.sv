@@ -1,0 +1,1572 @@
+// Test sequences of the testbench. They are static tasks of one class, so each is built once and called, not copied into every caller.
+package llr_tb_tests_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import llr_model_pkg::*;
+  import llr_tb_pkg::*;
+  import llr_tb_state_pkg::*;
+
+  class Bench;
+
+    // Test helpers. Tests act an eighth of a period after the clk handshake_edge, ahead of the engine.
+
+    static task automatic tick(int count = 1);
+      repeat (count) begin
+        @(posedge clk);
+        #(action_offset);
+      end
+    endtask
+
+    static task automatic tick_to_aclk();
+      tick();
+      if (!aclk) tick();
+    endtask
+
+    // Resets
+
+    static task automatic core_reset_begin();
+      rst_n = 0;
+      core_in_reset = 1;
+      core_fall = cycle;
+      if (awaits_response(write_now)) write_now.core_reset_cycle = cycle;
+      if (awaits_response(read_now)) read_now.core_reset_cycle = cycle;
+      flush_core_side();
+      reset_core_model();
+    endtask
+
+    static task automatic core_reset_end();
+      rst_n = 1;
+      core_in_reset = 0;
+      core_rise = cycle;
+    endtask
+
+    static task automatic core_reset(int length = 8);
+      core_reset_begin();
+      irq_enable_known = 0;
+      tick(length);
+      core_reset_end();
+    endtask
+
+    static task automatic axi_reset_begin();
+      aresetn = 0;
+      axi_in_reset = 1;
+      axi_fall = cycle;
+      irq_enable_known = 0;
+    endtask
+
+    static task automatic axi_reset_end();
+      aresetn = 1;
+      axi_in_reset = 0;
+      axi_rise = cycle;
+    endtask
+
+    static task automatic axi_reset(int aclk_cycles = 8);
+      axi_reset_begin();
+      tick(2 * aclk_cycles);
+      axi_reset_end();
+    endtask
+
+    static task automatic wait_core_ready(int limit = 300);
+      longint start;
+      bit ready;
+      start = cycle;
+      do begin
+        tick();
+        ready = 1;
+        for (int n = 0; n < 4; n++) if (state[n] == CH_RESET) ready = 0;
+        if (cycle - start > limit) begin
+          error($sformatf("seq_ready did not rise within %0d cycles after rst_n rose", limit));
+          return;
+        end
+      end while (!ready);
+    endtask
+
+    // Both resets from time zero, 8 aclk cycles long, released in a cycle that starts with an aclk handshake_edge
+    static task automatic power_up();
+      tick(17);
+      core_reset_end();
+      axi_reset_end();
+      model_irq_enable = 0;
+      irq_enable_known = 1;
+      wait_core_ready();
+    endtask
+
+    // AXI4-Lite master
+
+    static function automatic AxiRequest axi_write_start(logic [31:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+      AxiRequest request;
+      request = new(1, addr, data, strb);
+      write_queue.push_back(request);
+      return request;
+    endfunction
+
+    static function automatic AxiRequest axi_read_start(logic [31:0] addr);
+      AxiRequest request;
+      request = new(0, addr, 0, 4'hF);
+      read_queue.push_back(request);
+      return request;
+    endfunction
+
+    static task automatic axi_wait(AxiRequest request, int limit = 3000);
+      longint start;
+      start = cycle;
+      while (!request.done) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("AXI %s of %h not answered within %0d cycles", access_name(request), request.addr, limit));
+          request.aborted = 1;
+          return;
+        end
+      end
+    endtask
+
+    static task automatic reg_write(logic [31:0] addr, logic [31:0] data, logic [1:0] resp = OKAY, logic [3:0] strb = 4'hF);
+      AxiRequest request;
+      request = axi_write_start(addr, data, strb);
+      axi_wait(request);
+      if (!request.aborted && request.resp !== resp)
+        error($sformatf("write of %h to %h answered %b, expected %b", data, addr, request.resp, resp));
+    endtask
+
+    static task automatic reg_read(logic [31:0] addr, output logic [31:0] data, input logic [1:0] resp = OKAY);
+      AxiRequest request;
+      request = axi_read_start(addr);
+      axi_wait(request);
+      data = request.rdata;
+      if (!request.aborted && request.resp !== resp)
+        error($sformatf("read of %h answered %b, expected %b", addr, request.resp, resp));
+    endtask
+
+    static task automatic reg_check(logic [31:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF, string what = "");
+      logic [31:0] data;
+      reg_read(addr, data);
+      if ((data & mask) !== (expected & mask))
+        error($sformatf("%s read %h from %h, expected %h (mask %h)", what, data, addr, expected, mask));
+    endtask
+
+    // A read compared with the register model
+    static task automatic reg_check_model(logic [31:0] addr, logic [31:0] extra_mask = 32'hFFFF_FFFF);
+      logic [31:0] expected;
+      logic [31:0] mask;
+      logic [31:0] data;
+      logic [1:0] resp;
+      resp = expected_register(addr, expected, mask);
+      reg_read(addr, data, resp);
+      mask &= extra_mask;
+      if (resp == DECERR) mask = 32'hFFFF_FFFF;
+      if ((data & mask) !== (expected & mask))
+        error($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, expected, mask));
+    endtask
+
+    static task automatic check_partition_registers(int n);
+      reg_check_model(part_addr(n, COUNT_READS));
+      reg_check_model(part_addr(n, RECAL_SHIFT));
+      reg_check_model(part_addr(n, STATUS));
+      reg_check_model(part_addr(n, PART_IRQ_ENABLE));
+      reg_check_model(part_addr(n, ERROR_CAUSE));
+    endtask
+
+    static task automatic check_block_registers();
+      reg_check_model(BLOCK_ID);
+      reg_check_model(IRQ_STATUS);
+      reg_check_model(IRQ_ENABLE);
+      reg_check_model(RS_PQ_DIE);
+      reg_check_model(RS_STATUS);
+      reg_check_model(RS_IRQ_ENABLE);
+    endtask
+
+    static task automatic read_capability();
+      logic [31:0] data;
+      reg_read(part_addr(0, CAPABILITY), data);
+      count_lanes = data[7:0];
+      if (!(count_lanes inside {16, 32, 64})) begin
+        error($sformatf("COUNT_LANES reads %0d, not 16, 32 or 64", count_lanes));
+        count_lanes = 64;
+      end
+    endtask
+
+    static task automatic wait_clear_done(int n);
+      logic [31:0] data;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(part_addr(n, STATUS), data);
+        polls++;
+      end while (data[13] && polls < 40);
+      check(!data[13], $sformatf("partition %0d clear still busy after %0d polls", n, polls));
+    endtask
+
+    static task automatic set_count_reads(int n, int reads);
+      reg_write(part_addr(n, COUNT_READS), reads);
+      wait_clear_done(n);
+    endtask
+
+    static task automatic wait_command_done(int n);
+      logic [31:0] data;
+      int polls;
+      polls = 0;
+      do begin
+        reg_read(part_addr(n, STATUS), data);
+        polls++;
+      end while ((!data[2] || data[12]) && polls < 40);
+      check(data[2] && !data[12], $sformatf("partition %0d command not done after %0d polls (STATUS %h)", n, polls, data));
+      reg_write(part_addr(n, STATUS), 32'h4);
+    endtask
+
+    // Count rows of one context against the model
+    static task automatic check_counts(int n, int ctx, string what = "");
+      logic [31:0] data;
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) begin
+          reg_read(part_addr(n, COUNT + 8 * (2 * ctx + t) + b), data);
+          if (data !== model_count[n][2 * ctx + t][b])
+            error($sformatf("%s partition %0d context %0d counter t=%0d b=%0d is %h, expected %h", what, n, ctx, t, b,
+                            data, model_count[n][2 * ctx + t][b]));
+        end
+    endtask
+
+    static task automatic preload_counts(int n, int ctx, logic [31:0] values [2][8]);
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) reg_write(part_addr(n, COUNT + 8 * (2 * ctx + t) + b), values[t][b]);
+    endtask
+
+    static function automatic Retry new_retry(int n, int die, int page_type, int reads = 0);
+      Retry retry;
+      retry = new(n, retry_serial, 3'(die), 2'(page_type));
+      retry_serial++;
+      if (reads > 0) retry.add_reads(reads);
+      return retry;
+    endfunction
+
+    static function automatic void queue_retry(Retry retry);
+      seq_beat_t beats [$];
+      retry.beats(beats);
+      foreach (beats[i]) seq_queue[retry.channel].push_back(beats[i]);
+      pending[retry.channel].push_back(retry);
+    endfunction
+
+    static task automatic wait_retry(Retry retry, int limit = 30000);
+      longint start;
+      start = cycle;
+      while (!retry.released) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("retry %0d on channel %0d not released within %0d cycles", retry.serial, retry.channel, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic set_table(int n, int die, int page_type, int reads, logic [31:0] entry);
+      reg_write(part_addr(n, TABLE + table_index(3'(die), 2'(page_type), reads)), entry);
+    endtask
+
+    static task automatic ensure_table(Retry retry);
+      int index;
+      index = table_index(retry.die, retry.page_type, retry.reads);
+      if (!retry.input_error && !table_known[retry.channel][index])
+        set_table(retry.channel, retry.die, retry.page_type, retry.reads, $urandom());
+    endtask
+
+    static task automatic run_retry(Retry retry);
+      ensure_table(retry);
+      queue_retry(retry);
+      wait_retry(retry);
+    endtask
+
+    // Counts of a whole codeword, computed ahead of the retry
+    static function automatic void codeword_counts(Retry retry, output int unsigned counts [2][8]);
+      logic [63:0] words [8];
+      int b;
+      for (int t = 0; t < 2; t++)
+        for (int k = 0; k < 8; k++) counts[t][k] = 0;
+      for (int w = 0; w < 256; w++) begin
+        for (int k = 0; k < 8; k++) words[k] = retry.plane[k][w];
+        for (int lane = 0; lane < 64; lane++) begin
+          b = cell_bin(words, retry.reads, lane);
+          counts[retry.truth[w][lane]][b]++;
+        end
+      end
+    endfunction
+
+    static task automatic send_stray_feedback(int n, int beats);
+      fb_beat_t beat;
+      for (int k = 0; k < beats; k++) begin
+        beat.data = random_word();
+        beat.ok = 1'($urandom());
+        beat.last = (k == beats - 1);
+        beat.stray = 1;
+        fb_queue[n].push_back(beat);
+      end
+    endtask
+
+    static task automatic wait_feedback_drained(int n, int limit = 5000);
+      longint start;
+      start = cycle;
+      while (fb_queue[n].size() > 0) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("fb%0d beats not accepted within %0d cycles", n, limit));
+          return;
+        end
+      end
+    endtask
+
+    // RS stripes and rebuilds
+
+    static function automatic Stripe new_stripe(int ctx, int data_dies [$], int lost [$]);
+      Stripe stripe;
+      stripe = new(ctx, p_die, q_die, data_dies);
+      foreach (lost[i]) stripe.lost.push_back(lost[i]);
+      stripe.shuffle_order();
+      return stripe;
+    endfunction
+
+    static function automatic void queue_stripes(Stripe first, Stripe second);
+      rs_beat_t beats_first [$];
+      rs_beat_t beats_second [$];
+      rs_beat_t merged [$];
+      if (first != null) first.beats(beats_first);
+      if (second != null) second.beats(beats_second);
+      interleave(beats_first, beats_second, merged);
+      foreach (merged[i]) rs_queue.push_back(merged[i]);
+    endfunction
+
+    static task automatic wait_rs_drained(int limit = 20000);
+      longint start;
+      start = cycle;
+      while (rs_queue.size() > 0) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("RS beats not accepted within %0d cycles (%0d left)", limit, rs_queue.size()));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_rebuild_done(int limit = 20000);
+      longint start;
+      start = cycle;
+      while (rb_expect.size() > 0) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("rebuild not finished within %0d cycles (%0d beats left)", limit, rb_expect.size()));
+          return;
+        end
+      end
+    endtask
+
+    static function automatic logic [31:0] rs_command(int ctx, int die_a, int die_b, bit two_dies);
+      return {7'h0, two_dies, 3'h0, 5'(die_b), 3'h0, 5'(die_a), 7'h0, 1'(ctx)};
+    endfunction
+
+    // Expected beats come from the model's syndromes; where the stripe is known they are also
+    // compared with the dies that were never sent, which checks the model itself.
+    static task automatic start_rebuild(int ctx, int die_a, int die_b, bit two_dies, Stripe source = null);
+      logic [63:0] word_a;
+      logic [63:0] word_b;
+      rb_beat_t beat;
+      int done_before;
+      for (int w = 0; w < 256; w++) begin
+        rebuild_word(die_a, die_b, two_dies, p_die, q_die, syndrome_p[ctx][w], syndrome_q[ctx][w], word_a, word_b);
+        if (source != null) begin
+          if (word_a !== source.words[die_a][w] || (two_dies && word_b !== source.words[die_b][w]))
+            error($sformatf("bench: scoreboard rebuild of dies %0d and %0d disagrees with the stripe at word %0d", die_a, die_b, w));
+        end
+        beat.data = word_a;
+        beat.index = 0;
+        beat.last = !two_dies && w == 255;
+        rb_expect.push_back(beat);
+        if (two_dies) begin
+          beat.data = word_b;
+          beat.index = 1;
+          beat.last = w == 255;
+          rb_expect.push_back(beat);
+        end
+      end
+      rb_contexts.push_back(ctx);
+      done_before = rebuilds_done;
+      reg_write(RS_CMD, rs_command(ctx, die_a, die_b, two_dies));
+      if (rebuilds_done == done_before) begin
+        rs_locked[ctx] = 1;
+        rs_locked_taken[ctx] = 0;
+      end
+    endtask
+
+    static task automatic rebuild(int ctx, int die_a, int die_b, bit two_dies, Stripe source = null);
+      start_rebuild(ctx, die_a, die_b, two_dies, source);
+      wait_rebuild_done();
+    endtask
+
+    static task automatic check_rs_status(logic [31:0] expected_ro = 0, bit compare_ro = 0);
+      logic [31:0] data;
+      reg_read(RS_STATUS, data);
+      if (data[5:0] !== model_rs_status || data[31:11] !== 0 || data[7:6] !== 0)
+        error($sformatf("RS_STATUS reads %h, expected bits 5:0 = %h", data, model_rs_status));
+      if (compare_ro && data[10:8] !== expected_ro[10:8])
+        error($sformatf("RS_STATUS busy and locked bits read %b, expected %b", data[10:8], expected_ro[10:8]));
+    endtask
+
+    static task automatic clear_rs_status();
+      reg_write(RS_STATUS, 32'h3F);
+    endtask
+
+    // Quiet end state: nothing left to send or expected
+    static task automatic check_idle(string what);
+      for (int n = 0; n < 4; n++) begin
+        check(seq_queue[n].size() == 0, $sformatf("%s: channel %0d has %0d read beats left", what, n, seq_queue[n].size()));
+        check(state[n] == CH_IDLE, $sformatf("%s: channel %0d is in %s", what, n, state[n].name()));
+        check(llr_expect[n].size() == 0, $sformatf("%s: channel %0d still expects LLR beats", what, n));
+        check(fb_queue[n].size() == 0, $sformatf("%s: channel %0d has feedback beats left", what, n));
+      end
+      check(rs_queue.size() == 0, $sformatf("%s: %0d RS beats left", what, rs_queue.size()));
+      check(rb_expect.size() == 0, $sformatf("%s: %0d rebuild beats missing", what, rb_expect.size()));
+    endtask
+    // Reference vectors from the model against the scoreboard functions
+
+    static task automatic check_reference_cases();
+      logic [31:0] words [0:1023];
+      string files [4];
+      int fd;
+      int cases;
+      logic [7:0] value_a;
+      logic [7:0] value_b;
+      files = '{"tests/cases/gf_exp.hex", "tests/cases/gf_log.hex", "tests/cases/recal_cases.hex", "tests/cases/rs_cases.hex"};
+      foreach (files[i]) begin
+        fd = $fopen(files[i], "r");
+        if (fd == 0) begin
+          error($sformatf("reference file %s is missing", files[i]));
+          return;
+        end
+        $fclose(fd);
+      end
+
+      for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
+      $readmemh(files[0], words);
+      for (int k = 0; k < 256; k++)
+        check(words[k] === 32'(gf_exp(k)), $sformatf("gf_exp.hex line %0d is %h, scoreboard g^%0d = %h", k, words[k], k, gf_exp(k)));
+
+      for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
+      $readmemh(files[1], words);
+      for (int v = 0; v < 256; v++)
+        check(words[v] === 32'(gf_log(8'(v))), $sformatf("gf_log.hex line %0d is %h, scoreboard %h", v, words[v], gf_log(8'(v))));
+
+      for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
+      $readmemh(files[2], words);
+      for (int c = 0; c < 64; c++) begin
+        if (words[4 * c + 3] > 15) begin
+          error($sformatf("recal_cases.hex has %0d cases, not 64", c));
+          break;
+        end
+        check(recal_llr(words[4 * c], words[4 * c + 1], words[4 * c + 2]) === words[4 * c + 3][3:0],
+              $sformatf("recal case %0d (n0 %h n1 %h shift %0d) expects %h, scoreboard %h", c, words[4 * c], words[4 * c + 1],
+                        words[4 * c + 2], words[4 * c + 3], recal_llr(words[4 * c], words[4 * c + 1], words[4 * c + 2])));
+      end
+
+      for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
+      $readmemh(files[3], words);
+      cases = 0;
+      while (cases < 170 && words[6 * cases + 5] <= 255) begin
+        rebuild_byte(words[6 * cases], words[6 * cases + 1], words[6 * cases + 1] != 32'hFF, 30, 31,
+                     8'(words[6 * cases + 2]), 8'(words[6 * cases + 3]), value_a, value_b);
+        check(value_a === 8'(words[6 * cases + 4]) && (words[6 * cases + 1] == 32'hFF || value_b === 8'(words[6 * cases + 5])),
+              $sformatf("rs case %0d (dies %h %h) expects %h %h, scoreboard %h %h", cases, words[6 * cases], words[6 * cases + 1],
+                        words[6 * cases + 4], words[6 * cases + 5], value_a, value_b));
+        cases++;
+      end
+      check(cases > 0, "rs_cases.hex holds no case");
+    endtask
+
+    // Runs
+
+    static task automatic test_workload();
+      Retry retries [4][3];
+      Stripe first;
+      Stripe second;
+      longint interval;
+      longint worst;
+      int lost [3][4];
+      strict_llr_rate = 1;
+      $display("FIGURE count_lanes %0d", count_lanes);
+
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 3; k++) begin
+          retries[n][k] = new_retry(n, (3 * n + k) % 8, k, 7);
+          ensure_table(retries[n][k]);
+        end
+      for (int k = 0; k < 3; k++)
+        for (int n = 0; n < 4; n++) queue_retry(retries[n][k]);
+
+      // lost dies per round: context 0 pair, context 1 pair
+      lost = '{'{4, 13, 19, 30}, '{30, 31, 5, 31}, '{9, 30, 14, 22}};
+      for (int round = 0; round < 3; round++) begin
+        first = new_stripe(0, '{0, 4, 9, 13, 18, 22}, '{lost[round][0], lost[round][1]});
+        second = new_stripe(1, '{1, 5, 10, 14, 19, 22}, '{lost[round][2], lost[round][3]});
+        queue_stripes(first, second);
+        wait_rs_drained();
+        start_rebuild(0, lost[round][0], lost[round][1], 1, first);
+        wait_rebuild_done();
+        start_rebuild(1, lost[round][2], lost[round][3], 1, second);
+        wait_rebuild_done();
+      end
+
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 3; k++) wait_retry(retries[n][k]);
+      strict_llr_rate = 0;
+
+      worst = 0;
+      for (int k = 1; k < 3; k++) begin
+        interval = retries[0][k].first_cycle - retries[0][k - 1].first_cycle;
+        if (interval > worst) worst = interval;
+      end
+      $display("FIGURE retry_cycles %0d", worst);
+
+      for (int n = 0; n < 4; n++) begin
+        check_counts(n, context_of(retries[n][0].die, retries[n][0].page_type), "workload");
+        reg_write(part_addr(n, COMMAND), 32'h100 | context_of(retries[n][0].die, retries[n][0].page_type));
+        wait_command_done(n);
+        reg_check_model(part_addr(n, TABLE + table_index(retries[n][0].die, retries[n][0].page_type, 7)));
+      end
+      check_idle("workload");
+    endtask
+
+    // rst_n alone, 8 cycles, in the middle of every kind of traffic
+
+    // Wait until the decoder model has paused at the retry's fb_hold_at beat
+    static task automatic wait_fb_hold(int n, int limit, string what);
+      longint start;
+      start = cycle;
+      while (!fb_hold[n]) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("%s did not happen within %0d cycles", what, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_llr_beats(int n, int beats, int limit = 10000);
+      longint start;
+      start = cycle;
+      while (!(state[n] == CH_MERGE && llr_beats[n] >= beats)) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("channel %0d merge did not reach beat %0d", n, beats));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic wait_address(AxiRequest request, int limit = 3000);
+      longint start;
+      start = cycle;
+      while (!request.address_done && !request.done) begin
+        tick();
+        if (cycle - start > limit) begin
+          error($sformatf("AXI %s of %h not accepted within %0d cycles", access_name(request), request.addr, limit));
+          return;
+        end
+      end
+    endtask
+
+    static task automatic normal_traffic(string what);
+      Retry retries [4];
+      Stripe first;
+      Stripe second;
+      for (int n = 0; n < 4; n++) begin
+        retries[n] = new_retry(n, 5, n, 2);
+        ensure_table(retries[n]);
+        queue_retry(retries[n]);
+      end
+      first = new_stripe(0, '{1, 2, 3}, '{2, 30});
+      second = new_stripe(1, '{4, 8, 16}, '{8});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      rebuild(0, 2, 30, 1, first);
+      rebuild(1, 8, 0, 0, second);
+      for (int n = 0; n < 4; n++) wait_retry(retries[n]);
+      check_idle(what);
+    endtask
+
+    static task automatic test_reset_core();
+      Retry input_retry;
+      Retry merge_retry;
+      Retry count_retry;
+      Retry waiting_retry;
+      Stripe streaming;
+      Stripe rebuilt;
+      AxiRequest in_flight;
+      AxiRequest first_access;
+
+      reg_write(part_addr(0, RECAL_SHIFT), 3);
+      reg_write(part_addr(3, PART_IRQ_ENABLE), 2);
+      reg_write(RS_IRQ_ENABLE, 5);
+      set_count_reads(2, 2);
+
+      input_retry = new_retry(0, 1, 0, 7);
+      merge_retry = new_retry(1, 2, 1, 2);
+      count_retry = new_retry(2, 3, 2, 2);
+      count_retry.fb_hold_at = 100;
+      waiting_retry = new_retry(3, 4, 3, 1);
+      waiting_retry.fb_hold_at = 0;
+      ensure_table(input_retry);
+      ensure_table(merge_retry);
+      ensure_table(count_retry);
+      ensure_table(waiting_retry);
+      queue_retry(input_retry);
+      queue_retry(merge_retry);
+      queue_retry(count_retry);
+      queue_retry(waiting_retry);
+
+      rebuilt = new_stripe(1, '{2, 7, 11}, '{7});
+      queue_stripes(null, rebuilt);
+      wait_rs_drained();
+      start_rebuild(1, 7, 0, 0, rebuilt);
+      while (rb_expect.size() > 200 && rb_expect.size() > 0) tick();
+      rb_hold = 1;
+
+      wait_llr_beats(1, 100);
+      llr_hold[1] = 1;
+      wait_fb_hold(2, 10000, "count pass of channel 2 reaching beat 100");
+      wait_fb_hold(3, 10000, "channel 3 waiting for feedback");
+      check(state[0] == CH_IDLE && pending[0].size() == 1, "channel 0 is not in its input phase at the reset");
+      check(state[2] == CH_COUNT, "channel 2 is not counting at the reset");
+
+      streaming = new_stripe(0, '{0, 3, 6, 9, 12, 15}, '{});
+      queue_stripes(streaming, null);
+      tick(200);
+
+      in_flight = axi_read_start(part_addr(0, STATUS));
+      wait_address(in_flight);
+      if (aclk) tick(2);
+      else tick();
+      $display("rst_n falls in cycle %0d", cycle);
+      core_reset_begin();
+      irq_enable_known = 0;
+      tick(8);
+      core_reset_end();
+      first_access = axi_write_start(part_addr(1, RECAL_SHIFT), 2);
+
+      axi_wait(first_access);
+      check(first_access.resp == OKAY, "access in the first cycle after rst_n not answered OKAY");
+      axi_wait(in_flight);
+      check(in_flight.resp == SLVERR || in_flight.response_cycle < core_fall + 6,
+            $sformatf("read in flight when rst_n fell answered %b", in_flight.resp));
+      wait_core_ready();
+
+      for (int n = 0; n < 4; n++) check_partition_registers(n);
+      check_block_registers();
+      check_counts(2, context_of(count_retry.die, count_retry.page_type), "after rst_n");
+      check_counts(0, 0, "after rst_n");
+      check_counts(3, 31, "after rst_n");
+      normal_traffic("after rst_n");
+    endtask
+
+    // aresetn alone, 8 aclk cycles; the core side carries on
+
+    static task automatic test_reset_axi();
+      Retry retries [4];
+      Stripe first;
+      Stripe second;
+      AxiRequest in_flight;
+      AxiRequest first_access;
+      AxiRequest held;
+      logic [31:0] data;
+      logic [31:0] old_entry;
+      logic [31:0] new_entry;
+      int spare;
+
+      reg_write(part_addr(0, RECAL_SHIFT), 3);
+      set_count_reads(3, 2);
+      reg_write(part_addr(1, PART_IRQ_ENABLE), 2);
+      reg_write(IRQ_ENABLE, 2);
+      spare = table_index(7, 3, 4);
+      old_entry = $urandom();
+      new_entry = ~old_entry;
+      reg_write(part_addr(2, TABLE + spare), old_entry);
+
+      retries[0] = new_retry(0, 0, 0, 7);
+      retries[1] = new_retry(1, 1, 1, 2);
+      retries[2] = new_retry(2, 2, 2, 3);
+      retries[2].fb_ok = 0;
+      retries[3] = new_retry(3, 3, 3, 2);
+      for (int n = 0; n < 4; n++) begin
+        ensure_table(retries[n]);
+        queue_retry(retries[n]);
+      end
+      first = new_stripe(0, '{0, 6, 12, 18}, '{6, 31});
+      second = new_stripe(1, '{3, 9, 27}, '{3, 27});
+      queue_stripes(first, second);
+
+      wait_retry(retries[1]);
+      repeat (40) begin
+        if (!irq_seen) tick();
+      end
+      check(irq_seen, "irq not raised by RETRY_DONE of partition 1");
+
+      // reset in the middle of a write to a spare table entry
+      in_flight = axi_write_start(part_addr(2, TABLE + spare), new_entry);
+      wait_address(in_flight);
+      tick();
+      $display("aresetn falls in cycle %0d", cycle);
+      axi_reset_begin();
+      tick(16);
+      axi_reset_end();
+      first_access = axi_read_start(part_addr(0, RECAL_SHIFT));
+      axi_wait(first_access);
+      check(first_access.resp == OKAY && first_access.rdata == 3,
+            $sformatf("access in the first cycle after aresetn: %b %h, expected OKAY and RECAL_SHIFT 3", first_access.resp,
+                      first_access.rdata));
+      check(in_flight.aborted || in_flight.resp == OKAY, "write in flight at aresetn neither dropped nor answered OKAY");
+      reg_read(part_addr(2, TABLE + spare), data);
+      check(data == old_entry || data == new_entry, $sformatf("table entry hit by aresetn reads %h, neither old nor new", data));
+      model_table[2][spare] = data;
+
+      // irq follows IRQ_ENABLE again
+      reg_write(IRQ_ENABLE, 2);
+      repeat (40) begin
+        if (!irq_seen) tick();
+      end
+      check(irq_seen, "irq not raised again after aresetn and an IRQ_ENABLE write");
+
+      // reset while a read response waits for rready
+      axi_response_hold = 1;
+      held = axi_read_start(part_addr(3, COUNT_READS));
+      while (held.response_cycle < 0 && !held.done) tick();
+      tick(3);
+      axi_reset_begin();
+      tick(16);
+      axi_reset_end();
+      axi_response_hold = 0;
+      check(held.aborted, "read response held by rready survived aresetn");
+      reg_check_model(part_addr(3, COUNT_READS));
+
+      for (int n = 0; n < 4; n++) wait_retry(retries[n]);
+      wait_rs_drained();
+      rebuild(0, 6, 31, 1, first);
+      rebuild(1, 27, 3, 1, second);
+      check_counts(3, context_of(retries[3].die, retries[3].page_type), "across aresetn");
+      reg_write(part_addr(1, STATUS), 32'h1F);
+      reg_check_model(IRQ_STATUS);
+      for (int n = 0; n < 4; n++) check_partition_registers(n);
+      check_block_registers();
+      check_idle("reset_axi");
+    endtask
+
+    // Both resets together from a random state, then each reset swept over a register transfer
+
+    static task automatic random_traffic(int reads_limit);
+      Retry retry;
+      Stripe stripe;
+      for (int n = 0; n < 4; n++) begin
+        retry = new_retry(n, $urandom_range(7), $urandom_range(3), $urandom_range(reads_limit, 1));
+        retry.fb_ok = 1'($urandom());
+        retry.fb_delay = $urandom_range(30);
+        ensure_table(retry);
+        queue_retry(retry);
+      end
+      stripe = new_stripe($urandom_range(1), '{0, 1, 2, 3}, '{});
+      queue_stripes(stripe, null);
+      void'(axi_write_start(part_addr($urandom_range(3), TABLE + $urandom_range(255)), $urandom()));
+      void'(axi_read_start(part_addr($urandom_range(3), COUNT + $urandom_range(511))));
+    endtask
+
+    static task automatic reset_sweep(bit core, bit write);
+      AxiRequest request;
+      logic [31:0] data;
+      int span;
+      int value;
+      request = write ? axi_write_start(part_addr(0, RECAL_SHIFT), 3) : axi_read_start(part_addr(0, RECAL_SHIFT));
+      axi_wait(request);
+      span = request.response_cycle - request.issue_cycle + 2;
+      $display("%s sweep over a %0d-cycle register %s", core ? "rst_n" : "aresetn", span - 2, write ? "write" : "read");
+      for (int offset = 0; offset <= span; offset++) begin
+        tick_to_aclk();
+        value = (offset % 2 == 0) ? 2 : 3;
+        request = write ? axi_write_start(part_addr(0, RECAL_SHIFT), value) : axi_read_start(part_addr(0, RECAL_SHIFT));
+        tick(offset);
+        if (core) begin
+          core_reset_begin();
+          irq_enable_known = 0;
+          tick(8);
+          core_reset_end();
+          axi_wait(request);
+          if (!write && request.resp == OKAY && request.core_reset_cycle < 0)
+            check(request.rdata == model_recal_shift[0] || request.address_cycle <= core_fall,
+                  $sformatf("read served across rst_n returned %h", request.rdata));
+        end else begin
+          axi_reset_begin();
+          tick(16);
+          axi_reset_end();
+          axi_wait(request);
+          if (!request.aborted) check(request.resp == OKAY, $sformatf("access answered %b before aresetn", request.resp));
+          if (write && request.aborted) begin
+            reg_read(part_addr(0, RECAL_SHIFT), data);
+            check(data == model_recal_shift[0] || data == value,
+                  $sformatf("RECAL_SHIFT after a write cut by aresetn reads %h", data));
+            model_recal_shift[0] = data[1:0];
+          end
+        end
+        reg_check_model(part_addr(0, RECAL_SHIFT));
+        reg_write(part_addr(0, RECAL_SHIFT), offset % 4);
+        reg_check_model(part_addr(0, RECAL_SHIFT));
+      end
+      if (core) wait_core_ready();
+    endtask
+
+    static task automatic test_reset_both();
+      for (int round = 0; round < 3; round++) begin
+        random_traffic(7);
+        tick($urandom_range(1500, 200));
+        $display("both resets fall in cycle %0d", cycle);
+        core_reset_begin();
+        axi_reset_begin();
+        tick(8);
+        core_reset_end();
+        tick(8);
+        axi_reset_end();
+        write_queue.delete();
+        read_queue.delete();
+        model_irq_enable = 0;
+        irq_enable_known = 1;
+        reg_write(part_addr(round, RECAL_SHIFT), 2);
+        reg_check_model(part_addr(round, RECAL_SHIFT));
+        wait_core_ready();
+        for (int n = 0; n < 4; n++) check_partition_registers(n);
+        check_block_registers();
+        check_counts(round, $urandom_range(31), "after both resets");
+        normal_traffic("after both resets");
+      end
+      reset_sweep(1, 1);
+      reset_sweep(1, 0);
+      reset_sweep(0, 1);
+      reset_sweep(0, 0);
+      normal_traffic("after the reset sweeps");
+    endtask
+
+    // Random gaps and stalls on every handshake the bench drives
+
+    static task automatic test_backpressure();
+      Retry retries [4][3];
+      Stripe first;
+      Stripe second;
+      int reads_plan [4][3];
+      bit ok_plan [4][3];
+      int entry;
+      int partition;
+      logic [31:0] value;
+      AxiRequest request;
+
+      reads_plan = '{'{7, 3, 1}, '{3, 3, 3}, '{2, 2, 1}, '{5, 5, 2}};
+      ok_plan = '{'{1, 0, 1}, '{1, 0, 1}, '{1, 0, 1}, '{1, 1, 0}};
+      set_count_reads(1, 3);
+      set_count_reads(2, 2);
+      set_count_reads(3, 5);
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 3; k++) begin
+          retries[n][k] = new_retry(n, 2 * k + (n % 2), k, reads_plan[n][k]);
+          retries[n][k].fb_ok = ok_plan[n][k];
+          retries[n][k].fb_delay = $urandom_range(20);
+          retries[n][k].scramble = 1;
+          ensure_table(retries[n][k]);
+        end
+      retries[1][2].fb_beats = 200;
+      for (int k = 0; k < 3; k++)
+        for (int n = 0; n < 4; n++) queue_retry(retries[n][k]);
+
+      gap_percent = 25;
+      stall_percent = 25;
+      axi_random = 1;
+
+      first = new_stripe(0, '{2, 4, 8, 16, 29}, '{8, 29});
+      second = new_stripe(1, '{0, 7, 21}, '{21, 31});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      rebuild(0, 29, 8, 1, first);
+      rebuild(1, 21, 31, 1, second);
+      first = new_stripe(0, '{3, 11, 19}, '{11});
+      second = new_stripe(1, '{5, 13, 25}, '{30});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      rebuild(1, 30, 0, 0, second);
+      rebuild(0, 11, 0, 0, first);
+
+      // register traffic on entries no retry uses
+      while (!retries[0][2].released || !retries[1][2].released || !retries[2][2].released || !retries[3][2].released) begin
+        entry = table_index(7, 3, $urandom_range(7));
+        partition = $urandom_range(3);
+        value = $urandom();
+        request = axi_write_start(part_addr(partition, TABLE + entry), value);
+        axi_wait(request);
+        check(request.resp == OKAY, "table write under back-pressure not answered OKAY");
+        reg_check_model(part_addr(partition, TABLE + entry));
+        if (cycle > 60000) break;
+      end
+      for (int n = 0; n < 4; n++)
+        for (int k = 0; k < 3; k++) wait_retry(retries[n][k]);
+      gap_percent = 0;
+      stall_percent = 0;
+      axi_random = 0;
+
+      for (int n = 0; n < 4; n++) begin
+        for (int k = 0; k < 3; k++)
+          check(retries[n][k].count_pass == (ok_plan[n][k] && reads_plan[n][k] == model_count_reads[n]),
+                $sformatf("bench: retry %0d of channel %0d count pass decision", k, n));
+        check_counts(n, context_of(retries[n][0].die, retries[n][0].page_type), "back-pressure");
+        check_counts(n, context_of(retries[n][1].die, retries[n][1].page_type), "back-pressure");
+        reg_write(part_addr(n, COMMAND), 32'h100 | context_of(retries[n][0].die, retries[n][0].page_type));
+        wait_command_done(n);
+        reg_check_model(part_addr(n, TABLE + table_index(retries[n][0].die, retries[n][0].page_type, model_count_reads[n])));
+        check_partition_registers(n);
+        reg_check_model(part_addr(n, PAGE_ADDR));
+      end
+      check_idle("backpressure");
+    endtask
+
+    // Count pass rules: release without a pass, clearing, halving, cancelled updates and recalibration
+
+    static task automatic test_count_rules();
+      Retry retry;
+      Retry again;
+      logic [31:0] preload [2][8];
+      logic [31:0] data;
+      int unsigned expected [2][8];
+      logic [31:0] words [0:1023];
+      int ctx;
+
+      // first recalibration after reset, from cleared rows
+      retry = new_retry(0, 2, 1, 7);
+      ctx = context_of(retry.die, retry.page_type);
+      check_counts(0, ctx, "after reset");
+      run_retry(retry);
+      check(retry.count_pass, "seven-read retry with COUNT_READS 7 ran no count pass");
+      check_counts(0, ctx, "first count pass");
+      reg_write(part_addr(0, COMMAND), 32'h100 | ctx);
+      wait_command_done(0);
+      reg_check_model(part_addr(0, TABLE + table_index(retry.die, retry.page_type, 7)));
+      again = new_retry(0, 2, 1, 7);
+      run_retry(again);
+
+      // a short successful retry releases at fb_last and the next one runs
+      retry = new_retry(0, 2, 1, 3);
+      run_retry(retry);
+      check(!retry.count_pass, "three-read retry ran a count pass with COUNT_READS 7");
+      retry = new_retry(0, 2, 1, 1);
+      run_retry(retry);
+      check_counts(0, ctx, "after retries without a count pass");
+
+      // another COUNT_READS: seven reads release at fb_last, five reads count
+      reg_write(part_addr(0, COUNT_READS), 5);
+      reg_read(part_addr(0, STATUS), data);
+      check(data[13], "STATUS clear busy not set right after a COUNT_READS write");
+      wait_clear_done(0);
+      check_counts(0, ctx, "after a COUNT_READS write");
+      retry = new_retry(0, 2, 1, 7);
+      run_retry(retry);
+      check(!retry.count_pass, "seven-read retry ran a count pass with COUNT_READS 5");
+      retry = new_retry(0, 2, 1, 1);
+      run_retry(retry);
+      retry = new_retry(0, 2, 1, 5);
+      run_retry(retry);
+      check(retry.count_pass, "five-read retry with COUNT_READS 5 ran no count pass");
+      check_counts(0, ctx, "five-read count pass");
+      reg_write(part_addr(0, RECAL_SHIFT), 2);
+      reg_write(part_addr(0, COMMAND), 32'h100 | ctx);
+      wait_command_done(0);
+      reg_check_model(part_addr(0, TABLE + table_index(retry.die, retry.page_type, 5)));
+
+      // halving: first update lands exactly below 2^31, the second crosses it
+      set_count_reads(0, 1);
+      retry = new_retry(0, 5, 2, 1);
+      ctx = context_of(retry.die, retry.page_type);
+      codeword_counts(retry, expected);
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) preload[t][b] = (b < 2) ? 32'h4000_0000 + $urandom_range(100000) : 0;
+      preload[1][1] = 32'h8000_0000 - 1 - expected[1][1];
+      preload_counts(0, ctx, preload);
+      run_retry(retry);
+      check_counts(0, ctx, "update just below 2^31");
+      check(model_count[0][2 * ctx + 1][1] == 32'h7FFF_FFFF, "bench: halving case does not reach 2^31 - 1");
+      retry = new_retry(0, 5, 2, 1);
+      run_retry(retry);
+      check_counts(0, ctx, "update crossing 2^31");
+      check(model_count[0][2 * ctx + 1][1] < 32'h4800_0000, "bench: halving case did not halve");
+
+      // COUNT_READS write during a count pass cancels the update and clears every row
+      set_count_reads(0, 2);
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) preload[t][b] = $urandom_range(1000000);
+      preload_counts(0, context_of(6, 0), preload);
+      retry = new_retry(0, 6, 1, 2);
+      retry.fb_hold_at = 100;
+      ensure_table(retry);
+      queue_retry(retry);
+      wait_fb_hold(0, 10000, "count pass reaching beat 100");
+      check(state[0] == CH_COUNT, "channel 0 is not counting");
+      reg_write(part_addr(0, COUNT_READS), 2);
+      check(retry.cancelled, "bench: COUNT_READS write not seen during the count pass");
+      fb_hold[0] = 0;
+      wait_retry(retry);
+      wait_clear_done(0);
+      check_counts(0, context_of(6, 1), "cancelled update");
+      check_counts(0, context_of(6, 0), "rows cleared by COUNT_READS");
+      reg_check_model(part_addr(0, STATUS));
+      reg_write(part_addr(0, STATUS), 32'h1F);
+
+      // CLEAR of the pass's own context cancels, CLEAR of another context does not
+      preload_counts(0, context_of(6, 0), preload);
+      preload_counts(0, context_of(6, 1), preload);
+      retry = new_retry(0, 6, 1, 2);
+      retry.fb_hold_at = 50;
+      queue_retry(retry);
+      wait_fb_hold(0, 10000, "count pass reaching beat 50");
+      reg_write(part_addr(0, COMMAND), 32'h200 | context_of(6, 1));
+      check(retry.cancelled, "bench: CLEAR not seen during the count pass");
+      fb_hold[0] = 0;
+      wait_retry(retry);
+      wait_command_done(0);
+      check_counts(0, context_of(6, 1), "CLEAR of the counting context");
+      check_counts(0, context_of(6, 0), "context beside a CLEAR");
+      reg_check_model(part_addr(0, STATUS));
+      reg_write(part_addr(0, STATUS), 32'h1F);
+
+      retry = new_retry(0, 6, 1, 2);
+      retry.fb_hold_at = 50;
+      queue_retry(retry);
+      wait_fb_hold(0, 10000, "count pass reaching beat 50");
+      reg_write(part_addr(0, COMMAND), 32'h200 | context_of(6, 0));
+      fb_hold[0] = 0;
+      wait_retry(retry);
+      wait_command_done(0);
+      check(!retry.cancelled, "bench: CLEAR of another context cancelled the pass");
+      check_counts(0, context_of(6, 1), "update beside a CLEAR");
+      check_counts(0, context_of(6, 0), "CLEAR of another context");
+      reg_check_model(part_addr(0, STATUS));
+
+      // recalibration of the reference cases, one command per RECAL_SHIFT
+      set_count_reads(0, 7);
+      for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
+      $readmemh("tests/cases/recal_cases.hex", words);
+      for (int shift = 0; shift < 4; shift++) begin
+        int bin;
+        bin = 0;
+        for (int b = 0; b < 8; b++) begin
+          preload[0][b] = 0;
+          preload[1][b] = 0;
+        end
+        for (int c = 0; c < 64 && bin < 8; c++) begin
+          if (words[4 * c + 2] == shift && words[4 * c + 3] <= 15) begin
+            preload[0][bin] = words[4 * c];
+            preload[1][bin] = words[4 * c + 1];
+            bin++;
+          end
+        end
+        preload_counts(0, 20 + shift, preload);
+        reg_write(part_addr(0, RECAL_SHIFT), shift);
+        reg_write(part_addr(0, COMMAND), 32'h100 | (20 + shift));
+        wait_command_done(0);
+        reg_check_model(part_addr(0, TABLE + 8 * (20 + shift) + 7));
+      end
+
+      // COUNT_READS of 0 stores 7, and COMMAND with both or neither bit does nothing
+      reg_write(part_addr(0, COUNT_READS), 0);
+      wait_clear_done(0);
+      reg_check_model(part_addr(0, COUNT_READS));
+      preload_counts(0, 3, preload);
+      reg_write(part_addr(0, COMMAND), 32'h300 | 3);
+      reg_write(part_addr(0, COMMAND), 32'h000 | 3);
+      tick(100);
+      check_counts(0, 3, "COMMAND with both or neither bit");
+      reg_check_model(part_addr(0, STATUS));
+      check_idle("count_rules");
+    endtask
+
+    // Input errors release the retry at once, with no LLR and no feedback
+
+    static task automatic error_case(int n, int die, int plane_plan [$], int beat_plan [$], string what);
+      Retry retry;
+      logic [31:0] data;
+      retry = new_retry(n, die, n);
+      foreach (plane_plan[i]) retry.add_read(plane_plan[i], beat_plan[i]);
+      retry.scramble = 1;
+      run_retry(retry);
+      if (retry.input_error) check(retry.release_cycle - retry.last_cycle <= 5, $sformatf("%s: released late", what));
+      reg_check_model(part_addr(n, STATUS));
+      reg_check_model(part_addr(n, ERROR_CAUSE));
+      reg_check_model(part_addr(n, PAGE_ADDR));
+      reg_write(part_addr(n, STATUS), 32'h1F);
+      reg_check_model(part_addr(n, STATUS));
+    endtask
+
+    static task automatic errors_channel_0();
+      error_case(0, 1, '{0, 2, 1}, '{512, 512, 512}, "reads out of order");
+      error_case(0, 1, '{0, 1, 3}, '{512, 512, 512}, "gap");
+      error_case(0, 1, '{0, 1}, '{512, 512}, "normal after a gap");
+    endtask
+
+    static task automatic errors_channel_1();
+      error_case(1, 2, '{0, 1, 1}, '{512, 512, 512}, "repeated read");
+      error_case(1, 2, '{0, 1, 2}, '{512, 512, 300}, "short read");
+      error_case(1, 2, '{0, 1}, '{512, 512}, "normal after a short read");
+    endtask
+
+    static task automatic errors_channel_2();
+      error_case(2, 3, '{0, 7}, '{512, 512}, "read index 7");
+      error_case(2, 3, '{0}, '{100}, "no complete plane");
+      error_case(2, 3, '{0, 1, 2}, '{512, 512, 512}, "normal after read index 7");
+    endtask
+
+    static task automatic errors_channel_3();
+      Retry retry;
+      retry = new_retry(3, 4, 3);
+      retry.add_read(0, 512);
+      retry.add_read(1, 200);
+      retry.add_read(2, 512);
+      queue_retry(retry);
+      while (retry.first_cycle < 0) tick();
+      tick(50);
+      send_stray_feedback(3, 6);
+      wait_retry(retry);
+      send_stray_feedback(3, 3);
+      wait_feedback_drained(3);
+      tick(10);
+      reg_check_model(part_addr(3, STATUS));
+      reg_check_model(part_addr(3, ERROR_CAUSE));
+      reg_write(part_addr(3, STATUS), 32'h1F);
+      error_case(3, 4, '{0}, '{512}, "normal after a short read under a complete one");
+      error_case(3, 4, '{0, 0}, '{512, 1}, "one repeated beat");
+    endtask
+
+    static task automatic test_input_errors();
+      fork
+        errors_channel_0();
+        errors_channel_1();
+        errors_channel_2();
+        errors_channel_3();
+      join
+      check_idle("input_errors");
+    endtask
+
+    // RS accumulation and every rebuild case, with both contexts interleaved
+
+    static task automatic restart_case(int ctx, int last_word, int stalls);
+      Stripe stripe;
+      rs_beat_t beat;
+      int stalls_before;
+      stripe = new_stripe(ctx, '{5, 6, 9}, '{9});
+      for (int w = 0; w <= last_word; w++) begin
+        beat.data = random_word();
+        beat.stripe = 1'(ctx);
+        beat.die = 5;
+        beat.first = (w == 0);
+        beat.last = 0;
+        rs_queue.push_back(beat);
+      end
+      queue_stripes(stripe, null);
+      stalls_before = rs_stalls;
+      wait_rs_drained();
+      check(rs_stalls - stalls_before == stalls, $sformatf("restart after word %0d stalled rs_ready %0d cycles, expected %0d",
+                                                    last_word, rs_stalls - stalls_before, stalls));
+      rebuild(ctx, 9, 0, 0, stripe);
+    endtask
+
+    static task automatic wait_irq(logic expected, string what);
+      int waited;
+      waited = 0;
+      while (irq_seen !== expected && waited < 40) begin
+        tick();
+        waited++;
+      end
+      check(irq_seen === expected, $sformatf("irq is %b after %s, expected %b", irq_seen, what, expected));
+    endtask
+
+    static task automatic test_rs_rebuild();
+      Stripe first;
+      Stripe second;
+      Stripe held;
+      rs_beat_t beat;
+      int stalls_before;
+
+      // data + data beside data + P, interleaved beat by beat
+      first = new_stripe(0, '{3, 17, 20, 26}, '{3, 17});
+      second = new_stripe(1, '{1, 9, 12}, '{9, 30});
+      stalls_before = rs_stalls;
+      queue_stripes(first, second);
+      wait_rs_drained();
+      check(rs_stalls == stalls_before, $sformatf("rs_ready dropped %0d times while two stripes interleaved", rs_stalls - stalls_before));
+      tick(4);
+      check_rs_status();
+      clear_rs_status();
+      rebuild(0, 3, 17, 1, first);
+      rebuild(1, 30, 9, 1, second);
+      check_rs_status();
+      clear_rs_status();
+
+      // data + Q and P + Q; a stripe sent to a context under rebuild waits for rb_last
+      first = new_stripe(0, '{0, 14, 29}, '{0, 31});
+      second = new_stripe(1, '{6, 19}, '{30, 31});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      held = new_stripe(0, '{4, 5, 6}, '{5});
+      rb_hold = 1;
+      start_rebuild(0, 0, 31, 1, first);
+      tick(20);
+      check_rs_status(32'h300, 1);
+      queue_stripes(held, null);
+      tick(200);
+      check(rs_queue.size() >= 3 * 256 - 2, $sformatf("%0d beats of a locked context were taken", 3 * 256 - rs_queue.size()));
+      rb_hold = 0;
+      wait_rebuild_done();
+      wait_rs_drained();
+      rebuild(1, 31, 30, 1, second);
+      rebuild(0, 5, 0, 0, held);
+
+      // P alone and Q alone
+      first = new_stripe(0, '{2, 10}, '{30});
+      second = new_stripe(1, '{11, 23}, '{31});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      rebuild(0, 30, 0, 0, first);
+      rebuild(1, 31, 0, 0, second);
+      check_rs_status(0, 1);
+      clear_rs_status();
+
+      // a command written while a rebuild runs waits with its context locked
+      first = new_stripe(0, '{8, 16}, '{16, 31});
+      second = new_stripe(1, '{9, 17}, '{17});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      rb_hold = 1;
+      start_rebuild(0, 16, 31, 1, first);
+      start_rebuild(1, 17, 0, 0, second);
+      tick(10);
+      check_rs_status(32'h700, 1);
+      reg_write(RS_CMD, rs_command(1, 9, 0, 0));
+      model_rs_status[3] = 1;
+      rb_hold = 0;
+      wait_rebuild_done();
+      tick(20);
+      check_rs_status(0, 1);
+      clear_rs_status();
+
+      // restart by rs_first: after an even word the bank is still being written back
+      restart_case(1, 10, 1);
+      restart_case(0, 11, 0);
+      restart_case(0, 254, 1);
+
+      // command errors: a equal to b, and a second command for a context being rebuilt
+      reg_write(RS_CMD, rs_command(0, 4, 4, 1));
+      model_rs_status[3] = 1;
+      tick(300);
+      check_rs_status(0, 1);
+      clear_rs_status();
+      first = new_stripe(1, '{7, 8}, '{8});
+      queue_stripes(null, first);
+      wait_rs_drained();
+      rb_hold = 1;
+      start_rebuild(1, 8, 0, 0, first);
+      reg_write(RS_CMD, rs_command(1, 7, 0, 0));
+      model_rs_status[3] = 1;
+      rb_hold = 0;
+      wait_rebuild_done();
+      tick(300);
+      check_rs_status(0, 1);
+      clear_rs_status();
+
+      // order errors: a die change inside a die, and rs_last on a word other than 255
+      for (int w = 0; w < 256; w++) begin
+        beat.data = random_word();
+        beat.stripe = 0;
+        beat.die = (w < 100) ? 3 : 4;
+        beat.first = (w == 0);
+        beat.last = (w == 255);
+        rs_queue.push_back(beat);
+      end
+      for (int w = 0; w < 10; w++) begin
+        beat.data = random_word();
+        beat.stripe = 1;
+        beat.die = 2;
+        beat.first = (w == 0);
+        beat.last = (w == 9);
+        rs_queue.push_back(beat);
+      end
+      wait_rs_drained();
+      tick(4);
+      check_rs_status(0, 1);
+      clear_rs_status();
+
+      // parity dies moved, so data dies 30 and 31 take g^30 and g^31
+      reg_write(RS_PQ_DIE, 32'h0000_0C04);
+      first = new_stripe(0, '{30, 31, 7}, '{30, 31});
+      second = new_stripe(1, '{0, 31}, '{31, 12});
+      queue_stripes(first, second);
+      wait_rs_drained();
+      rebuild(0, 30, 31, 1, first);
+      rebuild(1, 12, 31, 1, second);
+      reg_write(RS_PQ_DIE, 32'h0000_1F1E);
+      reg_check_model(RS_PQ_DIE);
+
+      // RS interrupt through RS_IRQ_ENABLE and IRQ_ENABLE
+      clear_rs_status();
+      reg_write(RS_IRQ_ENABLE, 32'h4);
+      reg_write(IRQ_ENABLE, 32'h10);
+      wait_irq(0, "enabling with no status set");
+      first = new_stripe(0, '{1}, '{30});
+      queue_stripes(first, null);
+      wait_rs_drained();
+      rebuild(0, 30, 0, 0, first);
+      wait_irq(1, "REBUILD_DONE with its enable set");
+      reg_check_model(IRQ_STATUS);
+      reg_write(RS_STATUS, 32'h4);
+      wait_irq(0, "clearing REBUILD_DONE");
+      reg_check_model(IRQ_STATUS);
+      check_rs_status(0, 1);
+      check_idle("rs_rebuild");
+    endtask
+
+    // Register map, reset values, access types, interrupts and responses
+
+    static task automatic rw_check(logic [31:0] addr);
+      logic [31:0] value;
+      reg_write(addr, 32'hFFFF_FFFF);
+      reg_check_model(addr);
+      reg_write(addr, 32'h0);
+      reg_check_model(addr);
+      value = $urandom();
+      reg_write(addr, value);
+      reg_check_model(addr);
+    endtask
+
+    static task automatic set_all_status_bits(int n);
+      Retry retry;
+      retry = new_retry(n, 0, 0);
+      retry.add_read(0, 1);
+      run_retry(retry);
+      send_stray_feedback(n, 2);
+      wait_feedback_drained(n);
+      reg_write(part_addr(n, COMMAND), 32'h200);
+      wait_command_done(n);
+      reg_write(part_addr(n, COMMAND), 32'h200);
+      set_count_reads(n, 1);
+      retry = new_retry(n, 1, 1, 1);
+      retry.fb_hold_at = 10;
+      ensure_table(retry);
+      queue_retry(retry);
+      wait_fb_hold(n, 5000, "count pass reaching beat 10");
+      reg_write(part_addr(n, COUNT_READS), 1);
+      fb_hold[n] = 0;
+      wait_retry(retry);
+      wait_clear_done(n);
+      tick(20);
+      check(model_status[n] == 5'h1F, "bench: not every STATUS bit was set");
+      reg_check_model(part_addr(n, STATUS));
+    endtask
+
+    static task automatic test_registers();
+      logic [31:0] data;
+      logic [31:0] value;
+      AxiRequest write_request;
+      AxiRequest read_request;
+      logic [31:0] unlisted [$];
+      int entry;
+
+      // reset values
+      check_block_registers();
+      for (int n = 0; n < 4; n++) begin
+        reg_check(part_addr(n, CAPABILITY), 32'h10, 32'hFFFF_FFFF, "CAPABILITY");
+        check_partition_registers(n);
+        check_counts(n, $urandom_range(31), "after reset");
+      end
+
+      // read/write fields, with unlisted bits reading 0
+      rw_check(IRQ_ENABLE);
+      rw_check(RS_IRQ_ENABLE);
+      rw_check(RS_PQ_DIE);
+      reg_write(RS_PQ_DIE, 32'h0000_1F1E);
+      for (int n = 0; n < 4; n++) begin
+        rw_check(part_addr(n, RECAL_SHIFT));
+        rw_check(part_addr(n, PART_IRQ_ENABLE));
+      end
+      for (int n = 0; n < 4; n++) begin
+        set_count_reads(n, 32'hFFFF_FFF8);
+        reg_check_model(part_addr(n, COUNT_READS));
+        set_count_reads(n, 5);
+        reg_check_model(part_addr(n, COUNT_READS));
+        set_count_reads(n, 0);
+        reg_check_model(part_addr(n, COUNT_READS));
+        set_count_reads(n, 32'hFFFF_FFFA);
+        reg_check_model(part_addr(n, COUNT_READS));
+        set_count_reads(n, 7);
+      end
+
+      // read-only registers keep their value
+      reg_write(BLOCK_ID, 32'h0);
+      reg_check_model(BLOCK_ID);
+      reg_write(IRQ_STATUS, 32'h1F);
+      reg_check_model(IRQ_STATUS);
+      for (int n = 0; n < 4; n++) begin
+        reg_write(part_addr(n, CAPABILITY), 32'h0);
+        reg_check_model(part_addr(n, CAPABILITY));
+        reg_write(part_addr(n, ERROR_CAUSE), 32'hFFFF_FFFF);
+        reg_check_model(part_addr(n, ERROR_CAUSE));
+        reg_write(part_addr(n, PAGE_ADDR), 32'hFFFF_FFFF);
+        reg_check_model(part_addr(n, PAGE_ADDR));
+        reg_check_model(part_addr(n, COMMAND));
+      end
+      reg_check_model(RS_CMD);
+
+      // address bits 1:0 are ignored
+      reg_write(part_addr(1, RECAL_SHIFT) + 3, 32'h2);
+      reg_check_model(part_addr(1, RECAL_SHIFT) + 1);
+      reg_write(IRQ_ENABLE + 2, 32'h0A);
+      reg_check_model(IRQ_ENABLE + 3);
+      reg_check_model(BLOCK_ID + 2);
+      reg_write(IRQ_ENABLE, 32'h0);
+
+      // table and count windows
+      for (int i = 0; i < 256; i++) reg_write(part_addr(0, TABLE + i), $urandom());
+      for (int i = 0; i < 256; i++) reg_check_model(part_addr(0, TABLE + i));
+      for (int n = 1; n < 4; n++)
+        for (int i = 0; i < 16; i++) begin
+          entry = $urandom_range(255);
+          reg_write(part_addr(n, TABLE + entry), $urandom());
+          reg_check_model(part_addr(n, TABLE + entry));
+        end
+      for (int n = 0; n < 4; n++)
+        for (int i = 0; i < (n == 0 ? 64 : 16); i++) begin
+          entry = $urandom_range(511);
+          reg_write(part_addr(n, COUNT + entry), $urandom());
+          reg_check_model(part_addr(n, COUNT + entry));
+        end
+      reg_write(part_addr(0, COUNT + 511), 32'hFFFF_FFFF);
+      reg_check_model(part_addr(0, COUNT + 511));
+
+      // STATUS bits one at a time through the partition and block enables
+      set_all_status_bits(1);
+      for (int k = 0; k < 5; k++) begin
+        reg_write(part_addr(1, PART_IRQ_ENABLE), 1 << k);
+        reg_check_model(IRQ_STATUS);
+        wait_irq(0, "a partition enable with the block enable clear");
+        reg_write(IRQ_ENABLE, 32'h2);
+        wait_irq(1, $sformatf("STATUS bit %0d enabled at both levels", k));
+        reg_write(IRQ_ENABLE, 32'h1D);
+        wait_irq(0, "clearing the block enable of partition 1");
+        reg_write(IRQ_ENABLE, 32'h2);
+        wait_irq(1, "setting the block enable again");
+        reg_write(part_addr(1, STATUS), 1 << k);
+        reg_check_model(part_addr(1, STATUS));
+        reg_check_model(IRQ_STATUS);
+        wait_irq(0, $sformatf("clearing STATUS bit %0d", k));
+        reg_write(IRQ_ENABLE, 32'h0);
+      end
+      reg_write(part_addr(1, PART_IRQ_ENABLE), 0);
+      set_all_status_bits(2);
+      reg_write(part_addr(2, STATUS), 32'h0);
+      reg_check_model(part_addr(2, STATUS));
+      reg_write(part_addr(2, STATUS), 32'h0000_FF0A);
+      reg_check_model(part_addr(2, STATUS));
+      reg_write(part_addr(2, STATUS), 32'h1F);
+      reg_check_model(part_addr(2, STATUS));
+
+      // RS_STATUS bits
+      queue_stripes(new_stripe(0, '{3}, '{}), null);
+      wait_rs_drained();
+      rebuild(0, 30, 0, 0);
+      reg_write(RS_CMD, rs_command(0, 9, 9, 1));
+      model_rs_status[3] = 1;
+      for (int w = 0; w < 12; w++) begin
+        rs_beat_t beat;
+        beat.data = random_word();
+        beat.stripe = 1'(w / 6);
+        beat.die = 2;
+        beat.first = (w % 6 == 0);
+        beat.last = (w % 6 == 5);
+        rs_queue.push_back(beat);
+      end
+      wait_rs_drained();
+      tick(4);
+      check(model_rs_status == 6'h3F, "bench: not every RS_STATUS bit was set");
+      check_rs_status(0, 1);
+      reg_write(IRQ_ENABLE, 32'h10);
+      for (int k = 0; k < 6; k++) begin
+        reg_write(RS_IRQ_ENABLE, 1 << k);
+        wait_irq(1, $sformatf("RS_STATUS bit %0d enabled", k));
+        reg_check_model(IRQ_STATUS);
+        reg_write(RS_STATUS, 1 << k);
+        wait_irq(0, $sformatf("clearing RS_STATUS bit %0d", k));
+        check_rs_status(0, 1);
+      end
+      reg_write(IRQ_ENABLE, 32'h0);
+      reg_write(RS_IRQ_ENABLE, 32'h0);
+
+      // responses: SLVERR for a partial write, DECERR outside the map
+      reg_write(part_addr(0, RECAL_SHIFT), 32'h0, SLVERR, 4'b0111);
+      reg_check_model(part_addr(0, RECAL_SHIFT));
+      reg_write(IRQ_ENABLE, 32'h1F, SLVERR, 4'b0001);
+      reg_check_model(IRQ_ENABLE);
+      reg_write(part_addr(2, TABLE + 5), 32'h1234_5678, SLVERR, 4'b1110);
+      reg_write(part_addr(3, COUNT + 9), 32'h1234_5678, SLVERR, 4'b0000);
+      reg_check_model(part_addr(3, COUNT + 9));
+      unlisted = '{32'h5000, 32'h5004, 32'h7FFC, 32'h1_0000, 32'h8000_0000, 32'hFFFF_FFFC, 32'h00C, 32'h020, 32'h800, 32'hFFC,
+                   part_addr(0, 8), part_addr(1, 32'h80), part_addr(3, 32'hFF)};
+      foreach (unlisted[i]) begin
+        reg_read(unlisted[i], data, DECERR);
+        check(data == 0, $sformatf("DECERR read of %h returned %h", unlisted[i], data));
+        reg_write(unlisted[i], 32'hFFFF_FFFF, DECERR);
+      end
+      check_block_registers();
+      for (int n = 0; n < 4; n++) check_partition_registers(n);
+
+      // a write and a read waiting together: the write is served first
+      for (int n = 0; n < 4; n++) begin
+        value = (n + 1) % 4;
+        write_request = axi_write_start(part_addr(n, RECAL_SHIFT), value);
+        read_request = axi_read_start(part_addr(n, RECAL_SHIFT));
+        axi_wait(write_request);
+        axi_wait(read_request);
+        check(read_request.rdata == value && write_request.response_cycle < read_request.response_cycle,
+              $sformatf("read waiting beside a write returned %h at cycle %0d, write answered at %0d", read_request.rdata,
+                        read_request.response_cycle, write_request.response_cycle));
+      end
+      write_request = axi_write_start(IRQ_ENABLE, 32'h15);
+      read_request = axi_read_start(IRQ_ENABLE);
+      axi_wait(write_request);
+      axi_wait(read_request);
+      check(read_request.rdata == 32'h15, $sformatf("IRQ_ENABLE read beside its write returned %h", read_request.rdata));
+      check_idle("registers");
+    endtask
+
+    // One run and its verdict
+
+    static task automatic run(string name);
+      check_reference_cases();
+      power_up();
+      read_capability();
+      case (name)
+        "workload": test_workload();
+        "reset_core": test_reset_core();
+        "reset_axi": test_reset_axi();
+        "reset_both": test_reset_both();
+        "backpressure": test_backpressure();
+        "count_rules": test_count_rules();
+        "input_errors": test_input_errors();
+        "rs_rebuild": test_rs_rebuild();
+        "registers": test_registers();
+        default: error($sformatf("unknown test %s", name));
+      endcase
+      finish_run();
+    endtask
+
+    static task automatic finish_run();
+      tick(20);
+      $display("%s: %0d LLR beats, %0d rebuilt words, %0d count passes and %0d register accesses checked in %0d cycles",
+               test_name, llr_checked, rb_checked, count_passes, axi_answered, cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL: %0d errors in %s", errors, test_name);
+      $finish;
+    endtask
+
+  endclass
+
+endpackage
