@@ -10,6 +10,8 @@ set clock_period 888.8
 set vts {LVT SLVT}
 set srams {fakeram7_128x64}
 set blackboxes {llr_part}
+# The hardened partition has one build, so its instances carry no parameters.
+set blackbox_parameters {llr_part {COUNT_LANES}}
 # The partition's SRAMs are only read, so that its RTL elaborates.
 set inner_srams {fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
 set dont_use $platform_dont_use

@@ -55,6 +55,12 @@ opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$tag H -locell TIELOx1_ASAP7_75t_$tag L
 insbuf -buf BUFx2_ASAP7_75t_$tag A Y
 
+if {[info exists blackbox_parameters]} {
+    dict for {module names} $blackbox_parameters {
+        foreach name $names { setparam -unset $name t:$module }
+    }
+}
+
 # reports
 tee -o $out/synth_check.txt check
 tee -o $out/synth_stat.txt stat {*}$lib_args
