@@ -18,6 +18,36 @@ sdc = ["constraints/peniche_llr.func.sdc"]
 name = "shift"
 sdc = ["constraints/peniche_llr.shift.sdc"]
 
+# Scan ports in func: scan_en is 0 there but SI keeps its setup check, so the
+# chains' first and last stages are timed as core ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "aclk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "aresetn"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[macro]]
 name = "llr_part"
 lef = "build/llr_part/views/llr_part.lef"
