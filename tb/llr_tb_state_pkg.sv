@@ -233,8 +233,7 @@ package llr_tb_state_pkg;
     return (to - first) / 2 + 1;
   endfunction
 
-  // Cycle engine. Bench sources and sinks change a quarter period after each clk edge and are
-  // sampled an eighth of a period before the next edge, so zero-delay netlists see no race.
+  // Engine helpers
 
   bit llr_reported [4];
   bit rb_reported = 0;
@@ -546,8 +545,6 @@ package llr_tb_state_pkg;
     value[4] = |(model_rs_status & model_rs_irq_enable);
     return value;
   endfunction
-
-  // Retries
 
   int retry_serial = 0;
 

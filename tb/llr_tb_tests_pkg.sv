@@ -649,8 +649,10 @@ package llr_tb_tests_pkg;
       first_access = axi_write_start(part_addr(1, RECAL_SHIFT), 2);
 
       axi_wait(first_access);
+      $display("write presented in the cycle rst_n rose (%0d) was taken on edge %0d", core_rise, first_access.address_cycle);
       check(first_access.resp == OKAY, "access in the first cycle after rst_n not answered OKAY");
       axi_wait(in_flight);
+      $display("read taken before rst_n fell answered %b in cycle %0d", in_flight.resp, in_flight.response_cycle);
       check(in_flight.resp == SLVERR || in_flight.response_cycle < core_fall + 6,
             $sformatf("read in flight when rst_n fell answered %b", in_flight.resp));
       wait_core_ready();
@@ -715,6 +717,7 @@ package llr_tb_tests_pkg;
       axi_reset_end();
       first_access = axi_read_start(part_addr(0, RECAL_SHIFT));
       axi_wait(first_access);
+      $display("read presented in the cycle aresetn rose (%0d) was taken on edge %0d", axi_rise, first_access.address_cycle);
       check(first_access.resp == OKAY && first_access.rdata == 3,
             $sformatf("access in the first cycle after aresetn: %b %h, expected OKAY and RECAL_SHIFT 3", first_access.resp,
                       first_access.rdata));
@@ -777,10 +780,15 @@ package llr_tb_tests_pkg;
       logic [31:0] data;
       int span;
       int value;
+      string outcomes;
+      string reset_name;
+      string access;
+      reset_name = core ? "rst_n" : "aresetn";
+      access = write ? "write" : "read";
+      outcomes = "";
       request = write ? axi_write_start(part_addr(0, RECAL_SHIFT), 3) : axi_read_start(part_addr(0, RECAL_SHIFT));
       axi_wait(request);
       span = request.response_cycle - request.issue_cycle + 2;
-      $display("%s sweep over a %0d-cycle register %s", core ? "rst_n" : "aresetn", span - 2, write ? "write" : "read");
       for (int offset = 0; offset <= span; offset++) begin
         tick_to_aclk();
         value = (offset % 2 == 0) ? 2 : 3;
@@ -808,10 +816,15 @@ package llr_tb_tests_pkg;
             model_recal_shift[0] = data[1:0];
           end
         end
+        if (request.aborted) outcomes = {outcomes, " dropped"};
+        else if (request.resp == SLVERR) outcomes = {outcomes, " SLVERR"};
+        else if (request.address_cycle > (core ? core_rise : axi_rise)) outcomes = {outcomes, " held"};
+        else outcomes = {outcomes, " OKAY"};
         reg_check_model(part_addr(0, RECAL_SHIFT));
         reg_write(part_addr(0, RECAL_SHIFT), offset % 4);
         reg_check_model(part_addr(0, RECAL_SHIFT));
       end
+      $display("%s from 0 to %0d cycles into a %0d-cycle register %s:%s", reset_name, span, span - 2, access, outcomes);
       if (core) wait_core_ready();
     endtask
 
@@ -927,125 +940,149 @@ package llr_tb_tests_pkg;
     // Count pass rules: release without a pass, clearing, halving, cancelled updates and recalibration
 
     static task automatic test_count_rules();
+      fork
+        count_rules_partition(0);
+        count_rules_partition(1);
+        count_rules_partition(2);
+        count_rules_partition(3);
+      join
+      check_idle("count_rules");
+    endtask
+
+    static task automatic count_rules_partition(int n);
       Retry retry;
-      Retry again;
       logic [31:0] preload [2][8];
       logic [31:0] data;
       int unsigned expected [2][8];
       logic [31:0] words [0:1023];
       int ctx;
+      int other;
+      string where;
+      where = $sformatf("partition %0d", n);
 
       // first recalibration after reset, from cleared rows
-      retry = new_retry(0, 2, 1, 7);
+      retry = new_retry(n, 2, 1, 7);
       ctx = context_of(retry.die, retry.page_type);
-      check_counts(0, ctx, "after reset");
+      check_counts(n, ctx, "after reset");
       run_retry(retry);
-      check(retry.count_pass, "seven-read retry with COUNT_READS 7 ran no count pass");
-      check_counts(0, ctx, "first count pass");
-      reg_write(part_addr(0, COMMAND), 32'h100 | ctx);
-      wait_command_done(0);
-      reg_check_model(part_addr(0, TABLE + table_index(retry.die, retry.page_type, 7)));
-      again = new_retry(0, 2, 1, 7);
-      run_retry(again);
+      check(retry.count_pass, {where, ": seven-read retry with COUNT_READS 7 ran no count pass"});
+      check_counts(n, ctx, "first count pass");
+      reg_write(part_addr(n, COMMAND), 32'h100 | ctx);
+      wait_command_done(n);
+      reg_check_model(part_addr(n, TABLE + table_index(retry.die, retry.page_type, 7)));
+      retry = new_retry(n, 2, 1, 7);
+      run_retry(retry);
 
       // a short successful retry releases at fb_last and the next one runs
-      retry = new_retry(0, 2, 1, 3);
+      retry = new_retry(n, 2, 1, 3);
       run_retry(retry);
-      check(!retry.count_pass, "three-read retry ran a count pass with COUNT_READS 7");
-      retry = new_retry(0, 2, 1, 1);
+      check(!retry.count_pass, {where, ": three-read retry ran a count pass with COUNT_READS 7"});
+      retry = new_retry(n, 2, 1, 1);
       run_retry(retry);
-      check_counts(0, ctx, "after retries without a count pass");
+      check_counts(n, ctx, "after retries without a count pass");
 
       // another COUNT_READS: seven reads release at fb_last, five reads count
-      reg_write(part_addr(0, COUNT_READS), 5);
-      reg_read(part_addr(0, STATUS), data);
-      check(data[13], "STATUS clear busy not set right after a COUNT_READS write");
-      wait_clear_done(0);
-      check_counts(0, ctx, "after a COUNT_READS write");
-      retry = new_retry(0, 2, 1, 7);
+      set_count_reads(n, 5);
+      check_counts(n, ctx, "after a COUNT_READS write");
+      retry = new_retry(n, 2, 1, 7);
       run_retry(retry);
-      check(!retry.count_pass, "seven-read retry ran a count pass with COUNT_READS 5");
-      retry = new_retry(0, 2, 1, 1);
+      check(!retry.count_pass, {where, ": seven-read retry ran a count pass with COUNT_READS 5"});
+      retry = new_retry(n, 2, 1, 1);
       run_retry(retry);
-      retry = new_retry(0, 2, 1, 5);
+      retry = new_retry(n, 2, 1, 5);
       run_retry(retry);
-      check(retry.count_pass, "five-read retry with COUNT_READS 5 ran no count pass");
-      check_counts(0, ctx, "five-read count pass");
-      reg_write(part_addr(0, RECAL_SHIFT), 2);
-      reg_write(part_addr(0, COMMAND), 32'h100 | ctx);
-      wait_command_done(0);
-      reg_check_model(part_addr(0, TABLE + table_index(retry.die, retry.page_type, 5)));
+      check(retry.count_pass, {where, ": five-read retry with COUNT_READS 5 ran no count pass"});
+      check_counts(n, ctx, "five-read count pass");
+      reg_write(part_addr(n, RECAL_SHIFT), 2);
+      reg_write(part_addr(n, COMMAND), 32'h100 | ctx);
+      wait_command_done(n);
+      reg_check_model(part_addr(n, TABLE + table_index(retry.die, retry.page_type, 5)));
 
-      // halving: first update lands exactly below 2^31, the second crosses it
-      set_count_reads(0, 1);
-      retry = new_retry(0, 5, 2, 1);
+      // halving: the first update lands exactly below 2^31, the second crosses it
+      set_count_reads(n, 1);
+      retry = new_retry(n, 5, 2, 1);
       ctx = context_of(retry.die, retry.page_type);
       codeword_counts(retry, expected);
       for (int t = 0; t < 2; t++)
         for (int b = 0; b < 8; b++) preload[t][b] = (b < 2) ? 32'h4000_0000 + $urandom_range(100000) : 0;
       preload[1][1] = 32'h8000_0000 - 1 - expected[1][1];
-      preload_counts(0, ctx, preload);
+      preload_counts(n, ctx, preload);
       run_retry(retry);
-      check_counts(0, ctx, "update just below 2^31");
-      check(model_count[0][2 * ctx + 1][1] == 32'h7FFF_FFFF, "bench: halving case does not reach 2^31 - 1");
-      retry = new_retry(0, 5, 2, 1);
+      check_counts(n, ctx, "update just below 2^31");
+      check(model_count[n][2 * ctx + 1][1] == 32'h7FFF_FFFF, "bench: halving case does not reach 2^31 - 1");
+      retry = new_retry(n, 5, 2, 1);
       run_retry(retry);
-      check_counts(0, ctx, "update crossing 2^31");
-      check(model_count[0][2 * ctx + 1][1] < 32'h4800_0000, "bench: halving case did not halve");
+      check_counts(n, ctx, "update crossing 2^31");
+      check(model_count[n][2 * ctx + 1][1] < 32'h4800_0000, "bench: halving case did not halve");
+
+      // counters written above 2^31 are halved by the next update, whose sum passes 2^32
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) preload[t][b] = (b < 2) ? 32'hFFFF_0000 + $urandom_range(4000) : $urandom_range(1000);
+      preload_counts(n, ctx, preload);
+      retry = new_retry(n, 5, 2, 1);
+      run_retry(retry);
+      check_counts(n, ctx, "update of counters above 2^31");
 
       // COUNT_READS write during a count pass cancels the update and clears every row
-      set_count_reads(0, 2);
+      set_count_reads(n, 2);
       for (int t = 0; t < 2; t++)
         for (int b = 0; b < 8; b++) preload[t][b] = $urandom_range(1000000);
-      preload_counts(0, context_of(6, 0), preload);
-      retry = new_retry(0, 6, 1, 2);
+      preload_counts(n, context_of(6, 0), preload);
+      retry = new_retry(n, 6, 1, 2);
       retry.fb_hold_at = 100;
       ensure_table(retry);
       queue_retry(retry);
-      wait_fb_hold(0, 10000, "count pass reaching beat 100");
-      check(state[0] == CH_COUNT, "channel 0 is not counting");
-      reg_write(part_addr(0, COUNT_READS), 2);
+      wait_fb_hold(n, 10000, "count pass reaching beat 100");
+      check(state[n] == CH_COUNT, {where, " is not counting"});
+      reg_write(part_addr(n, COUNT_READS), 2);
       check(retry.cancelled, "bench: COUNT_READS write not seen during the count pass");
-      fb_hold[0] = 0;
+      fb_hold[n] = 0;
       wait_retry(retry);
-      wait_clear_done(0);
-      check_counts(0, context_of(6, 1), "cancelled update");
-      check_counts(0, context_of(6, 0), "rows cleared by COUNT_READS");
-      reg_check_model(part_addr(0, STATUS));
-      reg_write(part_addr(0, STATUS), 32'h1F);
+      wait_clear_done(n);
+      check_counts(n, context_of(6, 1), "cancelled update");
+      check_counts(n, context_of(6, 0), "rows cleared by COUNT_READS");
+      reg_check_model(part_addr(n, STATUS));
+      reg_write(part_addr(n, STATUS), 32'h1F);
 
-      // CLEAR of the pass's own context cancels, CLEAR of another context does not
-      preload_counts(0, context_of(6, 0), preload);
-      preload_counts(0, context_of(6, 1), preload);
-      retry = new_retry(0, 6, 1, 2);
+      // CLEAR of the pass's own context cancels the update
+      preload_counts(n, context_of(6, 0), preload);
+      preload_counts(n, context_of(6, 1), preload);
+      retry = new_retry(n, 6, 1, 2);
       retry.fb_hold_at = 50;
       queue_retry(retry);
-      wait_fb_hold(0, 10000, "count pass reaching beat 50");
-      reg_write(part_addr(0, COMMAND), 32'h200 | context_of(6, 1));
+      wait_fb_hold(n, 10000, "count pass reaching beat 50");
+      reg_write(part_addr(n, COMMAND), 32'h200 | context_of(6, 1));
       check(retry.cancelled, "bench: CLEAR not seen during the count pass");
-      fb_hold[0] = 0;
+      fb_hold[n] = 0;
       wait_retry(retry);
-      wait_command_done(0);
-      check_counts(0, context_of(6, 1), "CLEAR of the counting context");
-      check_counts(0, context_of(6, 0), "context beside a CLEAR");
-      reg_check_model(part_addr(0, STATUS));
-      reg_write(part_addr(0, STATUS), 32'h1F);
+      wait_command_done(n);
+      check_counts(n, context_of(6, 1), "CLEAR of the counting context");
+      check_counts(n, context_of(6, 0), "context beside a CLEAR");
+      reg_check_model(part_addr(n, STATUS));
+      reg_write(part_addr(n, STATUS), 32'h1F);
 
-      retry = new_retry(0, 6, 1, 2);
+      // CLEARs of contexts one bit away do not cancel it, and a counter written during the pass is added to
+      ctx = context_of(6, 1);
+      for (int k = 0; k < 5; k++) preload_counts(n, ctx ^ (1 << k), preload);
+      retry = new_retry(n, 6, 1, 2);
       retry.fb_hold_at = 50;
       queue_retry(retry);
-      wait_fb_hold(0, 10000, "count pass reaching beat 50");
-      reg_write(part_addr(0, COMMAND), 32'h200 | context_of(6, 0));
-      fb_hold[0] = 0;
+      wait_fb_hold(n, 10000, "count pass reaching beat 50");
+      for (int k = 0; k < 5; k++) begin
+        reg_write(part_addr(n, COMMAND), 32'h200 | (ctx ^ (1 << k)));
+        wait_command_done(n);
+      end
+      reg_write(part_addr(n, COUNT + 16 * ctx + 3), 32'h0012_3456);
+      reg_check_model(part_addr(n, COUNT + 16 * ctx + 3));
+      fb_hold[n] = 0;
       wait_retry(retry);
-      wait_command_done(0);
       check(!retry.cancelled, "bench: CLEAR of another context cancelled the pass");
-      check_counts(0, context_of(6, 1), "update beside a CLEAR");
-      check_counts(0, context_of(6, 0), "CLEAR of another context");
-      reg_check_model(part_addr(0, STATUS));
+      check_counts(n, ctx, "update beside CLEARs and a counter write");
+      for (int k = 0; k < 5; k++) check_counts(n, ctx ^ (1 << k), "CLEAR of another context");
+      reg_check_model(part_addr(n, STATUS));
 
       // recalibration of the reference cases, one command per RECAL_SHIFT
-      set_count_reads(0, 7);
+      set_count_reads(n, 7);
       for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
       $readmemh("tests/cases/recal_cases.hex", words);
       for (int shift = 0; shift < 4; shift++) begin
@@ -1062,31 +1099,44 @@ package llr_tb_tests_pkg;
             bin++;
           end
         end
-        preload_counts(0, 20 + shift, preload);
-        reg_write(part_addr(0, RECAL_SHIFT), shift);
-        reg_write(part_addr(0, COMMAND), 32'h100 | (20 + shift));
-        wait_command_done(0);
-        reg_check_model(part_addr(0, TABLE + 8 * (20 + shift) + 7));
+        other = 20 + (shift + n) % 4;
+        preload_counts(n, other, preload);
+        reg_write(part_addr(n, RECAL_SHIFT), shift);
+        reg_write(part_addr(n, COMMAND), 32'h100 | other);
+        wait_command_done(n);
+        reg_check_model(part_addr(n, TABLE + 8 * other + 7));
+      end
+
+      // random counts at every shift, including zero on one side
+      for (int shift = 0; shift < 4; shift++) begin
+        for (int b = 0; b < 8; b++) begin
+          preload[0][b] = $urandom() >> $urandom_range(31);
+          preload[1][b] = (b == shift) ? 0 : $urandom() >> $urandom_range(31);
+        end
+        other = 24 + shift;
+        preload_counts(n, other, preload);
+        reg_write(part_addr(n, RECAL_SHIFT), shift);
+        reg_write(part_addr(n, COMMAND), 32'h100 | other);
+        wait_command_done(n);
+        reg_check_model(part_addr(n, TABLE + 8 * other + 7));
       end
 
       // COUNT_READS of 0 stores 7, and COMMAND with both or neither bit does nothing
-      reg_write(part_addr(0, COUNT_READS), 0);
-      wait_clear_done(0);
-      reg_check_model(part_addr(0, COUNT_READS));
-      preload_counts(0, 3, preload);
-      reg_write(part_addr(0, COMMAND), 32'h300 | 3);
-      reg_write(part_addr(0, COMMAND), 32'h000 | 3);
+      reg_write(part_addr(n, COUNT_READS), 0);
+      wait_clear_done(n);
+      reg_check_model(part_addr(n, COUNT_READS));
+      preload_counts(n, 3, preload);
+      reg_write(part_addr(n, COMMAND), 32'h300 | 3);
+      reg_write(part_addr(n, COMMAND), 32'h000 | 3);
       tick(100);
-      check_counts(0, 3, "COMMAND with both or neither bit");
-      reg_check_model(part_addr(0, STATUS));
-      check_idle("count_rules");
+      check_counts(n, 3, "COMMAND with both or neither bit");
+      reg_check_model(part_addr(n, STATUS));
     endtask
 
     // Input errors release the retry at once, with no LLR and no feedback
 
     static task automatic error_case(int n, int die, int plane_plan [$], int beat_plan [$], string what);
       Retry retry;
-      logic [31:0] data;
       retry = new_retry(n, die, n);
       foreach (plane_plan[i]) retry.add_read(plane_plan[i], beat_plan[i]);
       retry.scramble = 1;
@@ -1099,51 +1149,48 @@ package llr_tb_tests_pkg;
       reg_check_model(part_addr(n, STATUS));
     endtask
 
-    static task automatic errors_channel_0();
-      error_case(0, 1, '{0, 2, 1}, '{512, 512, 512}, "reads out of order");
-      error_case(0, 1, '{0, 1, 3}, '{512, 512, 512}, "gap");
-      error_case(0, 1, '{0, 1}, '{512, 512}, "normal after a gap");
-    endtask
-
-    static task automatic errors_channel_1();
-      error_case(1, 2, '{0, 1, 1}, '{512, 512, 512}, "repeated read");
-      error_case(1, 2, '{0, 1, 2}, '{512, 512, 300}, "short read");
-      error_case(1, 2, '{0, 1}, '{512, 512}, "normal after a short read");
-    endtask
-
-    static task automatic errors_channel_2();
-      error_case(2, 3, '{0, 7}, '{512, 512}, "read index 7");
-      error_case(2, 3, '{0}, '{100}, "no complete plane");
-      error_case(2, 3, '{0, 1, 2}, '{512, 512, 512}, "normal after read index 7");
-    endtask
-
-    static task automatic errors_channel_3();
+    static task automatic stray_case(int n);
       Retry retry;
-      retry = new_retry(3, 4, 3);
+      retry = new_retry(n, 4, 3);
       retry.add_read(0, 512);
       retry.add_read(1, 200);
       retry.add_read(2, 512);
       queue_retry(retry);
       while (retry.first_cycle < 0) tick();
       tick(50);
-      send_stray_feedback(3, 6);
+      send_stray_feedback(n, 6);
       wait_retry(retry);
-      send_stray_feedback(3, 3);
-      wait_feedback_drained(3);
+      send_stray_feedback(n, 3);
+      wait_feedback_drained(n);
       tick(10);
-      reg_check_model(part_addr(3, STATUS));
-      reg_check_model(part_addr(3, ERROR_CAUSE));
-      reg_write(part_addr(3, STATUS), 32'h1F);
-      error_case(3, 4, '{0}, '{512}, "normal after a short read under a complete one");
-      error_case(3, 4, '{0, 0}, '{512, 1}, "one repeated beat");
+      reg_check_model(part_addr(n, STATUS));
+      reg_check_model(part_addr(n, ERROR_CAUSE));
+      reg_write(part_addr(n, STATUS), 32'h1F);
+    endtask
+
+    // Every channel runs every case, each starting at a different one
+    static task automatic input_errors_partition(int n);
+      for (int k = 0; k < 8; k++) begin
+        case ((k + 2 * n) % 8)
+          0: error_case(n, 1, '{0, 2, 1}, '{512, 512, 512}, "reads out of order");
+          1: error_case(n, 1, '{0, 1, 3}, '{512, 512, 512}, "gap");
+          2: error_case(n, 2, '{0, 1, 1}, '{512, 512, 512}, "repeated read");
+          3: error_case(n, 2, '{0, 1, 2}, '{512, 512, 300}, "short read");
+          4: error_case(n, 3, '{0, 7}, '{512, 512}, "read index 7");
+          5: error_case(n, 3, '{0}, '{100}, "no complete plane");
+          6: stray_case(n);
+          default: error_case(n, 4, '{0, 0}, '{512, 1}, "one repeated beat");
+        endcase
+        error_case(n, 5, '{0, 1}, '{512, 512}, "normal retry after an input error");
+      end
     endtask
 
     static task automatic test_input_errors();
       fork
-        errors_channel_0();
-        errors_channel_1();
-        errors_channel_2();
-        errors_channel_3();
+        input_errors_partition(0);
+        input_errors_partition(1);
+        input_errors_partition(2);
+        input_errors_partition(3);
       join
       check_idle("input_errors");
     endtask
@@ -1201,6 +1248,21 @@ package llr_tb_tests_pkg;
       rebuild(0, 3, 17, 1, first);
       rebuild(1, 30, 9, 1, second);
       check_rs_status();
+      clear_rs_status();
+
+      // a rebuild of one context while the other accumulates
+      for (int ctx = 0; ctx < 2; ctx++) begin
+        first = new_stripe(ctx, '{2, 6, 13, 21}, '{6, 21});
+        second = new_stripe(1 - ctx, '{4, 15}, '{15});
+        queue_stripes(second, null);
+        wait_rs_drained();
+        queue_stripes(first, null);
+        tick(30);
+        start_rebuild(1 - ctx, 15, 0, 0, second);
+        wait_rs_drained();
+        wait_rebuild_done();
+        rebuild(ctx, 21, 6, 1, first);
+      end
       clear_rs_status();
 
       // data + Q and P + Q; a stripe sent to a context under rebuild waits for rb_last
@@ -1389,7 +1451,10 @@ package llr_tb_tests_pkg;
         rw_check(part_addr(n, PART_IRQ_ENABLE));
       end
       for (int n = 0; n < 4; n++) begin
-        set_count_reads(n, 32'hFFFF_FFF8);
+        reg_write(part_addr(n, COUNT_READS), 32'hFFFF_FFF8);
+        reg_read(part_addr(n, STATUS), data);
+        check(data[13], $sformatf("partition %0d STATUS clear busy not set right after a COUNT_READS write", n));
+        wait_clear_done(n);
         reg_check_model(part_addr(n, COUNT_READS));
         set_count_reads(n, 5);
         reg_check_model(part_addr(n, COUNT_READS));
@@ -1537,6 +1602,140 @@ package llr_tb_tests_pkg;
       check_idle("registers");
     endtask
 
+    // Random traffic on every interface, with input errors, stray feedback and resets
+
+    static function automatic Retry random_retry(int n);
+      Retry retry;
+      int reads;
+      retry = new_retry(n, $urandom_range(6), $urandom_range(3));
+      reads = $urandom_range(1) ? model_count_reads[n] : $urandom_range(7, 1);
+      case ($urandom_range(9))
+        0: begin
+          retry.add_reads(reads);
+          retry.add_read($urandom_range(reads - 1));
+        end
+        1: begin
+          retry.add_reads(reads);
+          retry.add_read(reads, $urandom_range(511, 1));
+        end
+        2: begin
+          retry.add_read(0);
+          retry.add_read(2);
+        end
+        3: begin
+          retry.add_reads(reads);
+          retry.add_read(7, $urandom_range(512, 1));
+        end
+        default: retry.add_reads(reads);
+      endcase
+      retry.fb_ok = $urandom_range(3) != 0;
+      retry.fb_delay = $urandom_range(40);
+      if ($urandom_range(7) == 0) retry.fb_beats = $urandom_range(256, 1);
+      retry.scramble = $urandom_range(1);
+      return retry;
+    endfunction
+
+    static task automatic stress_channel(int n, int retries);
+      Retry retry;
+      for (int k = 0; k < retries; k++) begin
+        retry = random_retry(n);
+        ensure_table(retry);
+        queue_retry(retry);
+        if ($urandom_range(4) == 0) begin
+          while (retry.first_cycle < 0) tick();
+          send_stray_feedback(n, $urandom_range(4, 1));
+        end
+        wait_retry(retry);
+        wait_feedback_drained(n);
+      end
+    endtask
+
+    static task automatic stress_rs(int rounds);
+      Stripe first;
+      Stripe second;
+      int data_dies [$];
+      int lost [$];
+      for (int round = 0; round < rounds; round++) begin
+        data_dies.delete();
+        for (int d = 0; d < 30; d++) if ($urandom_range(9) == 0) data_dies.push_back(d);
+        if (data_dies.size() < 2) data_dies = '{$urandom_range(14), 15 + $urandom_range(14)};
+        lost = '{data_dies[0], ($urandom_range(1) == 1) ? 30 : data_dies[1]};
+        first = new_stripe(0, data_dies, lost);
+        second = new_stripe(1, data_dies, '{data_dies[data_dies.size() - 1]});
+        queue_stripes(first, second);
+        wait_rs_drained();
+        start_rebuild(0, lost[1], lost[0], 1, first);
+        start_rebuild(1, data_dies[data_dies.size() - 1], 0, 0, second);
+        wait_rebuild_done();
+      end
+    endtask
+
+    static task automatic stress_registers(int accesses);
+      int n;
+      int entry;
+      for (int i = 0; i < accesses; i++) begin
+        n = $urandom_range(3);
+        entry = table_index(7, $urandom_range(3), $urandom_range(7));
+        case ($urandom_range(3))
+          0: reg_write(part_addr(n, TABLE + entry), $urandom());
+          1: reg_check_model(part_addr(n, TABLE + entry));
+          2: reg_check_model(part_addr(n, COUNT_READS));
+          default: reg_check_model($urandom_range(1) ? RS_PQ_DIE : BLOCK_ID);
+        endcase
+      end
+    endtask
+
+    static task automatic test_stress();
+      int ctx;
+      gap_percent = 15;
+      stall_percent = 15;
+      axi_random = 1;
+      for (int round = 0; round < 3; round++) begin
+        for (int n = 0; n < 4; n++) set_count_reads(n, $urandom_range(7, 1));
+        if (round == 2) begin
+          random_traffic(3);
+          tick($urandom_range(800, 100));
+          if ($urandom_range(1)) begin
+            $display("rst_n falls in cycle %0d", cycle);
+            core_reset();
+            wait_core_ready();
+          end else begin
+            $display("aresetn falls in cycle %0d", cycle);
+            axi_reset_begin();
+            tick(16);
+            axi_reset_end();
+            reg_write(IRQ_ENABLE, 0);
+            for (int n = 0; n < 4; n++) begin
+              while (state[n] != CH_IDLE || seq_queue[n].size() > 0) tick();
+            end
+            wait_rs_drained();
+          end
+          write_queue.delete();
+          read_queue.delete();
+        end
+        fork
+          stress_channel(0, 3);
+          stress_channel(1, 3);
+          stress_channel(2, 3);
+          stress_channel(3, 3);
+          stress_rs(2);
+          stress_registers(40);
+        join
+        for (int n = 0; n < 4; n++) begin
+          ctx = $urandom_range(27);
+          check_counts(n, ctx, "stress");
+          reg_write(part_addr(n, COMMAND), 32'h100 | ctx);
+          wait_command_done(n);
+          reg_check_model(part_addr(n, TABLE + 8 * ctx + model_count_reads[n]));
+          check_partition_registers(n);
+        end
+      end
+      gap_percent = 0;
+      stall_percent = 0;
+      axi_random = 0;
+      check_idle("stress");
+    endtask
+
     // One run and its verdict
 
     static task automatic run(string name);
@@ -1553,6 +1752,7 @@ package llr_tb_tests_pkg;
         "input_errors": test_input_errors();
         "rs_rebuild": test_rs_rebuild();
         "registers": test_registers();
+        "stress": test_stress();
         default: error($sformatf("unknown test %s", name));
       endcase
       finish_run();

@@ -8,6 +8,8 @@ module peniche_llr_tb;
   import llr_tb_state_pkg::*;
   import llr_tb_tests_pkg::*;
 
+  // Clocks: aclk rises with every odd clk edge, as the external divider gives it
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     half_period = period_ns / 2.0;
@@ -192,6 +194,8 @@ module peniche_llr_tb;
     .scan_out        (scan_out)
   );
 
+  // Bench state and DUT inputs at time zero
+
   initial begin
     for (int n = 0; n < 4; n++) retries_released[n] = 0;
     model_irq_enable = 0;
@@ -235,6 +239,9 @@ module peniche_llr_tb;
     s_axi_araddr = 0;
     s_axi_rready = 0;
   end
+
+  // Cycle engine. Bench sources and sinks change a quarter period after each clk edge and are
+  // sampled an eighth of a period before the next edge, so zero-delay netlists see no race.
 
   function automatic void drive_core();
     seq_beat_t seq_beat;
@@ -434,6 +441,8 @@ module peniche_llr_tb;
     end
   endfunction
 
+  // Partition streams
+
   function automatic void sample_seq(int n);
     seq_beat_t beat;
     Retry retry;
@@ -555,6 +564,8 @@ module peniche_llr_tb;
       state_reported[n] = 0;
     end
   endfunction
+
+  // RS streams
 
   function automatic void sample_rs();
     rs_beat_t beat;
