@@ -1081,38 +1081,91 @@ package llr_tb_tests_pkg;
       for (int k = 0; k < 5; k++) check_counts(n, ctx ^ (1 << k), "CLEAR of another context");
       reg_check_model(part_addr(n, STATUS));
 
+      // commands and counter accesses that meet the count store update
+      for (int offset = 0; offset < 4; offset++) begin
+        AxiRequest clear_other;
+        AxiRequest recal_own;
+        AxiRequest counter_write;
+        AxiRequest counter_read;
+        logic [31:0] before_update;
+        logic [31:0] after_update;
+        int unsigned pass_counts [2][8];
+        ctx = context_of(6, 1);
+        other = ctx ^ (1 << offset);
+        preload_counts(n, other, preload);
+        retry = new_retry(n, 6, 1, 2);
+        retry.fb_hold_at = 255;
+        codeword_counts(retry, pass_counts);
+        queue_retry(retry);
+        wait_fb_hold(n, 10000, "count pass reaching its last beat");
+        before_update = model_count[n][2 * ctx + 1][1];
+        tick(offset);
+        fb_hold[n] = 0;
+        clear_other = axi_write_start(part_addr(n, COMMAND), 32'h200 | other);
+        counter_read = axi_read_start(part_addr(n, COUNT + 16 * ctx + 8 + 1));
+        while (retry.fb_last_cycle < 0) tick();
+        recal_own = axi_write_start(part_addr(n, COMMAND), 32'h100 | ctx);
+        counter_write = axi_write_start(part_addr(n, COUNT + 16 * ctx + 4), 32'h0000_0100);
+        axi_wait(clear_other);
+        axi_wait(counter_read);
+        axi_wait(recal_own);
+        axi_wait(counter_write);
+        wait_retry(retry);
+        wait_command_done(n);
+        after_update = before_update + pass_counts[1][1];
+        check(counter_read.rdata == before_update || counter_read.rdata == after_update,
+              $sformatf("%s: counter read beside the update returned %h, neither %h nor %h", where, counter_read.rdata,
+                        before_update, after_update));
+        reg_read(part_addr(n, COUNT + 16 * ctx + 4), data);
+        check(data == 32'h100 || data == 32'h100 + pass_counts[0][4],
+              $sformatf("%s: counter written beside the update reads %h", where, data));
+        model_count[n][2 * ctx][4] = data;
+        check_counts(n, ctx, "update beside commands");
+        check_counts(n, other, "CLEAR beside an update");
+        reg_check_model(part_addr(n, TABLE + table_index(6, 1, 2)));
+        reg_write(part_addr(n, STATUS), 32'h1F);
+      end
+
       // recalibration of the reference cases, one command per RECAL_SHIFT
       set_count_reads(n, 7);
       for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
       $readmemh("tests/cases/recal_cases.hex", words);
       for (int shift = 0; shift < 4; shift++) begin
+        int next_case;
         int bin;
-        bin = 0;
-        for (int b = 0; b < 8; b++) begin
-          preload[0][b] = 0;
-          preload[1][b] = 0;
-        end
-        for (int c = 0; c < 64 && bin < 8; c++) begin
-          if (words[4 * c + 2] == shift && words[4 * c + 3] <= 15) begin
-            preload[0][bin] = words[4 * c];
-            preload[1][bin] = words[4 * c + 1];
-            bin++;
+        next_case = 0;
+        while (next_case < 64) begin
+          bin = 0;
+          for (int b = 0; b < 8; b++) begin
+            preload[0][b] = 0;
+            preload[1][b] = 0;
           end
+          while (next_case < 64 && bin < 8) begin
+            if (words[4 * next_case + 2] == shift && words[4 * next_case + 3] <= 15) begin
+              preload[0][bin] = words[4 * next_case];
+              preload[1][bin] = words[4 * next_case + 1];
+              bin++;
+            end
+            next_case++;
+          end
+          if (bin == 0) break;
+          other = 20 + (shift + n) % 4;
+          preload_counts(n, other, preload);
+          reg_write(part_addr(n, RECAL_SHIFT), shift);
+          reg_write(part_addr(n, COMMAND), 32'h100 | other);
+          wait_command_done(n);
+          reg_check_model(part_addr(n, TABLE + 8 * other + 7));
         end
-        other = 20 + (shift + n) % 4;
-        preload_counts(n, other, preload);
-        reg_write(part_addr(n, RECAL_SHIFT), shift);
-        reg_write(part_addr(n, COMMAND), 32'h100 | other);
-        wait_command_done(n);
-        reg_check_model(part_addr(n, TABLE + 8 * other + 7));
       end
 
-      // random counts at every shift, including zero on one side
-      for (int shift = 0; shift < 4; shift++) begin
-        for (int b = 0; b < 8; b++) begin
-          preload[0][b] = $urandom() >> $urandom_range(31);
-          preload[1][b] = (b == shift) ? 0 : $urandom() >> $urandom_range(31);
-        end
+      // edge and random counts at every shift, including zero on one side
+      for (int round = 0; round < 8; round++) begin
+        int shift;
+        shift = round % 4;
+        for (int t = 0; t < 2; t++)
+          for (int b = 0; b < 8; b++) preload[t][b] = edge_count();
+        preload[round % 2][round] = 0;
+        other = 24 + shift;
         other = 24 + shift;
         preload_counts(n, other, preload);
         reg_write(part_addr(n, RECAL_SHIFT), shift);
@@ -1132,6 +1185,20 @@ package llr_tb_tests_pkg;
       check_counts(n, 3, "COMMAND with both or neither bit");
       reg_check_model(part_addr(n, STATUS));
     endtask
+
+    // Counter values around the leading-one and fraction steps of q(n)
+    static function automatic logic [31:0] edge_count();
+      int k;
+      k = $urandom_range(31);
+      case ($urandom_range(5))
+        0: return (32'h1 << k) - 1;
+        1: return 32'h1 << k;
+        2: return (32'h1 << k) | (32'h1 << (k > 0 ? k - 1 : 0));
+        3: return 32'hFFFF_FFFF >> $urandom_range(3);
+        4: return $urandom_range(7);
+        default: return $urandom() >> k;
+      endcase
+    endfunction
 
     // Input errors release the retry at once, with no LLR and no feedback
 
@@ -1593,6 +1660,17 @@ package llr_tb_tests_pkg;
         check(read_request.rdata == value && write_request.response_cycle < read_request.response_cycle,
               $sformatf("read waiting beside a write returned %h at cycle %0d, write answered at %0d", read_request.rdata,
                         read_request.response_cycle, write_request.response_cycle));
+      end
+      for (int n = 0; n < 4; n++) begin
+        value = $urandom_range(3);
+        write_request = axi_write_start(part_addr(n, RECAL_SHIFT), value);
+        read_request = axi_read_start(n == 3 ? RS_PQ_DIE : part_addr(n + 1, RECAL_SHIFT));
+        axi_wait(write_request);
+        axi_wait(read_request);
+        check(write_request.response_cycle < read_request.response_cycle, "read beside a write was answered first");
+        reg_check_model(part_addr(n, RECAL_SHIFT));
+        if (n < 3) check(read_request.rdata == model_recal_shift[n + 1],
+                         $sformatf("read of partition %0d beside a write to partition %0d returned %h", n + 1, n, read_request.rdata));
       end
       write_request = axi_write_start(IRQ_ENABLE, 32'h15);
       read_request = axi_read_start(IRQ_ENABLE);
