@@ -47,6 +47,7 @@ package llr_tb_pkg;
     int read_plan [$];
     int beat_plan [$];
     bit scramble;
+    bit interleave;
     logic [63:0] plane [8][256];
     logic [63:0] truth [256];
 
@@ -76,6 +77,7 @@ package llr_tb_pkg;
       this.page_type = page_type;
       page_addr = 27'($urandom());
       scramble = 0;
+      interleave = 0;
       fb_ok = 1;
       fb_beats = 256;
       fb_delay = 0;
@@ -153,31 +155,55 @@ package llr_tb_pkg;
       return truth[w];
     endfunction
 
+    // Reads go one after another, or with interleave set, beat by beat in turn; the spec orders
+    // only the beats of one read. Interleaving is for plans without a repeated plane.
     function void beats(ref seq_beat_t beat_queue [$]);
       bit sent [8];
-      bit first;
+      seq_beat_t reads [$][$];
       seq_beat_t beat;
+      int remaining;
+      int from;
+      from = beat_queue.size();
       for (int k = 0; k < 8; k++) sent[k] = 0;
-      first = 1;
       foreach (read_plan[r]) begin
+        seq_beat_t one_read [$];
+        one_read.delete();
         for (int j = 0; j < beat_plan[r]; j++) begin
           if (sent[read_plan[r]] || read_plan[r] == 7 || j >= 512) beat.data = $urandom();
           else beat.data = plane[read_plan[r]][j / 2][32 * (j % 2) +: 32];
           beat.read_index = 3'(read_plan[r]);
-          if (first || !scramble) begin
-            beat.die = die;
-            beat.page_type = page_type;
-            beat.page_addr = page_addr;
-          end else begin
-            beat.die = 3'($urandom());
-            beat.page_type = 2'($urandom());
-            beat.page_addr = 27'($urandom());
-          end
-          beat.last = (r == read_plan.size() - 1) && (j == beat_plan[r] - 1);
-          beat_queue.push_back(beat);
-          first = 0;
+          beat.die = 3'($urandom());
+          beat.page_type = 2'($urandom());
+          beat.page_addr = 27'($urandom());
+          beat.last = 0;
+          one_read.push_back(beat);
         end
+        reads.push_back(one_read);
         sent[read_plan[r]] = 1;
+      end
+
+      remaining = 1;
+      while (remaining > 0) begin
+        remaining = 0;
+        foreach (reads[r]) begin
+          if (reads[r].size() > 0) begin
+            beat_queue.push_back(reads[r].pop_front());
+            if (!interleave) while (reads[r].size() > 0) beat_queue.push_back(reads[r].pop_front());
+            remaining += reads[r].size();
+          end
+        end
+      end
+      sideband(beat_queue, from);
+    endfunction
+
+    function void sideband(ref seq_beat_t beat_queue [$], input int from);
+      for (int i = from; i < beat_queue.size(); i++) begin
+        if (i == from || !scramble) begin
+          beat_queue[i].die = die;
+          beat_queue[i].page_type = page_type;
+          beat_queue[i].page_addr = page_addr;
+        end
+        beat_queue[i].last = (i == beat_queue.size() - 1);
       end
     endfunction
   endclass

@@ -1,4 +1,4 @@
-// Test sequences of the testbench. They are static tasks of one class, so each is built once and called, not copied into every caller.
+// Test sequences, kept as static tasks of one class so that each is built once instead of being copied into every caller
 package llr_tb_tests_pkg;
   timeunit 1ns;
   timeprecision 1ps;
@@ -9,7 +9,7 @@ package llr_tb_tests_pkg;
 
   class Bench;
 
-    // Test helpers. Tests act an eighth of a period after the clk handshake_edge, ahead of the engine.
+    // Test helpers. Tests act an eighth of a period after the clk edge, ahead of the engine.
 
     static task automatic tick(int count = 1);
       repeat (count) begin
@@ -82,7 +82,7 @@ package llr_tb_tests_pkg;
       end while (!ready);
     endtask
 
-    // Both resets from time zero, 8 aclk cycles long, released in a cycle that starts with an aclk handshake_edge
+    // Both resets from time zero, 8 aclk cycles long, released in a cycle that starts with an aclk edge
     static task automatic power_up();
       tick(17);
       core_reset_end();
@@ -321,6 +321,16 @@ package llr_tb_tests_pkg;
       foreach (lost[i]) stripe.lost.push_back(lost[i]);
       stripe.shuffle_order();
       return stripe;
+    endfunction
+
+    static function automatic void open_with(Stripe stripe, int die);
+      foreach (stripe.order[i]) begin
+        if (stripe.order[i] == die) begin
+          stripe.order.delete(i);
+          stripe.order.push_front(die);
+          return;
+        end
+      end
     endfunction
 
     static function automatic void queue_stripes(Stripe first, Stripe second);
@@ -882,6 +892,7 @@ package llr_tb_tests_pkg;
           retries[n][k].fb_ok = ok_plan[n][k];
           retries[n][k].fb_delay = $urandom_range(20);
           retries[n][k].scramble = 1;
+          retries[n][k].interleave = k == 1;
           ensure_table(retries[n][k]);
         end
       retries[1][2].fb_beats = 200;
@@ -1158,6 +1169,8 @@ package llr_tb_tests_pkg;
         end
       end
 
+      recal_sweep(n);
+
       // edge and random counts at every shift, including zero on one side
       for (int round = 0; round < 8; round++) begin
         int shift;
@@ -1186,6 +1199,45 @@ package llr_tb_tests_pkg;
       reg_check_model(part_addr(n, STATUS));
     endtask
 
+    // Every leading-one position and fraction of q(n), each paired with a count a few quarter steps
+    // away so that the LLR stays below the clamp and shows the exact difference
+    static task automatic recal_sweep(int n);
+      logic [31:0] tested [$];
+      logic [31:0] preload [2][8];
+      logic [32:0] m;
+      int bin;
+      int ctx;
+      for (int p = 0; p <= 32; p++)
+        for (int f = 0; f < 4; f++) begin
+          if (p == 0 && f > 0) continue;
+          if (p == 1 && f % 2 == 1) continue;
+          m = 33'h1 << p;
+          if (p >= 2) m = m | (33'(f) << (p - 2));
+          if (p == 1) m = m | 33'(f / 2);
+          tested.push_back(32'(m - 33'h1));
+        end
+      reg_write(part_addr(n, RECAL_SHIFT), 0);
+      ctx = 16 + n;
+      bin = 0;
+      foreach (tested[i]) begin
+        preload[i % 2][bin] = tested[i];
+        preload[1 - i % 2][bin] = (tested[i] < 32'h8) ? tested[i] + 1 : (tested[i] >> 1);
+        bin++;
+        if (bin == 8 || i == tested.size() - 1) begin
+          while (bin < 8) begin
+            preload[0][bin] = 0;
+            preload[1][bin] = 0;
+            bin++;
+          end
+          preload_counts(n, ctx, preload);
+          reg_write(part_addr(n, COMMAND), 32'h100 | ctx);
+          wait_command_done(n);
+          reg_check_model(part_addr(n, TABLE + 8 * ctx + model_count_reads[n]));
+          bin = 0;
+        end
+      end
+    endtask
+
     // Counter values around the leading-one and fraction steps of q(n)
     static function automatic logic [31:0] edge_count();
       int k;
@@ -1202,11 +1254,12 @@ package llr_tb_tests_pkg;
 
     // Input errors release the retry at once, with no LLR and no feedback
 
-    static task automatic error_case(int n, int die, int plane_plan [$], int beat_plan [$], string what);
+    static task automatic error_case(int n, int die, int plane_plan [$], int beat_plan [$], string what, bit interleave = 0);
       Retry retry;
       retry = new_retry(n, die, n);
       foreach (plane_plan[i]) retry.add_read(plane_plan[i], beat_plan[i]);
       retry.scramble = 1;
+      retry.interleave = interleave;
       run_retry(retry);
       if (retry.input_error) check(retry.release_cycle - retry.last_cycle <= 5, $sformatf("%s: released late", what));
       reg_check_model(part_addr(n, STATUS));
@@ -1248,7 +1301,7 @@ package llr_tb_tests_pkg;
           6: stray_case(n);
           default: error_case(n, 4, '{0, 0}, '{512, 1}, "one repeated beat");
         endcase
-        error_case(n, 5, '{0, 1}, '{512, 512}, "normal retry after an input error");
+        error_case(n, 5, '{0, 1, 2, 3, 4, 5, 6}, '{512, 512, 512, 512, 512, 512, 512}, "normal retry after an input error", 1);
       end
     endtask
 
@@ -1390,28 +1443,37 @@ package llr_tb_tests_pkg;
       tick(300);
       check_rs_status(0, 1);
       clear_rs_status();
-      first = new_stripe(1, '{7, 8}, '{8});
+      first = new_stripe(1, '{7, 8, 20}, '{8, 20});
       queue_stripes(null, first);
       wait_rs_drained();
       rb_hold = 1;
-      start_rebuild(1, 8, 0, 0, first);
-      reg_write(RS_CMD, rs_command(1, 7, 0, 0));
+      start_rebuild(1, 8, 20, 1, first);
+      reg_write(RS_CMD, rs_command(1, 7, 3, 1));
+      reg_write(RS_CMD, rs_command(0, 11, 11, 1));
       model_rs_status[3] = 1;
+      tick(20);
       rb_hold = 0;
       wait_rebuild_done();
       tick(300);
       check_rs_status(0, 1);
       clear_rs_status();
 
-      // order errors: a die change inside a die, and rs_last on a word other than 255
-      for (int w = 0; w < 256; w++) begin
-        beat.data = random_word();
-        beat.stripe = 0;
-        beat.die = (w < 100) ? 3 : 4;
-        beat.first = (w == 0);
-        beat.last = (w == 255);
-        rs_queue.push_back(beat);
-      end
+      // order errors: a die change inside a die, one die bit at a time, and rs_last on a word other than 255
+      for (int ctx = 0; ctx < 2; ctx++)
+        for (int k = 0; k < 5; k++) begin
+          for (int w = 0; w < 256; w++) begin
+            beat.data = random_word();
+            beat.stripe = 1'(ctx);
+            beat.die = (w < 100) ? 5'(9 + ctx) : 5'((9 + ctx) ^ (1 << k));
+            beat.first = (w == 0);
+            beat.last = (w == 255);
+            rs_queue.push_back(beat);
+          end
+          wait_rs_drained();
+          tick(4);
+          check_rs_status(0, 1);
+          clear_rs_status();
+        end
       for (int w = 0; w < 10; w++) begin
         beat.data = random_word();
         beat.stripe = 1;
@@ -1423,6 +1485,19 @@ package llr_tb_tests_pkg;
       wait_rs_drained();
       tick(4);
       check_rs_status(0, 1);
+      clear_rs_status();
+
+      // stripes opening with a parity die, which writes zero into the other syndrome
+      for (int round = 0; round < 2; round++) begin
+        first = new_stripe(0, '{1, 18, 27}, '{18});
+        second = new_stripe(1, '{2, 19, 28}, '{28, 2});
+        open_with(first, round == 0 ? 30 : 31);
+        open_with(second, round == 0 ? 31 : 30);
+        queue_stripes(first, second);
+        wait_rs_drained();
+        rebuild(0, 18, 0, 0, first);
+        rebuild(1, 28, 2, 1, second);
+      end
       clear_rs_status();
 
       // parity dies moved, so data dies 30 and 31 take g^30 and g^31
@@ -1710,6 +1785,7 @@ package llr_tb_tests_pkg;
       retry.fb_delay = $urandom_range(40);
       if ($urandom_range(7) == 0) retry.fb_beats = $urandom_range(256, 1);
       retry.scramble = $urandom_range(1);
+      retry.interleave = !retry.input_error && $urandom_range(3) == 0;
       return retry;
     endfunction
 
