@@ -85,13 +85,13 @@ top-synth: $(TOP)/synth.v
 top-early: $(TOP)/synth.v
 	$(SIGNOFF) run signoff/peniche_llr.toml --early $(TOP)/synth.v
 
-# hand-off views and sign-off (the routed stages come later)
-.PHONY: part-views signoff
-part-views:
-	@echo "part-views: the partition's LEF and Liberty views need the routed database, which this flow does not build yet"; exit 1
+# back end of each level: clock tree, routing, GDS and views
+include flow/llr_part/backend.mk
+include flow/peniche_llr/rules.mk
 
-signoff:
-	@echo "signoff: needs final.odb and final.gds of both levels, which this flow does not build yet"; exit 1
+# sign-off of every level, with the project's own checks
+.PHONY: signoff
+signoff: signoff-part signoff-top own-checks
 
 # CI: llr_part from RTL through global placement, held to its floorplan
 .PHONY: ci ci-tests ci-flow ci-early
@@ -111,3 +111,7 @@ clean-part:
 	rm -rf $(PART)
 clean-top:
 	rm -rf $(TOP)
+
+.PHONY: own-checks
+own-checks:
+	bash scripts/checks/run_all.sh

@@ -105,7 +105,7 @@ module rs_coef
     endcase
   end
 
-  assign antilog_value = ANTILOG[antilog_index];
+  assign antilog_value = ANTILOG[8 * antilog_index +: 8];
 
   always_ff @(posedge clk) begin
     if (running) begin
@@ -114,7 +114,7 @@ module rs_coef
         3'd1: g_y <= antilog_value;
         3'd2: begin
           g_neg_x <= antilog_value;
-          log_sum <= LOG[g_x ^ g_y];
+          log_sum <= LOG[8 * (g_x ^ g_y) +: 8];
         end
         3'd3: inverse <= antilog_value;
         3'd4: weight <= antilog_value;

@@ -286,7 +286,7 @@ module rs_engine
     else if (head_die == q_die)
       head_weight = 8'h01;
     else
-      head_weight = ANTILOG[{3'b0, head_die}];
+      head_weight = ANTILOG[8 * head_die +: 8];
   end
 
   clock_gate u_x_gate (

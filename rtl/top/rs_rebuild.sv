@@ -251,9 +251,12 @@ module rs_rebuild
       fifo[fifo_write] <= {beat_last, capture_index, beat_data};
   end
 
+  logic [65:0] fifo_head;
+  assign fifo_head = fifo[fifo_read];
+
   always_ff @(posedge rebuild_clk) begin
     if (fifo_pop)
-      rb_data <= fifo[fifo_read][63:0];
+      rb_data <= fifo_head[63:0];
     else if (output_load && beat_done)
       rb_data <= beat_data;
   end
@@ -263,8 +266,8 @@ module rs_rebuild
       rb_last <= 1'b0;
       rb_index <= 1'b0;
     end else if (fifo_pop) begin
-      rb_last <= fifo[fifo_read][65];
-      rb_index <= fifo[fifo_read][64];
+      rb_last <= fifo_head[65];
+      rb_index <= fifo_head[64];
     end else if (output_load && beat_done) begin
       rb_last <= beat_last;
       rb_index <= capture_index;
