@@ -960,6 +960,18 @@ package llr_tb_tests_pkg;
       check_idle("count_rules");
     endtask
 
+    // Recalibration against the reference cases and every step of q(n), and table access beside merges
+
+    static task automatic test_recal();
+      fork
+        recal_partition(0);
+        recal_partition(1);
+        recal_partition(2);
+        recal_partition(3);
+      join
+      check_idle("recal");
+    endtask
+
     static task automatic count_rules_partition(int n);
       Retry retry;
       logic [31:0] preload [2][8];
@@ -1137,8 +1149,60 @@ package llr_tb_tests_pkg;
         reg_write(part_addr(n, STATUS), 32'h1F);
       end
 
-      // recalibration of the reference cases, one command per RECAL_SHIFT
+      // COUNT_READS of 0 stores 7, and COMMAND with both or neither bit does nothing
+      reg_write(part_addr(n, COUNT_READS), 0);
+      wait_clear_done(n);
+      reg_check_model(part_addr(n, COUNT_READS));
+      preload_counts(n, 3, preload);
+      reg_write(part_addr(n, COMMAND), 32'h300 | 3);
+      reg_write(part_addr(n, COMMAND), 32'h000 | 3);
+      tick(100);
+      check_counts(n, 3, "COMMAND with both or neither bit");
+      reg_check_model(part_addr(n, STATUS));
+    endtask
+
+    static task automatic recal_partition(int n);
+      Retry retry;
+      logic [31:0] preload [2][8];
+      logic [31:0] words [0:1023];
+      int other;
+
+      // table writes and RECAL during a merge, and a table write and RECAL of one entry in both orders
       set_count_reads(n, 7);
+      begin
+        AxiRequest table_write;
+        AxiRequest recal;
+        logic [31:0] new_entry;
+        retry = new_retry(n, 1, 3, 7);
+        ensure_table(retry);
+        queue_retry(retry);
+        wait_llr_beats(n, 10);
+        llr_hold[n] = 1;
+        new_entry = $urandom();
+        reg_write(part_addr(n, TABLE + table_index(1, 3, 7)), new_entry);
+        reg_write(part_addr(n, COMMAND), 32'h100 | context_of(2, 1));
+        wait_command_done(n);
+        tick(20);
+        llr_hold[n] = 0;
+        wait_retry(retry);
+        reg_check_model(part_addr(n, TABLE + table_index(1, 3, 7)));
+        reg_check_model(part_addr(n, TABLE + table_index(2, 1, 7)));
+        retry = new_retry(n, 1, 3, 7);
+        run_retry(retry);
+
+        table_write = axi_write_start(part_addr(n, TABLE + table_index(2, 1, 7)), $urandom());
+        recal = axi_write_start(part_addr(n, COMMAND), 32'h100 | context_of(2, 1));
+        axi_wait(recal);
+        wait_command_done(n);
+        reg_check_model(part_addr(n, TABLE + table_index(2, 1, 7)));
+        recal = axi_write_start(part_addr(n, COMMAND), 32'h100 | context_of(2, 1));
+        table_write = axi_write_start(part_addr(n, TABLE + table_index(2, 1, 7)), $urandom());
+        axi_wait(table_write);
+        wait_command_done(n);
+        reg_check_model(part_addr(n, TABLE + table_index(2, 1, 7)));
+      end
+
+      // recalibration of the reference cases, one command per RECAL_SHIFT
       for (int i = 0; i < 1024; i++) words[i] = 32'hFFFF_FFFF;
       $readmemh("tests/cases/recal_cases.hex", words);
       for (int shift = 0; shift < 4; shift++) begin
@@ -1186,17 +1250,6 @@ package llr_tb_tests_pkg;
         wait_command_done(n);
         reg_check_model(part_addr(n, TABLE + 8 * other + 7));
       end
-
-      // COUNT_READS of 0 stores 7, and COMMAND with both or neither bit does nothing
-      reg_write(part_addr(n, COUNT_READS), 0);
-      wait_clear_done(n);
-      reg_check_model(part_addr(n, COUNT_READS));
-      preload_counts(n, 3, preload);
-      reg_write(part_addr(n, COMMAND), 32'h300 | 3);
-      reg_write(part_addr(n, COMMAND), 32'h000 | 3);
-      tick(100);
-      check_counts(n, 3, "COMMAND with both or neither bit");
-      reg_check_model(part_addr(n, STATUS));
     endtask
 
     // Every leading-one position and fraction of q(n), each paired with a count a few quarter steps
@@ -1215,6 +1268,7 @@ package llr_tb_tests_pkg;
           if (p >= 2) m = m | (33'(f) << (p - 2));
           if (p == 1) m = m | 33'(f / 2);
           tested.push_back(32'(m - 33'h1));
+          if (p >= 3) tested.push_back(32'((m | ((33'h1 << (p - 2)) - 33'h1)) - 33'h1));
         end
       reg_write(part_addr(n, RECAL_SHIFT), 0);
       ctx = 16 + n;
@@ -1286,6 +1340,24 @@ package llr_tb_tests_pkg;
       reg_check_model(part_addr(n, STATUS));
       reg_check_model(part_addr(n, ERROR_CAUSE));
       reg_write(part_addr(n, STATUS), 32'h1F);
+
+      // stray beats with fb_ok high during a merge are dropped, and the retry's own feedback still counts
+      set_count_reads(n, 1);
+      retry = new_retry(n, 4, 2, 1);
+      ensure_table(retry);
+      queue_retry(retry);
+      wait_llr_beats(n, 20);
+      llr_hold[n] = 1;
+      send_stray_feedback(n, 5);
+      foreach (fb_queue[n][i]) fb_queue[n][i].ok = 1;
+      wait_feedback_drained(n);
+      llr_hold[n] = 0;
+      wait_retry(retry);
+      check(retry.count_pass, "one-read retry after stray feedback ran no count pass");
+      check_counts(n, context_of(4, 2), "count pass after stray feedback");
+      reg_check_model(part_addr(n, STATUS));
+      reg_write(part_addr(n, STATUS), 32'h1F);
+      set_count_reads(n, 7);
     endtask
 
     // Every channel runs every case, each starting at a different one
@@ -1404,6 +1476,35 @@ package llr_tb_tests_pkg;
       rebuild(1, 31, 30, 1, second);
       rebuild(0, 5, 0, 0, held);
 
+      // a held beat with the other context's last beat right behind it
+      begin
+        Stripe next;
+        rs_beat_t beats_second [$];
+        rs_beat_t beats_next [$];
+        first = new_stripe(0, '{3, 12}, '{12});
+        second = new_stripe(1, '{5, 24}, '{24, 30});
+        next = new_stripe(0, '{7, 13}, '{13, 31});
+        second.beats(beats_second);
+        next.beats(beats_next);
+        queue_stripes(first, null);
+        for (int i = 0; i < beats_second.size() - 1; i++) rs_queue.push_back(beats_second[i]);
+        wait_rs_drained();
+        rb_hold = 1;
+        start_rebuild(0, 12, 0, 0, first);
+        rs_queue.push_back(beats_next[0]);
+        rs_queue.push_back(beats_second[beats_second.size() - 1]);
+        for (int i = 1; i < beats_next.size(); i++) rs_queue.push_back(beats_next[i]);
+        tick(60);
+        rb_hold = 0;
+        wait_rebuild_done();
+        wait_rs_drained();
+        tick(4);
+        check_rs_status();
+        rebuild(1, 30, 24, 1, second);
+        rebuild(0, 13, 31, 1, next);
+        clear_rs_status();
+      end
+
       // P alone and Q alone
       first = new_stripe(0, '{2, 10}, '{30});
       second = new_stripe(1, '{11, 23}, '{31});
@@ -1459,14 +1560,22 @@ package llr_tb_tests_pkg;
       clear_rs_status();
 
       // order errors: a die change inside a die, one die bit at a time, and rs_last on a word other than 255
+      // The other context runs a correct one-die stripe beat by beat beside it, so each context
+      // also sees cycles without a beat of its own.
       for (int ctx = 0; ctx < 2; ctx++)
-        for (int k = 0; k < 5; k++) begin
+        for (int k = 0; k < 10; k++) begin
+          int base;
+          base = (k < 5) ? (9 + ctx) : ((k % 2 == 0) ? 21 : 26);
           for (int w = 0; w < 256; w++) begin
             beat.data = random_word();
             beat.stripe = 1'(ctx);
-            beat.die = (w < 100) ? 5'(9 + ctx) : 5'((9 + ctx) ^ (1 << k));
+            beat.die = (w < 100) ? 5'(base) : 5'(base ^ (1 << (k % 5)));
             beat.first = (w == 0);
             beat.last = (w == 255);
+            rs_queue.push_back(beat);
+            beat.data = random_word();
+            beat.stripe = 1'(1 - ctx);
+            beat.die = 5'(base);
             rs_queue.push_back(beat);
           end
           wait_rs_drained();
@@ -1903,6 +2012,7 @@ package llr_tb_tests_pkg;
         "reset_both": test_reset_both();
         "backpressure": test_backpressure();
         "count_rules": test_count_rules();
+        "recal": test_recal();
         "input_errors": test_input_errors();
         "rs_rebuild": test_rs_rebuild();
         "registers": test_registers();

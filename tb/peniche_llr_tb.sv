@@ -240,6 +240,22 @@ module peniche_llr_tb;
     s_axi_rready = 0;
   end
 
+  // Outputs waiting for ready, which must hold their payload until the transfer
+
+  bit llr_waiting [4] = '{0, 0, 0, 0};
+  logic [256:0] llr_held [4];
+  bit rb_waiting = 0;
+  logic [256:0] rb_held;
+  bit b_waiting = 0;
+  logic [256:0] b_held;
+  bit r_waiting = 0;
+  logic [256:0] r_held;
+
+  // A payload that was waiting must come back unchanged with valid still high
+  function automatic void check_held(string name, bit waiting, bit valid, logic [256:0] payload, logic [256:0] held);
+    if (waiting && (!valid || payload !== held)) error($sformatf("%s dropped valid or changed its payload before ready", name));
+  endfunction
+
   // Cycle engine. Bench sources and sinks change a quarter period after each clk edge and are
   // sampled an eighth of a period before the next edge, so zero-delay netlists see no race.
 
@@ -385,6 +401,8 @@ module peniche_llr_tb;
   function automatic void sample_axi();
     irq_seen = irq;
     if (axi_in_reset) begin
+      b_waiting = 0;
+      r_waiting = 0;
       if (aclk_edges(axi_fall, cycle) >= 4) begin
         if (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid || irq)
           error($sformatf("AXI outputs or irq not low %0d aclk edges into aresetn (awready %b wready %b bvalid %b arready %b rvalid %b irq %b)",
@@ -394,6 +412,12 @@ module peniche_llr_tb;
       return;
     end
 
+    check_held("B channel", b_waiting, s_axi_bvalid, 257'(s_axi_bresp), b_held);
+    b_waiting = s_axi_bvalid && !s_axi_bready;
+    b_held = 257'(s_axi_bresp);
+    check_held("R channel", r_waiting, s_axi_rvalid, 257'({s_axi_rresp, s_axi_rdata}), r_held);
+    r_waiting = s_axi_rvalid && !s_axi_rready;
+    r_held = 257'({s_axi_rresp, s_axi_rdata});
     if (s_axi_bvalid) begin
       if (!awaits_response(write_now)) begin
         if (!bvalid_reported) error("bvalid high with no write outstanding");
@@ -486,6 +510,9 @@ module peniche_llr_tb;
   function automatic void sample_llr(int n);
     logic [255:0] expected;
     int lane;
+    check_held($sformatf("llr%0d", n), llr_waiting[n], llr_valid[n], {llr_last[n], llr_data[n]}, llr_held[n]);
+    llr_waiting[n] = llr_valid[n] && !llr_ready[n];
+    llr_held[n] = {llr_last[n], llr_data[n]};
     if (!llr_valid[n]) begin
       if (strict_llr_rate && state[n] == CH_MERGE && llr_beats[n] > 0 && !llr_reported[n]) begin
         error($sformatf("llr%0d beats not back to back with llr%0d_ready high (gap after beat %0d)", n, n, llr_beats[n]));
@@ -584,6 +611,9 @@ module peniche_llr_tb;
 
   function automatic void sample_rb();
     rb_beat_t expected;
+    check_held("rb", rb_waiting, rb_valid, 257'({rb_index, rb_last, rb_data}), rb_held);
+    rb_waiting = rb_valid && !rb_ready;
+    rb_held = 257'({rb_index, rb_last, rb_data});
     if (!rb_valid) return;
     if (rb_expect.size() == 0) begin
       if (!rb_reported) error("rb_valid high with no rebuild running");
@@ -618,7 +648,11 @@ module peniche_llr_tb;
       for (int n = 0; n < 4; n++) check(fb_ready[n], $sformatf("fb%0d_ready not high 8 cycles after rst_n rose", n));
       check(rs_ready, "rs_ready not high 8 cycles after rst_n rose");
     end
-    if (core_quiet()) return;
+    if (core_quiet()) begin
+      for (int n = 0; n < 4; n++) llr_waiting[n] = 0;
+      rb_waiting = 0;
+      return;
+    end
     for (int n = 0; n < 4; n++) begin
       sample_seq(n);
       sample_llr(n);
