@@ -86,7 +86,7 @@ module axi_slave (
         request_target = TARGET_RS;
     end else begin
       request_target = address[14:12] - 3'd1;
-      if (address[11:10] == 2'b00 && address[9:2] > 8'd6)
+      if (address[11:10] == 2'b00 && address[9:2] > 8'd7)
         decode_error = 1'b1;
     end
   end
