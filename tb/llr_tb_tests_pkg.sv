@@ -948,7 +948,7 @@ package llr_tb_tests_pkg;
       check_idle("backpressure");
     endtask
 
-    // Count pass rules: release without a pass, clearing, halving, cancelled updates and recalibration
+    // Count pass rules: release without a pass, clearing, halving and cancelled updates, on every partition at once
 
     static task automatic test_count_rules();
       fork
