@@ -1,8 +1,20 @@
-# llr_part clock tree settings, for the tree stage that follows placement
+# llr_part clock tree settings
 
 # Clock wires are estimated on M5, as the tree is routed there.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# The SRAM clock pins leave the macro tree and join the register tree after
-# the tree is built, which halves the hold buffers at their inputs.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+
+# The SRAM clock pins leave the macro tree and get a branch of their own
+# after the tree is built: a root buffer and a buffer at each pin. The branch
+# is fed two stages above the top of the register tree, which is about its
+# own delay, so the SRAMs are clocked with the registers and not 60 to 80 ps
+# after them as on a leaf.
 set sram_clock_pin clk
+set sram_clock_root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set sram_clock_feed_levels 2
+
+# repair margins (ps)
+set setup_margin 10
+set hold_margin 10

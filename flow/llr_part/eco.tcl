@@ -1,1 +1,1 @@
-# llr_part engineering change orders, applied after detailed placement (none yet)
+# llr_part engineering change orders on the routed database (none yet)

@@ -1,0 +1,50 @@
+# Hand-off views from final.odb, one session each. VIEW=netlist writes the
+# netlist, SPEF and SDC; VIEW=SS, TT or FF writes the Liberty model of that
+# corner alone, and TT the abstract LEF too.
+
+source flow/scripts/common.tcl
+set view $::env(VIEW)
+set views $out/views
+file mkdir $views
+
+read_physical
+read_db $out/final.odb
+set ::clock_tree_built 1
+
+if {$view eq "netlist"} {
+    read_timing
+    apply_dont_use
+    read_constraints $sdc_func
+    write_verilog -remove_cells {FILLER*} $views/$design.v
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $views/$design.spef
+    write_sdc -no_timestamp -digits 3 $views/$design.sdc
+    exit
+}
+
+# one corner only
+source $platform_dir/liberty_suppressions.tcl
+set libs {}
+foreach vt $vts { lappend libs {*}[cell_libs $vt $view] }
+lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_${view}_nldm_220122.lib.gz
+foreach sram $srams { lappend libs [macro_lib $sram] }
+foreach lib $libs { read_liberty $lib }
+apply_dont_use
+
+# The model is written without port drivers. write_timing_model would
+# otherwise add the clock port's driving cell to every arc.
+set source [open $sdc_func]
+set text [read $source]
+close $source
+set free_sdc $views/$design.no_drivers.sdc
+set file [open $free_sdc w]
+puts $file [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
+close $file
+read_constraints $free_sdc
+read_spef $views/$design.spef
+
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${design}_$view $views/${design}_$view.lib
+if {$view eq "TT"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design.lef
+}
