@@ -50,7 +50,9 @@
       "+test=count_rules",
       "+test=input_errors",
       "+test=rs_rebuild",
-      "+test=registers"
+      "+test=registers",
+      "+test=recal",
+      "+test=stress +seed=1"
     ]
   },
   "spec": "doc/spec.rst",
