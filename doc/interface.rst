@@ -291,7 +291,7 @@ A retry runs through four phases: input, merge, feedback and count. A partition 
 Input
 ~~~~~
 
-While ``seqN_ready`` is high, the partition accepts read beats. Each beat is written to plane ``seqN_read_index``. Each read of 16,384 cells is 512 beats, and beats of one read come in word order. The partition keeps a beat count for each plane. The die, page type and page address are taken from the first beat of the retry and the same fields of later beats are ignored.
+While ``seqN_ready`` is high, the partition accepts read beats. Each beat is written to plane ``seqN_read_index``. Each read of 16,384 cells is 512 beats, and beats of one read come in word order. Beats of different reads may interleave in any way. The partition keeps a beat count for each plane. The die, page type and page address are taken from the first beat of the retry and the same fields of later beats are ignored.
 
 The beat with ``seqN_last`` ends the input phase. The read count ``N`` is the number of complete planes (512 beats). The input is correct only when planes 0 to ``N-1`` are complete, ``N`` is at least 1, and no other plane received a beat. A plane that received fewer than 512 beats (a short read), a complete plane above a missing one (a gap), a beat for a plane that already has 512 (a repeated read, which is dropped), or a beat with read index 7 (dropped) is an input error. A plane counts as missing for the gap rule whenever it is not complete, so a short plane below a complete one is both a short read and a gap. ``ERROR_CAUSE`` gets every cause that applies.
 
@@ -309,7 +309,7 @@ Cycle 0 is the cycle in which the first read address of the merge stands at the 
 Feedback
 ~~~~~~~~
 
-The decoder returns the corrected codeword as 256 beats of 64 bits, with ``fbN_ok`` giving its result and ``fbN_last`` on the last beat. A count pass runs when ``fbN_ok`` is high on the first beat and ``N`` equals ``COUNT_READS``. Otherwise the beats are accepted one per cycle, dropped, and the retry is released at ``fbN_last``. The beat with ``fbN_last`` ends the codeword whatever the number of beats before it; a count pass counts the beats it received.
+The decoder returns the corrected codeword as 256 beats of 64 bits, with ``fbN_ok`` giving its result and ``fbN_last`` on the last beat. A count pass runs when ``fbN_ok`` is high on the first beat and ``N`` equals ``COUNT_READS``. Otherwise the beats are accepted one per cycle, dropped, and the retry is released at ``fbN_last``, with ``seqN_ready`` high again within 4 cycles. The beat with ``fbN_last`` ends the codeword whatever the number of beats before it; a count pass counts the beats it received.
 
 Feedback beats are always accepted. Beats that arrive while no merged retry is waiting for feedback (during input, during the merge, or after an input error) are dropped and set ``STRAY_FEEDBACK`` in ``STATUS``.
 
@@ -318,7 +318,7 @@ Count
 
 During a count pass, each beat is taken in ``64 / COUNT_LANES`` cycles, so ``fbN_ready`` is high in one cycle out of that number. The partition reads the planes again for the beat's word and puts each cell into one of 16 categories, (true bit ``t``, bin ``b``), where ``t`` is the corrected bit. It counts the cells of each category over the codeword.
 
-After ``fbN_last`` the count store adds the 16 counts into the context's two count rows (below). When any counter of the context would reach 2^31 or more, all 16 counters of the context are first halved (shifted right by one, rounding down), and the new counts are then added. The retry is released when the update is written, at most 16 cycles after ``fbN_last``.
+After ``fbN_last`` the count store adds the 16 counts into the context's two count rows (below). When the old value plus the new count of any of the context's 16 counters would reach 2^31 or more, all 16 counters of the context are first halved once (shifted right by one, rounding down), and the new counts are then added. The retry is released when the update is written, and ``seqN_ready`` is high again at most 16 cycles after ``fbN_last``.
 
 A write of ``COUNT_READS``, or a clear command for the same context, while a count pass is running cancels that pass's update: the pass runs on to ``fbN_last``, the count rows are not changed by it, and ``UPDATE_CANCELLED`` is set in ``STATUS``.
 
@@ -329,7 +329,7 @@ Count rows
 
 The count SRAM has 64 rows of eight 32-bit counters. Row ``r = {die, page_type, t}`` (6 bits, ``t`` the least significant) holds in counter ``b`` the number of cells of bin ``b`` whose true bit was ``t``. A context is one (die, page type) pair and owns rows ``2k`` and ``2k+1``, where ``k = {die, page_type}``.
 
-Every row is cleared to zero by hardware after a core reset (before ``seqN_ready`` first rises), after every write of ``COUNT_READS`` (64 cycles, during which ``CONTROL.CLEAR_BUSY`` reads 1), and for one context by the ``CLEAR`` command.
+Every row is cleared to zero by hardware after a core reset (before ``seqN_ready`` first rises), after every write of ``COUNT_READS`` (64 cycles, during which ``STATUS`` bit 13 reads 1), and for one context by the ``CLEAR`` command.
 
 Recalibration
 ~~~~~~~~~~~~~
@@ -403,7 +403,7 @@ The table names each pair in one order. A command may name its two dies in eithe
 
 One rebuild runs at a time. A command written while a rebuild runs waits, with its context already locked, and starts when the running one ends. A one-die rebuild gives one beat per cycle while ``rb_ready`` is high. A two-die rebuild gives about five beats in six cycles.
 
-A context is locked from the rebuild command until its last ``rb`` beat. RS beats for a locked context are held in the input buffer with ``rs_ready`` low, so beats of the other context behind it also wait. The rebuild starts only after the context's last write-back. A command for a context that is already locked, or a two-die command with ``a`` equal to ``b``, is ignored and sets ``CMD_ERROR``. A beat with ``rs_first`` in the middle of a die is a restart, not an order error.
+A context is locked from the rebuild command until its last ``rb`` beat. RS beats for a locked context are held in the two-entry input buffer with ``rs_ready`` low, so beats of the other context behind it also wait. The rebuild starts only after the context's last write-back. A command for a context that is already locked, or a two-die command with ``a`` equal to ``b``, is ignored and sets ``CMD_ERROR``. A beat with ``rs_first`` in the middle of a die is a restart, not an order error.
 
 Register map
 ------------
@@ -469,7 +469,7 @@ Block registers
      - 0
      - bits 5:0, as ``RS_STATUS``; the RS engine's interrupt is the OR of the enabled status bits
 
-``irq`` is registered on ``aclk`` and is the OR of the enabled bits of ``IRQ_STATUS``.
+``irq`` is registered on ``aclk`` and is the OR of the enabled bits of ``IRQ_STATUS``. Every block register is in the ``clk`` domain and returns to its reset value on ``rst_n``; ``aresetn`` leaves the block registers unchanged.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -513,7 +513,7 @@ Word addresses on the configuration bus (byte offset in the window is four times
      - ``ERROR_CAUSE``
      - RO
      - 0
-     - cause of the last input error: bit 0 short read, bit 1 gap, bit 2 repeated read, bit 3 no complete plane, bit 4 read index 7; bits 10:8 read count of the last retry
+     - cause of the last input error, kept until the next one: bit 0 short read, bit 1 gap, bit 2 repeated read, bit 3 no complete plane, bit 4 read index 7; bits 10:8 read count of the last retry
    * - 0x006
      - ``COMMAND``
      - WO
