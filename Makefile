@@ -94,17 +94,24 @@ include flow/peniche_llr/rules.mk
 signoff: signoff-part signoff-top own-checks
 
 # CI: llr_part from RTL through global placement, held to its floorplan
-.PHONY: ci ci-tests ci-flow ci-early
-ci: ci-tests ci-flow ci-early
+.PHONY: ci ci-tests ci-bench ci-flow ci-early
+ci: ci-tests ci-bench ci-flow ci-early
 
 ci-tests:
 	$(PYTHON) -m pytest -q model
 
+# testbench on the RTL, coverage and mutants; the partition is tested where it stands
+ci-bench:
+	$(SIGNOFF) run signoff/peniche_llr.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top -j $(NUM_THREADS)
+	$(SIGNOFF) run signoff/llr_part.toml --only lock,design,bench --out $(BUILD)/signoff/ci_part -j $(NUM_THREADS)
+
 ci-flow: $(PART)/global_place.odb
 	DESIGN=llr_part CHECK_DB=$(PART)/global_place.odb $(OPENROAD) -exit -no_init -no_splash scripts/ci/check_floorplan.tcl
 
-ci-early: $(PART)/global_place.odb
-	$(SIGNOFF) run signoff/llr_part.toml --early $(PART)/global_place.odb
+# constraints of every level: the placed partition and the synthesized top
+ci-early: $(PART)/global_place.odb $(TOP)/synth.v
+	$(SIGNOFF) run signoff/llr_part.toml --early $(PART)/global_place.odb --out $(BUILD)/signoff/ci_part_early
+	$(SIGNOFF) run signoff/peniche_llr.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/ci_top_early
 
 .PHONY: clean-part clean-top
 clean-part:

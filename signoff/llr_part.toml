@@ -68,6 +68,12 @@ model = ["rtl/mem/sim/fakeram7_64x256.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/mem/sim/fakeram7_256x32.sv"]
 
+# The RS engine's memory, used only where the top's testbench builds the
+# rest of the block around the partition.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/mem/sim/fakeram7_128x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
