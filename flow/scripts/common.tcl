@@ -11,19 +11,23 @@ proc read_physical {} {
     read_lef $tech_lef
     foreach vt $vts { read_lef [cell_lef $vt] }
     foreach sram $srams { read_lef [macro_lef $sram] }
+    if {[info exists ::block_lefs]} {
+        foreach lef $::block_lefs { read_lef $lef }
+    }
 }
 
 # Slow and fast corners. The RVT buffers are read only because the SDC
 # drives the ports with BUFx2_ASAP7_75t_R; they are never placed.
-proc read_timing {} {
+proc read_timing {{corners {SS FF}}} {
     global vts srams lib_dir platform_dir
     source $platform_dir/liberty_suppressions.tcl
-    define_corners SS FF
-    foreach corner {SS FF} {
+    define_corners {*}$corners
+    foreach corner $corners {
         set libs {}
         foreach vt $vts { lappend libs {*}[cell_libs $vt $corner] }
         lappend libs $lib_dir/asap7sc7p5t_INVBUF_RVT_${corner}_nldm_220122.lib.gz
         foreach sram $srams { lappend libs [macro_lib $sram] }
+        if {[info exists ::block_libs]} { lappend libs [dict get $::block_libs $corner] }
         foreach lib $libs { read_liberty -corner $corner $lib }
     }
 }
@@ -52,6 +56,7 @@ proc read_constraints {sdc} {
 
 proc set_parasitic_estimates {} {
     source $::platform_dir/setRC.tcl
+    if {[info exists ::signal_wire_layers]} { set_wire_rc -signal -layers $::signal_wire_layers }
     set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock M4-$::max_route_layer
 }
 

@@ -1,5 +1,5 @@
 # Picture of a placed block from the boxes that the stage writes:
-# klayout -zz -r flow/scripts/image.py -rd boxes=X.boxes -rd image=X.png
+# klayout -zz -r flow/scripts/image.py -rd boxes=X.boxes -rd image=X.png [-rd width=PIXELS]
 import pya
 
 styles = {"die": (0x404040, 1), "cell": (0xb8b8b8, 0), "flop": (0x2f8f4f, 0),
@@ -26,5 +26,5 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
 box = top.dbbox()
-width = 1600
+width = int(globals().get("width", 1600))
 view.save_image(image, width, int(width * box.height() / box.width()))

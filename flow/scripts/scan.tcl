@@ -8,6 +8,11 @@ proc scan_net {name} {
     return $net
 }
 
+# A level whose lower scan ports belong to its partitions sets scan_first_port.
+proc scan_first_port {} {
+    return [expr {[info exists ::scan_first_port] ? $::scan_first_port : 0}]
+}
+
 # A missing scan port is created on a net of its own name.
 proc scan_port {name direction} {
     set block [ord::get_db_block]
@@ -54,8 +59,9 @@ proc scan_swap {scan_cell} {
     puts "scan: $swapped flops swapped, $left left out"
     if {$left} { error "scan: $left flops have no scan twin" }
     for {set k 0} {$k < $::scan_chains} {incr k} {
-        scan_port scan_in\[$k\] INPUT
-        scan_port scan_out\[$k\] OUTPUT
+        set index [expr {[scan_first_port] + $k}]
+        scan_port scan_in\[$index\] INPUT
+        scan_port scan_out\[$index\] OUTPUT
     }
 }
 
@@ -93,14 +99,15 @@ proc scan_stitch {} {
             set chain [lreplace $chain end-1 end $end [lindex $chain end-1]]
         }
 
-        set previous [[$block findBTerm scan_in\[$k\]] getNet]
+        set index [expr {[scan_first_port] + $k}]
+        set previous [[$block findBTerm scan_in\[$index\]] getNet]
         foreach inst $chain {
             [$inst findITerm SI] connect $previous
             set previous [[$inst findITerm QN] getNet]
         }
 
         # chain end, gated; the port leaves its tie-off
-        set port [$block findBTerm scan_out\[$k\]]
+        set port [$block findBTerm scan_out\[$index\]]
         set old_net [$port getNet]
         $port disconnect
         if {$old_net ne "NULL" && ![llength [$old_net getBTerms]]} {
