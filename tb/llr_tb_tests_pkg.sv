@@ -756,6 +756,24 @@ package llr_tb_tests_pkg;
       reg_check_model(part_addr(3, COUNT_READS));
 
       for (int n = 0; n < 4; n++) wait_retry(retries[n]);
+
+      // reset while a counter read waits for the clear of every row, then a read of another partition
+      reg_write(part_addr(0, COUNT_READS), 7);
+      in_flight = axi_read_start(part_addr(0, COUNT + 5));
+      wait_address(in_flight);
+      tick();
+      axi_reset_begin();
+      tick(16);
+      axi_reset_end();
+      first_access = axi_read_start(part_addr(1, RECAL_SHIFT));
+      axi_wait(first_access);
+      check(first_access.resp == OKAY && first_access.rdata == model_recal_shift[1],
+            $sformatf("read of partition 1 after aresetn met a held counter read of partition 0: %b %h, expected OKAY and %h",
+                      first_access.resp, first_access.rdata, model_recal_shift[1]));
+      check(in_flight.aborted || (in_flight.resp == OKAY && in_flight.rdata == 0),
+            "counter read in flight at aresetn neither dropped nor answered OKAY with a cleared count");
+      wait_clear_done(0);
+
       wait_rs_drained();
       rebuild(0, 6, 31, 1, first);
       rebuild(1, 27, 3, 1, second);
@@ -1159,6 +1177,35 @@ package llr_tb_tests_pkg;
       tick(100);
       check_counts(n, 3, "COMMAND with both or neither bit");
       reg_check_model(part_addr(n, STATUS));
+
+      // a counter read that meets the update of a one-beat pass, one fb_last timing per round
+      set_count_reads(n, 1);
+      ctx = context_of(3, 2);
+      for (int delay = 9; delay >= 0; delay--) begin
+        AxiRequest counter_read;
+        logic [31:0] before_update;
+        retry = new_retry(n, 3, 2, 1);
+        retry.fb_beats = 1;
+        retry.fb_hold_at = 0;
+        ensure_table(retry);
+        queue_retry(retry);
+        wait_fb_hold(n, 10000, "one-read retry waiting for feedback");
+        before_update = model_count[n][2 * ctx + 1][1];
+        counter_read = axi_read_start(part_addr(n, COUNT + 16 * ctx + 8 + 1));
+        wait_address(counter_read);
+        tick(delay);
+        fb_hold[n] = 0;
+        axi_wait(counter_read);
+        wait_retry(retry, 200);
+        if (!retry.released) begin
+          error($sformatf("%s: retry held after a counter read %0d cycles ahead of its fb_last", where, delay));
+          break;
+        end
+        check(counter_read.rdata == before_update || counter_read.rdata == model_count[n][2 * ctx + 1][1],
+              $sformatf("%s: counter read %0d cycles ahead of a one-beat pass returned %h, neither %h nor %h", where,
+                        delay, counter_read.rdata, before_update, model_count[n][2 * ctx + 1][1]));
+      end
+      check_counts(n, ctx, "one-beat count passes beside counter reads");
     endtask
 
     static task automatic recal_partition(int n);
@@ -1455,6 +1502,30 @@ package llr_tb_tests_pkg;
         wait_rebuild_done();
         rebuild(ctx, 21, 6, 1, first);
       end
+      clear_rs_status();
+
+      // an even word of context 0 with a beat of context 1, under rebuild, right behind it; one rebuild phase per round
+      first = new_stripe(1, '{2, 6, 13}, '{13});
+      queue_stripes(null, first);
+      wait_rs_drained();
+      for (int shift = 0; shift < 4; shift++) begin
+        rs_beat_t beats_zero [$];
+        rs_beat_t beats_one [$];
+        second = new_stripe(0, '{4, 15}, '{15});
+        held = new_stripe(1, '{2, 6, 13}, '{13});
+        second.beats(beats_zero);
+        held.beats(beats_one);
+        start_rebuild(1, 13, 0, 0, first);
+        tick(20 + shift);
+        for (int i = 0; i < 3; i++) rs_queue.push_back(beats_zero[i]);
+        foreach (beats_one[i]) rs_queue.push_back(beats_one[i]);
+        for (int i = 3; i < beats_zero.size(); i++) rs_queue.push_back(beats_zero[i]);
+        wait_rebuild_done();
+        wait_rs_drained();
+        rebuild(0, 15, 0, 0, second);
+        first = held;
+      end
+      rebuild(1, 13, 0, 0, first);
       clear_rs_status();
 
       // data + Q and P + Q; a stripe sent to a context under rebuild waits for rb_last
