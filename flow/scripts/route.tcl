@@ -4,8 +4,7 @@ source flow/scripts/common.tcl
 source flow/scripts/backend.tcl
 load_built $out/global_route.odb
 
-detailed_route -output_drc $out/route.drc.rpt -drc_report_iter_step 10 \
-    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -verbose 1
+detailed_route -output_drc $out/route.drc.rpt -drc_report_iter_step 10 -verbose 1
 
 # The platform's LEF has no antenna rules, so this is a record that nothing was found.
 check_antennas -report_file $out/route.antenna.rpt
