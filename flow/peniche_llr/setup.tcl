@@ -6,7 +6,7 @@ set sdc_shift constraints/peniche_llr.shift.sdc
 set clock_port clk
 set clock_period 888.8
 
-# libraries; the partition stands as a black box until its views exist
+# libraries; the partition stands as a black box in synthesis
 set vts {LVT SLVT}
 set srams {fakeram7_128x64}
 set blackboxes {llr_part}
@@ -16,13 +16,91 @@ set blackbox_parameters {llr_part {COUNT_LANES}}
 set inner_srams {fakeram_256x64 fakeram7_64x256 fakeram7_256x32}
 set dont_use $platform_dont_use
 
+# partition views
+# The routed partition's views replace the abstract of its placed database
+# as soon as they exist. Timing through the abstract is an estimate.
+set partition llr_part
+set partition_views build/llr_part/views
+if {[file exists $partition_views/llr_part.lef]} {
+    set block_lefs [list $partition_views/llr_part.lef]
+    set block_libs [dict create SS $partition_views/llr_part_SS.lib FF $partition_views/llr_part_FF.lib]
+} else {
+    set block_lefs [list build/peniche_llr/llr_part.lef]
+    set block_libs [dict create SS build/peniche_llr/llr_part_SS.lib FF build/peniche_llr/llr_part_FF.lib]
+}
+
 # routing
 set min_route_layer M2
 set max_route_layer M7
+set top_supply_layer M9
 set pin_layer_vertical M5
 set pin_layer_horizontal M4
 
-# scan: four chains of the top's own flops, the rest in the partitions
+# floorplan
+set macro_halo 1.0
+set die_margin 1.08
+set partition_gap 8.0
+set max_channel 12.0
+# About twice as wide as tall. The row of four partitions sets the width and
+# the strips the height, which gives about 2.7.
+set outline_aspect_band {1.5 2.75}
+set rs_sram fakeram7_128x64
+set rs_pin_channel 6.0
+# Of the routing tracks in a strip or channel, half are counted for the buses.
+# The rest go to the pin access of port buffers and repeaters, the straps and
+# the vias of the crossing wires.
+set track_use 0.5
+# Part of the core-facing edge is kept free of pins at both ends.
+set pin_edge_clearance 2.0
+set north_pin_pitch 0.48
+set pin_length 0.192
+
+# Port registers of the RS engine. The rebuild output FIFO and register stand
+# at the east end of the south strip beside their ports, since rb_ready
+# reaches them with 445 ps of its cycle gone. The stripe input's skid and head
+# stages take the port data but are enabled from the engine's state in the
+# north strip, so they stand in the east channel's lower part, which splits
+# the wire between the 445 ps port path and that round trip.
+set rs_output_registers {rb_* u_rs.u_rebuild.fifo*}
+set rs_input_registers {u_rs.head_* u_rs.skid_* rs_ready*}
+set rs_input_box_height 40.0
+
+# pins, in interface order (bits ascending, west to east)
+set south_pins {}
+foreach {interface fields} {
+    seq {valid ready data die page_type read_index page_addr last}
+    llr {valid ready data last}
+    fb {valid ready data ok last}
+} {
+    foreach channel {0 1 2 3} {
+        foreach field $fields { lappend south_pins $interface${channel}_$field }
+    }
+}
+lappend south_pins rs_valid rs_ready rs_data rs_stripe rs_die rs_first rs_last
+lappend south_pins rb_valid rb_ready rb_data rb_index rb_last
+set south_pin_count 1730
+set north_pins {s_axi_awvalid s_axi_awready s_axi_awaddr s_axi_wvalid s_axi_wready s_axi_wdata s_axi_wstrb
+                s_axi_bvalid s_axi_bready s_axi_bresp s_axi_arvalid s_axi_arready s_axi_araddr
+                s_axi_rvalid s_axi_rready s_axi_rdata s_axi_rresp irq
+                clk aclk rst_n aresetn scan_en scan_in scan_out}
+
+# power grid
+# Supply bumps stand on a 40 um grid per rail, VSS offset by half a pitch in
+# both directions, with 10 um pads over the M9 straps.
+set bump_pitch 40.0
+set bump_pad 10.0
+
+# placement
+# Long wires at this level are the buses in the strips and channels, routed
+# on M4 to M7, so their estimate uses M4 and M5 rather than the kit's average.
+set signal_wire_layers {M4 M5}
+set place_density 0.60
+# The outline follows the partitions and the wiring, not the top's own cells,
+# so the band only catches a netlist that is lost or grown far beyond plan.
+set utilization_band {0.05 0.25}
+
+# scan: four chains of the top's own flops on scan_in[19:16], the rest in the partitions
 set scan_chains 4
+set scan_first_port 16
 set scan_cell SDFHx1_ASAP7_75t_L
 set sync_first_stage {*u_sync*}

@@ -1,0 +1,23 @@
+# peniche_llr placement: port buffers, electrical and setup repair, legal placement.
+
+source flow/scripts/common.tcl
+load_stage $out/global_place.odb
+
+# port buffers
+# buffer_ports skips inputs under case analysis, so scan_en gets its own.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
+
+# Setup is repaired here, since the port paths across the strips are sized by
+# their repeaters and port buffers, which placement alone leaves at BUFx2.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_pin_swap
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_stage place
+report_timing_summary place
+write_db $out/place.odb
+write_boxes $out/place.boxes
