@@ -1,9 +1,10 @@
-# Holds a placed llr_part database and the flow's settings to the floorplan and scan plan.
+# Holds a placed database of either level and the flow's settings to the floorplan and scan plan.
 # openroad -exit scripts/ci/check_floorplan.tcl, with DESIGN and CHECK_DB set;
 # CHECK_SETUP replaces flow/$DESIGN/setup.tcl, CHECK_LEGAL=1 adds check_placement.
 
 set ::env(BUILD_DIR) [file dirname $::env(CHECK_DB)]
 source flow/scripts/common.tcl
+source flow/scripts/scan.tcl
 if {[info exists ::env(CHECK_SETUP)]} { source $::env(CHECK_SETUP) }
 
 set passed 0
@@ -39,12 +40,14 @@ proc um {value} { return [expr {$value / double($::unit)}] }
 lassign [core_box_um] cx0 cy0 cx1 cy1
 set die [$block getDieArea]
 
-# routing layers
+# routing layers: signals up to the level's top layer, supply up to its own
 set level_top_layer [dict get {llr_part M6 peniche_llr M7} $design]
+set supply_top_layer [dict get {llr_part M6 peniche_llr M9} $design]
 result layers [expr {$max_route_layer eq $level_top_layer}] \
     "flow routes up to $max_route_layer (this level: M1 to $level_top_layer)"
 set layer_order {M1 M2 M3 M4 M5 M6 M7 M8 M9}
 set top_index [lsearch $layer_order $level_top_layer]
+set supply_index [lsearch $layer_order $supply_top_layer]
 set high {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -55,39 +58,50 @@ foreach net [$block getNets] {
             } else {
                 set layer [[$box getTechLayer] getName]
             }
-            if {[lsearch $layer_order $layer] > $top_index} { dict set high $layer 1 }
+            if {[lsearch $layer_order $layer] > $supply_index} { dict set high "supply $layer" 1 }
         }
     }
 }
 foreach bterm [$block getBTerms] {
+    set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_index : $top_index}]
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set layer [[$box getTechLayer] getName]
-            if {[lsearch $layer_order $layer] > $top_index} { dict set high $layer 1 }
+            if {[lsearch $layer_order $layer] > $limit} { dict set high "pin $layer" 1 }
         }
     }
 }
 result layers [expr {![dict size $high]}] \
-    [expr {[dict size $high] ? "supply wires or pins on [dict keys $high]" : "no supply wire or pin above $level_top_layer"}]
+    [expr {[dict size $high] ? "shapes too high: [dict keys $high]" : "no signal pin above $level_top_layer, no supply above $supply_top_layer"}]
 
 # macros: inside the core, apart, on the grid, oriented as planned, with halos
 set macros {}
 foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { lappend macros $inst } }
+# planned orientation and pin edge of each macro
 set expected [dict create]
-foreach inst [macros_of $plane_sram] {
-    set index [plane_index $inst]
-    if {$index in $west_planes} {
-        dict set expected [$inst getName] $west_orientation
-    } elseif {$index in $east_planes} {
-        dict set expected [$inst getName] $east_orientation
-    } elseif {$index == $spine_plane} {
-        dict set expected [$inst getName] $spine_plane_orientation
+if {$design eq "llr_part"} {
+    foreach inst [macros_of $plane_sram] {
+        set index [plane_index $inst]
+        if {$index in $west_planes} {
+            dict set expected [$inst getName] $west_orientation
+        } elseif {$index in $east_planes} {
+            dict set expected [$inst getName] $east_orientation
+        } elseif {$index == $spine_plane} {
+            dict set expected [$inst getName] $spine_plane_orientation
+        }
     }
+    foreach inst [macros_of $count_sram] { dict set expected [$inst getName] $count_orientation }
+    foreach inst [macros_of $table_sram] { dict set expected [$inst getName] $table_orientation }
+    set planned_macros 9
+} else {
+    foreach inst [macros_of $partition] { dict set expected [$inst getName] R0 }
+    foreach inst [macros_of $rs_sram] {
+        dict set expected [$inst getName] [expr {[string match *u_p_bank* [$inst getName]] ? "MY" : "R0"}]
+    }
+    set planned_macros 12
 }
-foreach inst [macros_of $count_sram] { dict set expected [$inst getName] $count_orientation }
-foreach inst [macros_of $table_sram] { dict set expected [$inst getName] $table_orientation }
-result macros [expr {[llength $macros] == 9 && [dict size $expected] == 9}] \
-    "[llength $macros] macros, [dict size $expected] of them in the plan (9 expected)"
+result macros [expr {[llength $macros] == $planned_macros && [dict size $expected] == $planned_macros}] \
+    "[llength $macros] macros, [dict size $expected] of them in the plan ($planned_macros expected)"
 
 set boxes {}
 foreach inst $macros {
@@ -108,19 +122,31 @@ foreach inst $macros {
     set planned [expr {[dict exists $expected $name] ? [dict get $expected $name] : "none"}]
     result "orientation $name" [expr {$orientation eq $planned}] "$orientation, planned $planned"
 
-    # Pins face the spine: east for the west column and plane 6, west for the rest.
-    set pins_x 0.0
-    set pin_count 0
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
-        set pin_box [$iterm getBBox]
-        set pins_x [expr {$pins_x + [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
-        incr pin_count
+    # SRAM pins face their logic: east when mirrored, else west. A partition's
+    # bus pins face south.
+    if {[[$inst getMaster] getName] eq "llr_part"} {
+        set low 0
+        set bus 0
+        foreach iterm [$inst getITerms] {
+            if {![regexp {^(seq|llr|fb)_} [[$iterm getMTerm] getName]]} continue
+            incr bus
+            if {[um [[$iterm getBBox] yMax]] <= $y0 + $pin_length + 1e-6} { incr low }
+        }
+        result "pins $name" [expr {$bus > 0 && $low == $bus}] "$low of $bus bus pins on the south edge"
+    } else {
+        set pins_x 0.0
+        set pin_count 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+            set pin_box [$iterm getBBox]
+            set pins_x [expr {$pins_x + [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]}]
+            incr pin_count
+        }
+        set side [expr {$pins_x / max($pin_count, 1) > ($x0 + $x1) / 2 ? "east" : "west"}]
+        set centre [expr {($x0 + $x1) / 2 < ($cx0 + $cx1) / 2 ? "west" : "east"}]
+        set wanted [expr {$planned in {MY} ? "east" : "west"}]
+        result "pins $name" [expr {$side eq $wanted}] "signal pins on the $side edge, the $wanted edge planned (macro in the core's $centre half)"
     }
-    set side [expr {$pins_x / max($pin_count, 1) > ($x0 + $x1) / 2 ? "east" : "west"}]
-    set centre [expr {($x0 + $x1) / 2 < ($cx0 + $cx1) / 2 ? "west" : "east"}]
-    set wanted [expr {$planned in {MY} ? "east" : "west"}]
-    result "pins $name" [expr {$side eq $wanted}] "signal pins on the $side edge, the $wanted edge planned (macro in the core's $centre half)"
 
     set halo [$inst getHalo]
     if {$halo eq "NULL"} {
@@ -142,6 +168,41 @@ for {set i 0} {$i < [llength $boxes]} {incr i} {
 }
 result overlap [expr {![llength $overlaps]}] \
     [expr {[llength $overlaps] ? "[llength $overlaps] overlapping pairs, first [lindex $overlaps 0]" : "no two macros overlap"}]
+
+# top: partitions in one row with narrow channels, RS pairs in the north
+# strip, outline about twice as wide as tall
+if {$design eq "peniche_llr"} {
+    set row [lmap inst [macros_of $partition] { $inst getBBox }]
+    set ys [lsort -unique [lmap box $row { $box yMin }]]
+    result "partition row" [expr {[llength $row] == 4 && [llength $ys] == 1}] \
+        "[llength $row] partitions on [llength $ys] rows"
+    for {set k 1} {$k < [llength $row]} {incr k} {
+        set channel [um [expr {[[lindex $row $k] xMin] - [[lindex $row $k-1] xMax]}]]
+        result "channel $k" [expr {$channel > 0 && $channel <= $max_channel + 1e-6}] \
+            [format "u_part%d to u_part%d: %.3f um apart, at most %.1f" [expr {$k - 1}] $k $channel $max_channel]
+    }
+    set row_top [um [tcl::mathfunc::max {*}[lmap box $row { $box yMax }]]]
+    set low_srams {}
+    foreach inst [macros_of $rs_sram] {
+        if {[um [[$inst getBBox] yMin]] < $row_top + 2 * $macro_halo - 1e-6} { lappend low_srams [$inst getName] }
+    }
+    result "north strip" [expr {[llength [macros_of $rs_sram]] == 8 && ![llength $low_srams]}] \
+        [format "%d RS SRAMs, %d below the north strip (above %.3f um)" [llength [macros_of $rs_sram]] [llength $low_srams] $row_top]
+    set pairs 0
+    foreach inst [macros_of $rs_sram] {
+        if {![string match *u_p_bank* [$inst getName]]} continue
+        set twin [$block findInst [string map {u_p_bank u_q_bank} [$inst getName]]]
+        if {$twin eq "NULL"} continue
+        set p [$inst getBBox]
+        set q [$twin getBBox]
+        if {[$p yMin] == [$q yMin] && [$p xMax] < [$q xMin]} { incr pairs }
+    }
+    result "rs pairs" [expr {$pairs == 4}] "$pairs of 4 banks with P facing its Q from the west"
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    lassign $outline_aspect_band low high
+    result outline [expr {$aspect >= $low && $aspect <= $high}] \
+        [format "die %.3f x %.3f um, aspect %.2f, band %.2f to %.2f" [um [$die dx]] [um [$die dy]] $aspect $low $high]
+}
 
 # keep-outs: no row and, once legal, no standard cell within a macro's halo
 set intruders {}
@@ -206,6 +267,10 @@ foreach {edge bases y_edge} [list south $south_pins [um [$die yMin]] north $nort
             [expr {[llength $wrong] ? "[llength $wrong] off the $edge edge, first [lindex $wrong 0]" : "[llength $pins] pins on the $edge edge on $pin_layer_vertical"}]
         if {$edge eq "south"} {
             result "pin order" [expr {!$out_of_order}] "$out_of_order bus pins out of interface order"
+            if {[info exists south_pin_count]} {
+                result "pin count" [expr {[llength $pins] == $south_pin_count}] \
+                    "[llength $pins] bus pins on the south edge, $south_pin_count planned"
+            }
         }
     }
 }
@@ -259,7 +324,7 @@ if {$enable eq "NULL"} {
 }
 
 set in_chains 0
-for {set k 0} {$k < $scan_chains} {incr k} {
+for {set k [scan_first_port]} {$k < [scan_first_port] + $scan_chains} {incr k} {
     set port [$block findBTerm scan_in\[$k\]]
     set end [$block findBTerm scan_out\[$k\]]
     if {$port eq "NULL" || $end eq "NULL"} {
@@ -295,8 +360,8 @@ for {set k 0} {$k < $scan_chains} {incr k} {
     }
 }
 set extra [llength [lsearch -all [lmap bterm [$block getBTerms] { string match scan_in* [$bterm getName] }] 1]]
-result "scan chains" [expr {$extra == $scan_chains && $in_chains == [llength $scan_flops]}] \
-    "$extra scan_in ports for $scan_chains chains, $in_chains of [llength $scan_flops] scan flops in chains"
+result "scan chains" [expr {$extra == [scan_first_port] + $scan_chains && $in_chains == [llength $scan_flops]}] \
+    "$extra scan_in ports for $scan_chains chains from scan_in\[[scan_first_port]\], $in_chains of [llength $scan_flops] scan flops in chains"
 
 # constraints: nothing unconstrained
 guarded unconstrained {
