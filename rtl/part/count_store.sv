@@ -161,7 +161,7 @@ module count_store (
       end
       if (update_request) begin
         update_pending <= 1'b1;
-        counter_ahead <= counter_request && !counter_done && operation != COUNTER;
+        counter_ahead <= counter_request && !counter_done && operation != COUNTER && !start_counter;
       end else if (start_update) begin
         update_pending <= 1'b0;
       end else if (start_counter) begin
