@@ -88,6 +88,7 @@ package llr_tb_state_pkg;
   Retry current [4];
   channel_state_e state [4];
   longint release_deadline [4];
+  longint clear_end [4];
   bit state_reported [4];
   bit seq_hold [4];
   bit seq_moved [4];
@@ -165,6 +166,7 @@ package llr_tb_state_pkg;
   function automatic void reset_core_model();
     for (int n = 0; n < 4; n++) begin
       model_count_reads[n] = 7;
+      clear_end[n] = -1;
       model_recal_shift[n] = 1;
       model_status[n] = 0;
       model_part_irq_enable[n] = 0;
@@ -470,6 +472,8 @@ package llr_tb_state_pkg;
       case (word)
         COUNT_READS: begin
           model_count_reads[n] = (data[2:0] == 0) ? 7 : data[2:0];
+          // The clear starts before the write is answered, so its end is taken 64 cycles after the response
+          clear_end[n] = cycle + 64;
           for (int r = 0; r < 64; r++)
             for (int b = 0; b < 8; b++) model_count[n][r][b] = 0;
           if (state[n] == CH_COUNT) cancel_count_pass(n);

@@ -1206,6 +1206,29 @@ package llr_tb_tests_pkg;
                         delay, counter_read.rdata, before_update, model_count[n][2 * ctx + 1][1]));
       end
       check_counts(n, ctx, "one-beat count passes beside counter reads");
+
+      // a counter write held by the clear of every row reaches the store ahead of a one-beat pass, so it is added to
+      begin
+        AxiRequest counter_write;
+        retry = new_retry(n, 3, 2, 1);
+        retry.fb_beats = 1;
+        retry.fb_hold_at = 0;
+        ensure_table(retry);
+        queue_retry(retry);
+        wait_fb_hold(n, 10000, "one-read retry waiting for feedback");
+        reg_write(part_addr(n, COUNT_READS), 1);
+        counter_write = axi_write_start(part_addr(n, COUNT + 16 * ctx + 8 + 1), 32'h0001_0000);
+        wait_address(counter_write);
+        tick(20);
+        fb_hold[n] = 0;
+        while (retry.fb_last_cycle < 0) tick();
+        check(!counter_write.done, {where, ": bench: counter write answered before fb_last, so the clear was not running"});
+        wait_retry(retry, 200);
+        axi_wait(counter_write);
+        check(retry.count_pass, {where, ": one-beat feedback of a one-read retry ran no count pass"});
+        model_count[n][2 * ctx + 1][1] = 32'h0001_0000 + retry.counts[1][1];
+        check_counts(n, ctx, "counter write ahead of a one-beat count pass");
+      end
     endtask
 
     static task automatic recal_partition(int n);

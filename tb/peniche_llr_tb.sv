@@ -585,7 +585,7 @@ module peniche_llr_tb;
       if (state[n] == CH_COUNT) begin
         if (!retry.cancelled) store_counts(n, retry);
         count_passes++;
-        release_deadline[n] = cycle + 17;
+        release_deadline[n] = ((clear_end[n] > cycle) ? clear_end[n] : cycle) + 17;
       end else release_deadline[n] = cycle + 5;
       state[n] = CH_RELEASE;
       state_reported[n] = 0;
