@@ -1,4 +1,4 @@
-include = "signoff/peniche_llr.limits.toml"
+include = ["signoff/peniche_llr.limits.toml", "signoff/peniche_llr.bumps.toml"]
 design = "designs/peniche_llr.json"
 patience = 4
 
@@ -83,3 +83,9 @@ reason = "scan flops are swapped in and the chains stitched after placement, fou
 
 [power]
 workload = "test=workload"
+
+# The supply bumps are generated from the floorplan; the committed copy must
+# match the one just built.
+[[rebuilt]]
+committed = "signoff/peniche_llr.bumps.toml"
+built = "build/peniche_llr/bumps.toml"
