@@ -26,12 +26,12 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - The count SRAM holds random data after power-up, a change of ``COUNT_READS`` puts bins of two read counts into one row, and a saturating counter freezes one side of a ratio after about half a million passes.
      - serious
      - Hardware clears every row after a core reset (before ``seq_ready`` rises) and on each ``COUNT_READS`` write, and one context on command. All 16 counters of a context are halved before any of them would reach 2^31. Count rows can be read and written over the register bus.
-     - ``count_rules`` from a random start state (first recalibration after reset, a ``COUNT_READS`` change, halving from counters preloaded near 2^31)
+     - ``count_rules`` (clears after reset and after a ``COUNT_READS`` change, halving from counters preloaded near 2^31), ``recal`` (recalibration from the count rows against the reference cases), ``reset_core`` (count rows cleared by a reset in the middle of a count pass)
    * - R4
      - The kit's ``fakeram_256x64`` and ``fakeram7_256x32`` models OR a write into the old word, so a plane of retry B keeps the ones of retry A. ``fakeram7_64x256`` and ``fakeram7_128x64`` come as empty stubs, so the RS engine cannot be simulated.
      - serious
      - Our own model for each of the four wrappers, which overwrites on a write and drives X on the read data after a cycle without a read.
-     - ``workload`` (consecutive retries with different data on the same planes), ``registers`` (a table rewrite), every ``rs_rebuild`` case
+     - ``workload`` (consecutive retries with different data on the same planes), ``registers`` and ``recal`` (table rewrites), every ``rs_rebuild`` case
    * - R5
      - Word 10 of die 5 followed in the next cycle by word 10 of die 6 of the same stripe needs a read and a write-back of one single-port bank in one cycle, and one update is lost without any error.
      - serious
@@ -41,22 +41,22 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - The de-randomizer needs 64 keystream bits a cycle from a programmable LFSR and a jump of up to 114,688 steps within a 512-cycle input phase. Leap matrices in flops are estimated at 2,000 to 5,000 cells against the specification's 8%, and the outline would be frozen before the size is known.
      - serious
      - The de-randomizer's architecture is reviewed and its RTL synthesized on trial before the base RTL freeze, and the outline is sized from the measured area of the final revision. Above 8%, the planned size is corrected.
-     - trial synthesis run of the final revision's partition, recorded in ``runs/``
+     - Not run yet, because the de-randomizer's RTL is not written. The base it is added to is measured in ``runs/llr_part/synth_count_lanes.rst`` (26,921 cells).
    * - R7
      - The partition row draws about 3.3 W/mm2. Scaling a case of 1.3% drop at 1.6 W/mm2 with bumps 50 um apart gives 2.5% or more at the top, against a top share of 1.4%.
      - serious
      - The limit is shared as 0.5% in the partition and 1.5% at the top in the locked limits. Bumps stand at most 40 um apart per rail over the partitions, with wide M8 and M9 straps and a dense partition grid.
-     - ``signoff run`` ir at both levels, with the bump positions as the top's sources
+     - Not run yet: ``signoff run`` ir at both levels. The top's bump sources exist (``signoff/peniche_llr.bumps.toml``, 40 um per rail).
    * - R8
      - The cell limits of 52,000 (partition) and 28,000 (top) let a synthesis pass at more than twice the estimates.
      - minor
      - None. The limit is a ceiling at twice each level's estimate because synthesis settings alone move the count by half. The size is held by ``COUNT_LANES`` set nearest the estimate, the outline added to the limits at RTL freeze and the utilization targets.
-     - cell report of the first synthesis against 24,000 / 26,000 and 14,000
+     - ``runs/llr_part/synth_count_lanes.rst`` (26,921 cells at 16 lanes, 12% over 24,000). The top's synthesis has no cell record yet.
    * - R9
      - The bound of 4,928 retry cycles allows a 16-lane count pass, so a 64-lane build that counts at half rate would pass.
      - minor
      - A second locked goal holds ``bench_retry_cycles - 16384 / bench_count_lanes`` to 3,904. ``CAPABILITY`` reports ``COUNT_LANES``, and the workload prints it as a figure.
-     - ``workload`` figures in ``signoff run``
+     - ``workload`` (``bench_retry_cycles`` 4,885 and ``bench_count_lanes`` 16 from commit 079c95a on)
    * - R10
      - An AXI write to a partition in the first cycle after the core reset ends is accepted while the partition is still in reset, two pipeline stages later.
      - minor
@@ -66,12 +66,12 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - ``aclk`` derived from the 10 ns shift clock is a 20 ns clock, which breaks the locked 10 ns shift period.
      - minor
      - The shift SDC declares ``aclk`` as a 10 ns clock of its own, and the integration notes state that the tester drives both ports with the divider bypassed.
-     - ``signoff run`` timing in the ``shift`` mode
+     - Not run yet: ``signoff run`` timing in the ``shift`` mode. The early sign-off at placement only checks that the shift SDC constrains every input.
    * - R12
      - About five hold buffers on each of 824 SRAM inputs (some 4,000 cells a partition) were missing from the area budget, and plane 6 and the count SRAM shared one 8.6 um pin channel with 657 pins.
      - minor
      - Hold buffers are measured and counted when the outline is sized, and utilization is defined on the routed database. No two macros share a pin channel.
-     - placement and routing runs (utilization report, congestion map and layout picture)
+     - ``runs/llr_part/cts_sram_clock.rst`` (4,473 hold buffers, 46.0% utilization), ``runs/llr_part/route_offtrack_pins.rst``, ``runs/llr_part/placed.png`` and ``scripts/ci/check_floorplan.tcl`` (pin channels and halos)
    * - S1
      - An input error leaves the partition waiting for feedback that never comes. No merge runs, so no LLRs go out and the decoder returns nothing, and ``seq_ready`` stays low.
      - serious
@@ -96,9 +96,9 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - The port budget check looked at an input path (``seq3`` data into P3) and left the clock tree's insertion delay out of the outputs. The tight path is ``seq3_ready``, which crosses about 300 um in 382 ps including the flop's clock-to-output.
      - serious
      - Port budgets count from the registers' mean clock arrival. Output flops of the far ready outputs sit beside their ports, and the partition's budgets carry the south strip's 150 ps.
-     - ``signoff run`` timing (port budgets and clocks) at both levels after the tree
+     - ``runs/peniche_llr/place.rst`` (the far ready outputs still fail by up to 60.3 ps at placement). Not run yet: ``signoff run`` timing at both levels after the tree.
    * - S6
      - The skew between the ``clk`` and ``aclk`` ports was unbounded and missing from sign-off, so a path between the clocks could fail hold at chip level with only 8 ps of uncertainty allowed for.
      - serious
      - A port-to-port skew allowance of 20 ps is specified for chip integration, and the SDC adds it to the setup and hold uncertainty between ``clk`` and ``aclk``.
-     - ``signoff run`` timing in ``func`` at SS and FF
+     - ``constraints/peniche_llr.func.sdc`` carries the 20 ps. Not run yet: ``signoff run`` timing in ``func`` at SS and FF after the tree.

@@ -3,7 +3,7 @@ Peniche-LLR specification
 
 Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a four-channel SSD controller. When a codeword fails hard decoding, the channel sequencer re-reads it up to seven times at shifted thresholds. Our block stores those reads, merges them into 4-bit LLRs for the LDPC decoder cluster, and later counts the corrected bits that the decoder returns, so that the LLR tables can be recalibrated from real data. If soft decoding fails as well, the RS engine rebuilds the codeword from the other dies of its stripe. The block is built in the ASAP7 PDK at 1.125 GHz.
 
-What is seen at the ports and registers is specified in ``interface.rst``, and this document does not repeat it. Here we describe how the block is built and why it is sized the way it is. Floorplan, area and timing figures marked as first-cut are estimates, and they are replaced at RTL freeze by figures from the first synthesis.
+What is seen at the ports and registers is specified in ``interface.rst``, and this document does not repeat it. Here we describe how the block is built and why it is sized the way it is. Measured figures name the run record in ``runs/`` and the commit they come from. Timing from placement (ideal clocks, placement parasitics) and anything that rests on the abstract SRAM view are estimates, and they are marked as such.
 
 Levels and revisions
 --------------------
@@ -16,18 +16,20 @@ The block has two levels. The top ``peniche_llr`` holds the RS engine, the AXI4-
    * - level
      - module
      - instances
-     - cells, base / final (estimate)
+     - cells, base / final
      - SRAMs
    * - top
      - ``peniche_llr``
      - 1
-     - 14,000 / 14,000
+     - 14,000 / 14,000 (estimate)
      - 8
    * - partition
      - ``llr_part``
      - ``u_part0`` to ``u_part3``
-     - 24,000 / 26,000
+     - 26,921 (synthesized) / 29,100 (planned)
      - 9 each
+
+The partition was first estimated at 24,000 cells. The synthesis at 16 counting lanes gave 26,921 cells (21,963 logic, 4,958 flops and clock gates), 12% over the estimate, so the planned base size is now the measured one and the final revision's is 8% above it. The placed top holds 13,627 logic cells and 1,291 flops besides its taps (``runs/peniche_llr/place.rst``).
 
 Two revisions are delivered. The base revision is built and signed off first. The final revision adds a de-randomizer to each partition for the next NAND generation. It changes no pin, no SRAM and no outline, so both revisions share one floorplan. The final revision is a variant of each sign-off configuration (``signoff/llr_part.toml`` and ``signoff/peniche_llr.toml`` with ``-D variant=final``), not a new design name.
 
@@ -38,7 +40,7 @@ Units
 ~~~~~
 
 ``lane_path``
-   The 64-lane datapath. In the merge pass it reads the same word of all seven planes each cycle, forms each cell's 3-bit bin as the number of used planes in which the cell reads as one, and looks the bin up in the LLR table entry of the retry. In the count pass it reads the planes again in step with the corrected bits, sorts each cell into one of 16 categories (true bit, bin), and adds per-category population counts into 16 pass accumulators.
+   The datapath. In the merge pass it reads the same word of all seven planes each cycle, forms the 3-bit bin of each of the word's 64 cells as the number of used planes in which the cell reads as one, and looks the bin up in the LLR table entry of the retry. In the count pass it reads the planes again in step with the corrected bits, sorts the cells of ``COUNT_LANES`` lanes at a time into one of 16 categories (true bit, bin), and adds per-category population counts into 16 pass accumulators.
 
 ``seq_in``
    Pairs the 32-bit read beats into 64-bit words and writes each read to its plane. It keeps a written flag and a beat count per plane, decides the read count when ``seq_last`` arrives, and detects the input errors.
@@ -77,9 +79,9 @@ The decoder's scheduler allows at most six cycles from the first plane read to t
      - lane input flops in the spine
    * - 3
      - bin of each cell
-     - bin flops, 3 bits a lane
+     - the bin buffer, 3 bits a lane
    * - 4
-     - table lookup, and the sign flip in the final revision
+     - table lookup at the buffer head, and the sign flip in the final revision
      - output flops under the ``llr`` pins
    * - 5
      - first beat at the port, ``llr_valid`` high
@@ -88,16 +90,38 @@ The decoder's scheduler allows at most six cycles from the first plane read to t
      - slack
      -
 
-The table entry for (die, page type, read count) is read from the table SRAM while the input phase ends, so it is in a register long before cycle 4. We capture the plane data at the macro before it crosses the partition because the SRAM's clock-to-output leaves too little of the cycle for the trip to the lanes. An RTL assertion holds the six-cycle limit.
+The table entry for (die, page type, read count) is read from the table SRAM while the input phase ends, so it is in a register long before cycle 4. We capture the plane data at the macro before it crosses the partition because the SRAM's clock-to-output leaves too little of the cycle for the trip to the lanes. An RTL assertion holds the six-cycle limit, and ``scripts/checks/merge_latency.sh`` measures 5 cycles from the first read address at the macro pins to ``llr_valid``.
 
-When ``llr_ready`` is low, the output flops hold their beat. The SRAM read data cannot be held, because a plane's output is only valid in the cycle after its read. The beats already in flight are therefore dropped, and the reads restart at the word after the held beat once the port takes it. A stall costs five cycles of refill and needs no buffer. The retry figures below assume ``llr_ready`` held high.
+The SRAM read data cannot be held, because a plane's output is only valid in the cycle after its read. The bins therefore go into a six-entry buffer, and the output flops load from its head. A read is issued only against a credit, and a beat holds its credit from the read until the port takes it. Seven credits (six buffer entries and the output flop) cover the six cycles from read to port, so the merge keeps one beat per cycle with ``llr_ready`` high and stops issuing reads when it is low. No beat is lost or repeated, and the refill after a stall costs nothing beyond the stall. The buffer is 6 x 192 bits of clock-gated flops, one gate per entry. The retry figures below assume ``llr_ready`` held high.
 
 Count pass
 ~~~~~~~~~~
 
-The count pass starts with the first feedback beat of a successful decode whose read count equals ``COUNT_READS``. Each accepted beat issues a read of the same word of the planes, and the corrected bits are delayed to meet the plane data at the lanes. ``COUNT_LANES`` lanes (16 to 64, planned 64) count one word in ``64 / COUNT_LANES`` cycles while the lane flops hold the word, so a pass takes 16,384 / ``COUNT_LANES`` cycles. The population counts of 64 inputs are split over two pipeline stages.
+The count pass starts with the first feedback beat of a successful decode whose read count equals ``COUNT_READS``. The partition counts with 16 lanes (``COUNT_LANES`` in ``llr_part.sv``). Each accepted beat issues four reads of the same word of the planes, one for each group of 16 lanes, and the matching 16 corrected bits travel with each read to meet the plane data at the lanes. A feedback beat is therefore taken every 4 cycles (``fb_ready`` is high one cycle in four), and a pass of 256 beats takes 1,024 cycles. The category counts are split over two pipeline stages, first within groups of eight lanes and then over the two groups.
 
-``COUNT_LANES`` is the main sizing parameter of the partition. It sets the width of the population counts and the feedback rate, and ``CAPABILITY`` reports it, so that software and the testbench know the pass length.
+``COUNT_LANES`` is the main sizing parameter of the partition. It sets the width of the population counts and the feedback rate, and ``CAPABILITY`` reports it, so that software and the testbench know the pass length. We chose it from a synthesis of the three lane counts that divide 64 (``runs/llr_part/synth_count_lanes.rst``, commit 5fa1996 and build copies of it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``COUNT_LANES``
+     - cells
+     - standard-cell area (um2)
+     - count pass (cycles)
+   * - 64
+     - 31,859
+     - 4,222
+     - 256
+   * - 32
+     - 28,778
+     - 3,756
+     - 512
+   * - 16
+     - 26,921
+     - 3,514
+     - 1,024
+
+Sixteen lanes came nearest the 24,000-cell estimate, and the RTL was set to 16 in commit f7e928f. The longer pass still fits the retry bounds below.
 
 Retry occupancy
 ~~~~~~~~~~~~~~~
@@ -108,25 +132,34 @@ The partition takes no new read data until a retry is released. A seven-read ret
    :header-rows: 1
 
    * - phase
-     - cycles at 64 lanes
-     - cycles at 16 lanes
+     - plan at 16 lanes (cycles)
    * - input, 7 reads of 512 beats
-     - 3,584
      - 3,584
    * - merge, 256 beats
      - 256
-     - 256
    * - count, 16,384 / ``COUNT_LANES``
-     - 256
      - 1,024
    * - pipeline fill, handshakes and count store update
      - at most 64
-     - at most 64
    * - total
-     - 4,160
-     - 4,928
+     - at most 4,928
 
-The specification bounds the retry at 4,928 cycles, and the retry less its count pass at 3,904 cycles. Our plan of 4,160 cycles is 768 below the first bound. It meets the second with no margin, so the 64 overhead cycles are a hard budget. They cover the merge pipeline (6), the count pipeline, the count store update (at most 16 cycles after ``fb_last``) and the release. The workload run measures both figures.
+The specification bounds the retry at 4,928 cycles, and the retry less its count pass at 3,904 cycles. At 16 lanes the plan meets both with no margin, so the 64 overhead cycles are a hard budget. They cover the merge pipeline (5), the count pipeline, the count store update (at most 16 cycles after ``fb_last``) and the release.
+
+The ``workload`` run measures the retry as the interval between the first beats of consecutive seven-read retries on channel 0 and reports it as the figure ``bench_retry_cycles``. From commit 079c95a on it gives 4,885 cycles, so the overhead is 21 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - limit (cycles)
+     - measured (cycles)
+   * - retry
+     - 4,928
+     - 4,885
+   * - retry less its count pass
+     - 3,904
+     - 4,885 - 1,024 = 3,861
 
 Top
 ---
@@ -229,63 +262,98 @@ A core reset alone returns the partitions, the RS engine and the core side of th
 Floorplan
 ---------
 
-Every figure in this section is first-cut. The outline is set again at RTL freeze from measured synthesis of both revisions.
+Both outlines are computed by the flow from the netlist and the bus counts, not typed in. ``flow/llr_part/floorplan.tcl`` sizes the partition, and ``flow/peniche_llr/floorplan.tcl`` builds the top around four copies of it.
 
 Partition area
 ~~~~~~~~~~~~~~
 
-Utilization is the area of all standard cells of the routed database (logic, buffers, clock tree, hold cells and taps, but not fill or decap) over the core area less the macro area. The macros take 7 x 702 + 1,556 + 351 = 6,823 um2. The standard-cell area is built up from the cell estimate as follows.
+Utilization is the area of all standard cells of the routed database (logic, buffers, clock tree, hold cells and taps, but not fill or decap) over the core area less the macro area. The macros take 7 x 702 + 1,556 + 351 = 6,823 um2. The floorplan builds the standard-cell area from the synthesized netlist and plans the base for 51%. The table gives the figures of the first placed runs, from the 16-lane synthesis of ``runs/llr_part/synth_count_lanes.rst``. The final revision is planned 8% above the base.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - base (um2)
-     - final (um2)
-   * - logic, 24,000 and 26,000 cells at about 0.1 um2
-     - 2,400
-     - 2,600
-   * - scan flops over plain flops, about 3,500 flops at 0.07 um2 more
-     - 250
-     - 260
-   * - hold buffers, up to five on each of 824 SRAM inputs at 0.06 um2
-     - 250
-     - 250
-   * - clock tree and timing repair, about 20% of logic
-     - 480
-     - 520
+     - final, planned (um2)
+   * - synthesized logic
+     - 2,069
+     - 2,235
+   * - flops and clock gates, 1,445 synthesized, after the swap to scan flops
+     - 1,802
+     - 1,946
+   * - repair and clock tree, 15% of the two above
+     - 581
+     - 627
+   * - hold buffers, five ``BUFx2`` on each of 824 SRAM inputs
+     - 300
+     - 300
+   * - taps
+     - 155
+     - 155
    * - total
-     - 3,380
-     - 3,630
+     - 4,907
+     - 5,263
 
-The 824 SRAM inputs are the address, data, chip enable and write enable pins of the nine macros (7 x 74 + 264 + 42). The growth from the scan netlist to routing was 8 to 24% in the sign-off tool's notes (*Tool traps between a stock flow and sign-off*, section on ASAP7), and we take 20%. The hold buffers are counted on the base's placed database rather than guessed.
+The 824 SRAM inputs are the address, data, chip enable and write enable pins of the nine macros (7 x 74 + 264 + 42). Repair and the clock tree grow the logic by 8 to 24% on ASAP7 in the sign-off tool's notes (*Tool traps between a stock flow and sign-off*, section on ASAP7), and we plan for 15% on top of the scan swap and taps, which the floorplan counts exactly.
 
-We size the outline for 55% with the final revision. That needs 3,630 / 0.55 = 6,600 um2 of free area, 13,420 um2 of core. The height is set by the plane columns (three 42 um planes, 126 um) and the rows below them, which gives 130 um. The width is then 104 um, a core of 13,520 um2 with 6,697 um2 free. The base revision fills it to 50% and the final to 54% by this estimate, close to the planned 51% and 55%.
+The height is set by the plane columns. Three 42 um planes stack on a 42.12 um row pitch (126.36 um), and 4.05 um of rows under the columns carry the repeaters of the bus pins below them, so the core is 130.41 um tall. The width then follows from the area: 4,907 / 0.51 = 9,622 um2 free and 16,445 um2 of core, 126.144 um wide. The first placed runs used that core of 126.144 x 130.410 um. The rebuild at commit 079c95a came out 0.648 um narrower (125.496 x 130.410 um, 127.656 x 132.570 um with its 1.08 um margins), and the top's last placement uses that one. The final revision fills the same outline to about 55% by this plan.
+
+The clock tree run 2 of ``runs/llr_part/cts_sram_clock.rst`` inserted 4,473 hold buffers and ended at 46.0% utilization. Most of its hold buffers sit on scan inputs rather than on SRAM inputs, so the total lands near the plan while the split differs.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Planes 0 to 2 stand in a west column mirrored (MY) so that their pins face east, and planes 3 to 5 in an east column in R0 with their pins facing west. Each column keeps a 6 um pin channel on its inner side, and the spine between the channels holds the lane datapath. Plane 6 (MY) stands in the south-west of the spine with its pins toward the lanes. The count SRAM (R0) stands in the north-east of the spine with its pins toward ``count_store`` and ``recal`` in the north-west. The table SRAM (R0) stands on the east side of the spine below the count SRAM, with its pins toward the lanes. No two macros share a pin channel.
+Planes 0 to 2 stand in a west column mirrored (MY) so that their pins face east, and planes 3 to 5 in an east column in R0 with their pins facing west. Both columns are flush with the core's north edge. Each column keeps a 6 um pin channel on its inner side, between 1 um halos, and the spine between the channels holds the lane datapath. Plane 6 (MY) stands in the south-west of the spine, 16.2 um above the core's south edge, with its pins toward the lanes. The count SRAM (R0) stands flush in the north-east of the spine with its pins toward ``count_store`` and ``recal`` in the north-west. The table SRAM (R0) stands below it, with its pins toward the lanes. No two macros share a pin channel, and the macros need at least 105.7 um of core width.
 
-Each SRAM has its own address, control and capture flops at its pin edge. ``seq_in``, the LLR output flops and the feedback input flops sit at the south end of the spine under their pins. The macros block M1 to M4 only, so the south pins under the columns reach the spine over them on M5 and M6.
+Each SRAM has its own address, control and capture flops at its pin edge. ``seq_in``, the LLR output flops and the feedback input flops sit in the 16.2 um of spine below plane 6, under their pins. The macros block M1 to M4 only, so the south pins under the columns reach the spine over them on M5 and M6.
 
 Block outline
 ~~~~~~~~~~~~~
 
-The top is about 460 x 215 um (2.1 : 1). The four partitions stand in one row, P0 to P3 from west to east, 8 um apart (the specification allows channels of at most 12 um), with their bus pins facing south. The row takes 4 x 104 + 3 x 8 = 440 um, and the partitions' margins and a 10 um east channel make up the width.
+The four partitions stand in one row, P0 to P3 from west to east, with their bus pins facing south. The top's strips and channels are sized for the buses that cross them, with half the routing tracks counted for the buses (18.2 tracks per um on M4 and M6, and the same on M5 and M7). The rest go to the pin access of the port buffers and repeaters, the straps and the vias.
 
-A south strip of 30 um holds the port buffers and redistributes each partition's buses to the interface-grouped pins on M4 and M6. Its height comes from the widest cut, between P2 and P3. About 530 signals cross there (all of ``llr3`` and ``seq3`` moving west, ``fb0`` to ``fb2`` moving east), and 30 um gives about 1,100 tracks (625 on M4 at 48 nm and 469 on M6 at 64 nm). That leaves about half the tracks for the port buffers' pin access and the supply.
+.. list-table::
+   :header-rows: 1
 
-A north strip of 40 um holds the RS engine, the AXI slave, the register bridge and the reset synchronizers under the north pins. The RS engine's eight SRAMs stand as four facing pairs (P even and odd, Q even and odd of each context), with each pair's XOR and write-back logic between their pin edges. The RS buses run to the east end of the south edge in the east channel, with repeaters and pipeline flops.
+   * - item
+     - size (um)
+     - set by
+   * - partition gap
+     - 8.046
+     - 8 um on the site grid (the specification allows at most 12 um)
+   * - east channel
+     - 8.802
+     - the 142 ``rs`` and ``rb`` bits running north to the RS engine
+   * - south strip
+     - 30.24
+     - the widest cut of the bus wiring, 533 bits
+   * - north strip
+     - 41.31
+     - the RS SRAMs (21.6 um) and a band of 17.6 um for the 640 bits of the banks' read and write buses
+   * - core
+     - 543.564 x 204.120
+     -
+   * - die
+     - 545.724 x 206.280
+     - 1.08 um margins
 
-The 130 um row and the two strips make 200 um, and the core margins bring the height to about 215 um.
+The widest south cut lies just east of the P2/P3 channel, where ``seq3`` and most of ``llr3`` run west and ``fb0`` to ``fb2`` run east. The three channels themselves carry 401, 329 and 503 bits. The RS engine's eight SRAMs stand as four facing pairs (P even and odd, Q even and odd of each context) flush with the north edge, ending over the east edge of ``u_part3``, with each pair's XOR and write-back logic between their pin edges. The RS port registers stand beside their ports at the east end of the south strip, and the stripe input's head stage in the lower 40 um of the east channel (``runs/peniche_llr/place.rst``). These figures are from the floorplan at commit 079c95a.
+
+The die is 2.65 times as wide as tall, which misses the specification's "about twice as wide as tall". The partition came out nearly square (126 x 130 um), because the columns of three 42 um planes set its height and the area then sets its width. Four of them in a row make the top long and flat. ``scripts/ci/check_floorplan.tcl`` accepts an aspect between 1.5 and 2.75, so it passes this outline.
+
+The fix is taken with the outline at RTL freeze. The partition becomes taller and narrower, with the columns flush north and a band of rows under them along the whole south edge for the bus-side flops. With ``w`` and ``h`` the partition's core, the top is
+
+* W = 4 (w + 2.16) + 3 x 8.046 + 8.802 + 2.16 = 4w + 43.74 um wide, and
+* H = (h + 2.16) + 30.24 + 41.31 + 2.16 = h + 75.87 um tall.
+
+W = 2H gives h = 2w - 54. With w x h held at the partition's core area of about 16,450 um2, that is about 105 x 156 um, and the macros' 105.7 um makes it about 106 x 156 um. The top then comes to about 468 x 232 um, 2.0 : 1. This takes the strips as they are now. The south cut will move with the narrower partitions, and the floorplan script recomputes it.
 
 Pins
 ~~~~
 
-All 1,730 wide signals leave on the south edge in the decoder cluster's order, grouped by interface and then by channel, from west to east: ``seq0`` to ``seq3``, ``llr0`` to ``llr3``, ``fb0`` to ``fb3``, ``rs``, ``rb``. AXI4-Lite, clocks, resets and scan enter on the north edge. Every port has a buffer next to it.
+All 1,730 wide signals leave on the south edge on M5, in the decoder cluster's order, grouped by interface and then by channel, from west to east: ``seq0`` to ``seq3``, ``llr0`` to ``llr3``, ``fb0`` to ``fb3``, ``rs``, ``rb``. They are spread evenly over the edge, 2 um clear of each corner, at a mean pitch of 0.316 um, each on an M5 track. The 192 AXI4-Lite, clock, reset, scan and interrupt pins stand at a 0.48 um pitch in the middle of the north edge. Every port has a buffer next to it.
 
-Each partition has 397 bus pins on its south edge (70 ``seq``, 259 ``llr``, 68 ``fb``). Its clock, reset, configuration bus, scan chains and interrupt are on its north edge.
+Each partition has 397 bus pins on M5 on its south edge (70 ``seq``, 259 ``llr``, 68 ``fb``), spread evenly on the track grid. Its clock, reset, configuration bus, scan chains and interrupt are on its north edge at 0.48 um.
 
 Timing
 ------
@@ -304,17 +372,17 @@ At SS (0.63 V, 100 C) the 888.8 ps period leaves 861.8 ps after the 27 ps setup 
      - about 300 ps
    * - RS bank loop (read data, XOR, write-back mux, 50 ps SRAM setup)
      - about 450 ps
-   * - 64-input population counts of the count pass
+   * - category counts of the count pass
      - two pipeline stages
    * - port paths through the south strip
      - up to 300 um of buffered wire in 150 ps
 
-Both SRAM figures rest on the abstract SRAM view and are estimates. Flops are LVT, and SLVT is used only where a path needs it, below the specification's 32% of cells.
+Both SRAM figures rest on the abstract SRAM view and are estimates. At the top's placement the bank loops have 462 to 497 ps of slack (``runs/peniche_llr/place.rst``). Flops are LVT, and SLVT is used only where a path needs it, below the specification's 32% of cells.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are the specification's. The partition's budgets for its south pins are the top's plus 150 ps, which the south strip's wire and buffers may use. The configuration bus, the partition's interrupt and its ``rst_n`` come from registers in the north strip and take 450 ps.
+The top's budgets are the specification's. The partition's budgets for its south pins are the top's plus 150 ps, which the south strip's wire and buffers may use. Its north pins (configuration bus, interrupt, ``rst_n`` and ``scan_in`` in ``func``) come from or go to registers in the north strip and take 450 ps. The budgets are set in ``constraints/*.sdc`` and repeated for sign-off in ``signoff/*.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -343,16 +411,64 @@ The top's budgets are the specification's. The partition's budgets for its south
    * - configuration bus, ``irq``, ``rst_n``
      -
      - 450
-   * - scan ports in shift
+   * - ``scan_in`` in ``func``
+     - 445
+     - 450
+   * - ``scan_out`` in ``func``
+     - 480
+     - none
+   * - ``rst_n`` and ``aresetn`` to their synchronizers
+     - 500, no hold check
+     -
+   * - every port in ``shift``
      - 4,000
      - 4,000
 
+In ``func`` the scan inputs keep their setup check at the flops' SI pins although ``scan_en`` is low, so they are timed like core ports. The partition's chains end on a gate with ``scan_en``, so its ``scan_out`` is constant in ``func`` and takes no budget. The resets are asynchronous at the port, so only the wire to the first synchronizer stage is bounded.
+
 Port budgets count from the registers' mean clock arrival, not from the clock port. An output budget then holds from the flop that drives the port, and the tree's insertion delay does not eat it. The ready outputs have the least time. At the top, ``seq3_ready`` crosses about 300 um in 382 ps including the flop's clock-to-output. Output flops of the far ready outputs therefore sit beside their ports, and the partition's ready outputs leave it from flops under their pins.
+
+Placed results
+~~~~~~~~~~~~~~
+
+Every figure below is a placement estimate at SS with ideal clocks. At the top the partition stands as an abstract of its placed database, so paths through it use the partition's placement estimate as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and stage
+     - commit
+     - setup WNS (ps)
+     - record
+   * - partition, placement
+     - not recorded, before 83e69c2
+     - +2.7
+     - ``runs/llr_part/cts_sram_clock.rst``
+   * - partition, clock tree (propagated clocks)
+     - not recorded, before 83e69c2
+     - -7.5
+     - ``runs/llr_part/cts_sram_clock.rst``, run 2
+   * - partition, global route
+     - 83e69c2
+     - -10.8
+     - commit message of 83e69c2, no overflow
+   * - partition, placement
+     - 079c95a
+     - -3.8
+     - place stage summary, no run record yet
+   * - top, placement
+     - 079c95a
+     - -60.3
+     - ``runs/peniche_llr/place.rst``, ``runs/runs.csv`` (``peniche_llr.place.6``)
+
+The partition's one miss after the tree is a clock-gating check from ``llr_ready`` to the accumulator gate, which is clocked 170 ps ahead of the mean register arrival. The rebuild at 079c95a, whose abstract the top's last run uses, placed at -3.8 ps (TNS -7.0 ps). No clock tree or routing result of that rebuild is recorded.
+
+At the top five endpoints fail, all but one of them ready outputs of the partitions that cross the die: ``seq3_ready`` (-60.3 ps), ``fb0_ready`` (-46.6), ``seq2_ready`` (-44.0) and ``fb1_ready`` (-2.3), with one rebuild FIFO bit at -0.03 ps. The pin order fixes their distance, since ``seq3`` lies west of ``llr0`` and ``fb0`` east of ``llr3``. In the abstract, ``seq_ready`` reaches the partition pin 224 ps after the clock, which leaves the top 382 ps for about 320 um. Two fixes are planned: the partition's ready flops move under their pins, as planned above, and these top nets are routed on M6 and M7.
 
 Clock tree
 ~~~~~~~~~~
 
-The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and hang them on the register tree after it. The top's tree is built against the clock latency that the partition views give, and a flat timing run across both levels checks the result.
+The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and give them a branch of their own after it: a ``BUFx16f`` at the centroid of their clock pins drives a ``BUFx12`` beside each macro, fed two stages above the top of the register tree so that the SRAMs are clocked with the registers (``flow/llr_part/clock.tcl``, run 2 of ``runs/llr_part/cts_sram_clock.rst``). The top's tree is built against the clock latency that the partition views give, and a flat timing run across both levels checks the result.
 
 Power and IR drop
 -----------------
@@ -379,22 +495,24 @@ Power and IR drop
    * - block
      - about 200
 
-The macro figures are the specification's. The logic figures are estimates until the workload run gives the activity. The block averages about 2 W/mm2, but the partition row carries about 45 mW in each 13,500 um2, some 3.3 W/mm2, and that sets the grid.
+The macro figures are the specification's. The logic figures are estimates until the workload run gives the activity. The block averages about 1.8 W/mm2 over its 545.7 x 206.3 um die, but the partition row carries about 45 mW in each partition's 127.7 x 132.6 um, some 2.7 W/mm2, and that sets the grid.
 
-The specification allows 2% static drop per rail. The drops of the two levels add, so we share the limit as 0.5% in the partition and 1.5% at the top. The top is fed from its bump positions, not from its whole strap set. The sign-off tool's notes (same document, section on ASAP7) report 1.3% on the top grid at 1.6 W/mm2 with each rail's bumps 50 um apart, each bump fed as points on the straps under its 16 um pad. Static drop grows with power density and with the square of the bump pitch, so our 3.3 W/mm2 gives about 2.7% at 50 um and 1.7% at 40 um. We therefore ask for bumps at most 40 um apart per rail over the partitions and use M8 and M9 straps wider than in that case to close the rest. If the first grid misses, a 36 um pitch (1.4% by the same scaling) is the next step. The partition needs a dense M5 and M6 grid to stay within 0.5%.
+The specification allows 2% static drop per rail. The drops of the two levels add, so we share the limit as 0.5% in the partition and 1.5% at the top. The top is fed from its bump positions, not from its whole strap set. The sign-off tool's notes (same document, section on ASAP7) report 1.3% on the top grid at 1.6 W/mm2 with each rail's bumps 50 um apart, each bump fed as points on the straps under its 16 um pad. Static drop grows with power density and with the square of the bump pitch, so our 2.7 W/mm2 gives about 2.2% at 50 um and 1.4% at 40 um. We therefore place bumps 40 um apart per rail and use M8 and M9 straps wider than in that case for margin. If the first grid misses, a 36 um pitch (1.1% by the same scaling) is the next step. The plan was made for 3.3 W/mm2 on a 13,500 um2 partition (1.7% at 40 um), and the larger measured partition lowers the density. The partition needs a dense M5 and M6 grid to stay within 0.5%.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - signal layers
-     - supply
+     - supply (width and pitch in um)
    * - partition
-     - M1 to M6
-     - dense M5 and M6 grid, VDD and VSS brought out as M6 straps
+     - M2 to M6
+     - M1 and M2 rails, M5 straps (0.12 at 2.16), M6 straps (0.288 at 4.32), VDD and VSS brought out as M6 pins
    * - top
-     - M1 to M7, M7 crossing the partitions
-     - M7 straps joining the partitions' M6 straps, M8 and M9 to the bumps
+     - M2 to M7, M7 crossing the partitions
+     - M1 and M2 rails, M5 and M6 straps in the strips, M7 straps (0.544 at 10.8) landing on the partitions' M6 pins, M8 straps (1.6 at 20) and M9 straps (1.6 at 40) to the bumps
+
+The bumps stand on the M9 straps, 40 um apart per rail in both directions, with the VSS bumps offset by half a pitch from the VDD bumps. That gives 65 VDD and 70 VSS bumps. Each 10 um pad feeds its strap at five points 2.5 um apart, and these points are the top's IR sources. ``flow/peniche_llr/bumps.tcl`` (``make top-bumps``) writes them from the floorplan, the copy committed as ``signoff/peniche_llr.bumps.toml`` is included by the top's sign-off configuration, and sign-off fails when it differs from the built one. Static IR drop has not been run at either level yet.
 
 Final revision
 --------------
@@ -405,12 +523,12 @@ A keystream comes from an LFSR seeded by the page address. Bits 2:0 of the page 
 
 Two needs set its size. With a programmable polynomial, 64 keystream bits a cycle need a leap matrix held in flops, because 64 steps of the LFSR in one cycle are far too deep. The jump to codeword 7 is 114,688 steps and must finish inside the shortest input phase, 512 cycles for a one-read retry. Plain stepping at 64 a cycle would take 1,792 cycles, so the jump uses matrix powers. The count pass needs ``COUNT_LANES`` keystream bits a cycle, which the same leap matrix gives.
 
-We estimate 2,000 to 5,000 cells a partition, against the specification's 8% (about 2,000 cells). The de-randomizer's RTL therefore gets a trial synthesis before the base RTL freeze, and the partition outline is sized from that result. If it comes out above 8%, the planned size is corrected and the base lands below 51%. The base keeps the page address pins, the register space, the spare merge cycle and the outline that the final revision needs.
+We estimate 2,000 to 5,000 cells a partition, against the specification's 8% (about 2,150 cells of the measured base). The de-randomizer's RTL therefore gets a trial synthesis before the base RTL freeze, and the partition outline is sized from that result. If it comes out above 8%, the planned size is corrected and the base lands below 51%. The base keeps the page address pins, the register space, the spare merge cycle and the outline that the final revision needs.
 
 Verification and sign-off
 -------------------------
 
-The reference model in ``model/`` is written from ``interface.rst`` and covers the merge and count passes, the count store, recalibration and the RS syndromes and rebuild, without cycle timing. The self-checking top-level testbench in ``tb/`` is written from the specification and checks the block's outputs against the model's.
+The reference model in ``model/`` is written from ``interface.rst`` and covers the merge and count passes, the count store, recalibration and the RS syndromes and rebuild, without cycle timing. Its tests run with ``python3 -m pytest -q model/``, and one of them regenerates the testbench vectors in ``tests/cases`` and fails when the committed files differ. The self-checking top-level testbench in ``tb/`` is written from the specification and checks the block's outputs against the model's. Its 11 runs are listed in ``designs/peniche_llr.json``.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -418,7 +536,7 @@ The reference model in ``model/`` is written from ``interface.rst`` and covers t
    * - run
      - what it exercises
    * - ``workload``
-     - sustained seven-read retries on all channels with RS traffic, the retry cycle figures and the activity for power
+     - sustained seven-read retries on all channels with RS traffic, the figures ``bench_retry_cycles`` and ``bench_count_lanes``, and the activity for power
    * - ``reset_core``
      - ``rst_n`` alone at its minimum length, mid-traffic and from a random state, and an access in the first cycle after it
    * - ``reset_axi``
@@ -428,14 +546,41 @@ The reference model in ``model/`` is written from ``interface.rst`` and covers t
    * - ``backpressure``
      - ``llr_ready`` and ``rb_ready`` stalls and gaps in every valid input
    * - ``count_rules``
-     - when a count pass runs, clears, ``COUNT_READS`` writes during a pass, halving near 2^31
+     - when a count pass runs, clears, ``COUNT_READS`` writes during a pass, halving near 2^31, counter accesses around a count store update, on every partition at once
+   * - ``recal``
+     - recalibration against the reference cases and every step of ``q(n)``, and table access beside merges
    * - ``input_errors``
      - short, missing, repeated and out-of-order reads, read index 7, release without feedback
    * - ``rs_rebuild``
      - interleaved stripes, the bank hazard, every kind of lost pair, the context lock, order errors
    * - ``registers``
      - the register map, responses and the contention cases of ``interface.rst``
+   * - ``stress``
+     - random traffic with gaps and stalls, random ``COUNT_READS`` and AXI timing, and a reset in the middle (seed 1)
 
-The RTL carries two assertions, one on the six-cycle merge latency and one that no bank is read and written back in one cycle.
+The sign-off's bench, coverage and mutant checks passed at the top at commit 6607cfb with all 11 runs, 99.04% line and 98.34% branch coverage and 29 of 30 mutants caught (``runs/peniche_llr/mutants.rst``). Every run used seed 1 only.
 
-Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for each level and each revision. Our own scripts cover the targets that it does not measure: a scan shift simulation through every chain, a four-state reset simulation in which no control output is unknown after reset, flat timing across both levels, partition utilization, channel widths, the block's aspect ratio, the SLVT share and the merge latency.
+The RTL carries two assertions. One in ``lane_path`` fires when no LLR beat follows six cycles after the first plane read, and one in ``rs_bank`` fires when a bank is read and written back in one cycle.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for each level and each revision. Our own checks cover what it does not measure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - what it does
+     - recorded result
+   * - ``scripts/checks/reset_x.sh``
+     - four-state reset simulation in Icarus of both levels, from X inputs through minimum-length resets, with every control output sampled for X or Z
+     - ``llr_part`` passes (6 outputs, 714 cycles, commit 4e25cb9), ``peniche_llr`` passes from commit adbc23b
+   * - ``scripts/checks/scan_shift.sh``
+     - traces every chain of a netlist or placed database and shifts a pattern through it with the kit's cell models
+     - the four chains of the partition's ``place.odb`` return it after 1,225, 1,226, 1,225 and 1,226 cycles (commit 4e25cb9)
+   * - ``scripts/checks/merge_latency.sh``
+     - measures the merge latency in Icarus, from the first read at the plane pins to the first ``llr_valid``
+     - 5 cycles against the limit of 6 (commit 4e25cb9)
+   * - ``scripts/ci/check_floorplan.tcl``
+     - holds a placed database of either level to the floorplan: macros, orientations, halos, pin edges, order and count, channel widths, the top's outline aspect, utilization band, scan chains, the supply grid and unconstrained endpoints
+     - the top's placement passes 102 items and fails ``unconstrained`` on 18 endpoints (``runs/peniche_llr/place.rst``)
+
+``scripts/checks/run_all.sh`` runs the first three, and ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input. The top's ``unconstrained`` failure is the partition abstract's ``scan_out`` in ``func`` and the first stages of both reset synchronizers. Flat timing across both levels, the SLVT share and utilization on the routed database have no check of their own yet.
