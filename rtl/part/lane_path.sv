@@ -588,18 +588,30 @@ module lane_path #(
   end
 
   // Pass accumulators
+  // The clear follows count_start by a cycle, because count_start comes from
+  // the llr_ready port in the same cycle and the accumulators are a wide load.
+  // The first word sum of a pass comes at least five cycles after count_start.
   logic accumulator_clock;
+  logic accumulator_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulator_clear <= 1'b0;
+    end else begin
+      accumulator_clear <= count_start;
+    end
+  end
 
   clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (count_start || word_sum_valid),
+    .enable      (accumulator_clear || word_sum_valid),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clock)
   );
 
   always_ff @(posedge accumulator_clock) begin
     for (int c = 0; c < 16; c++) begin
-      if (count_start) begin
+      if (accumulator_clear) begin
         category_count[c] <= '0;
       end else begin
         category_count[c] <= category_count[c] + 15'(word_sum[c]);
