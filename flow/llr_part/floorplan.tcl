@@ -35,7 +35,9 @@ set cell_area [expr {$area(logic) + $area(flops) + $repair_area + $hold_area}]
 set macro_area [expr {7 * $plane_w * $plane_h + $count_w * $count_h + $table_w * $table_h}]
 
 # Height: three planes stacked on the row grid, plus the clearance under them.
-set stack_pitch [snap_up [expr {$plane_h + 0.001}] $row_height]
+# The pitch is a whole number of 2.16 um steps (eight rows, 45 M4 tracks), so
+# every plane of a column lands on the M4 track grid once the top one does.
+set stack_pitch [snap_up [expr {$plane_h + 0.001}] [expr {8 * $row_height}]]
 set core_h [snap_up [expr {3 * $stack_pitch + $column_clearance}] $row_height]
 
 # Width: from the area at the target utilization, taps included (a tap every
@@ -73,9 +75,17 @@ source $platform_dir/openRoad/make_tracks.tcl
 
 # macros
 # Origins snap down to the site and row grid, which keeps flush macros inside.
+# The SRAM pins sit on the M4 track grid only when the origin's y is a
+# multiple of the M4 pitch, so the origin moves down a row at a time until it is.
 proc put {inst x y orientation} {
     set x [expr {$::x0 + [snap_down [expr {$x - $::x0}] $::site_width]}]
     set y [expr {$::y0 + [snap_down [expr {$y - $::y0}] $::row_height]}]
+    set m4_pitch 0.048
+    set rows 0
+    while {abs($y / $m4_pitch - round($y / $m4_pitch)) > 1e-6} {
+        set y [expr {$y - $::row_height}]
+        if {[incr rows] > 8} { error "no row puts [$inst getName] on the M4 track grid" }
+    }
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 
     # halo, kept clear of standard cells by a placement blockage too

@@ -50,8 +50,11 @@ set table_orientation R0
 set count_sram fakeram7_64x256
 set table_sram fakeram7_256x32
 set plane_sram fakeram_256x64
-# Rows under the columns carry the repeaters of the bus pins that lie below them.
-set column_clearance 4.05
+# Rows under the columns hold the bus-side flops and repeaters along the
+# whole south edge. Their height sets the partition's: four partitions in a
+# row under the top's two strips give an outline twice as wide as tall when
+# the partition is about 156 um tall (doc/spec.rst, block outline).
+set column_clearance 26.46
 # Plane 6 stands this far above the core's south edge, leaving the spine's
 # south strip to the input, LLR output and feedback flops.
 set south_strip 16.2

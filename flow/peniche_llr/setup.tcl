@@ -41,9 +41,8 @@ set macro_halo 1.0
 set die_margin 1.08
 set partition_gap 8.0
 set max_channel 12.0
-# About twice as wide as tall. The row of four partitions sets the width and
-# the strips the height, which gives about 2.7.
-set outline_aspect_band {1.5 2.75}
+# outline about twice as wide as tall
+set outline_aspect_band {1.8 2.2}
 set rs_sram fakeram7_128x64
 set rs_pin_channel 6.0
 # Of the routing tracks in a strip or channel, half are counted for the buses.
