@@ -14,7 +14,7 @@ Figures come from the commit and run named beside them. Placement figures use id
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz at SS, setup | partition +23.1 ps WNS after placement; top -29.8 ps (four far ready outputs) | `make part-place`, `make top-place`, db2ea3f |
+| core clock 1.125 GHz at SS, setup | partition +23.1 ps WNS after placement; top -29.8 ps (two far ready outputs, `fb0_ready` and `seq3_ready`) | `make part-place`, `make top-place`, db2ea3f |
 | hold at FF | -13.5 ps in the partition before any hold repair | `make part-place`, db2ea3f |
 | AXI4-Lite clock 562.5 MHz, synchronous | declared as a generated clock of `clk`; early sign-off clean | `make ci` (`signoff --early`), db2ea3f |
 | port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; early sign-off of both levels passes | `make ci`, db2ea3f |
@@ -29,7 +29,7 @@ Figures come from the commit and run named beside them. Placement figures use id
 | cells at most 52,000 (partition), 28,000 (top) | 26,921 synthesized partition cells, 12,470 top | `make part-synth`, `make top-synth`, c5aa3fd |
 | testbench, coverage 90%, mutants 26 of 30 and 14 of 20 | 11 runs pass; lines 99.0%, branches 98.3%; mutants 29 of 30, control 19 of 20 | `make ci-bench`, 6607cfb |
 
-Open: clock tree, routing, GDS and the full `signoff run` of both levels; the top's four far ready outputs (`seq3_ready`, `seq2_ready`, `fb0_ready`, `fb1_ready`) at placement; 18 endpoints that the top's floorplan check finds unconstrained (`scan_out[15:0]` through the partition's abstract, and the two reset synchronizers' first stages); IR drop; the final revision with the de-randomizer.
+Open: clock tree, routing, GDS and the full `signoff run` of both levels; the top's two far ready outputs (`fb0_ready` -29.8 ps, `seq3_ready` -23.9 ps) at placement; 18 endpoints that the top's floorplan check finds unconstrained (`scan_out[15:0]` through the partition's abstract, and the two reset synchronizers' first stages); IR drop; the final revision with the de-randomizer.
 
 ## Building and testing
 
