@@ -296,14 +296,16 @@ Utilization is the area of all standard cells of the routed database (logic, buf
 
 The 824 SRAM inputs are the address, data, chip enable and write enable pins of the nine macros (7 x 74 + 264 + 42). Repair and the clock tree grow the logic by 8 to 24% on ASAP7 in the sign-off tool's notes (*Tool traps between a stock flow and sign-off*, section on ASAP7), and we plan for 15% on top of the scan swap and taps, which the floorplan counts exactly.
 
-The height is set by the plane columns. Three 42 um planes stack on a 42.12 um row pitch (126.36 um), and 4.05 um of rows under the columns carry the repeaters of the bus pins below them, so the core is 130.41 um tall. The width then follows from the area: 4,907 / 0.51 = 9,622 um2 free and 16,445 um2 of core, 126.144 um wide. The first placed runs used that core of 126.144 x 130.410 um. The rebuild at commit 079c95a came out 0.648 um narrower (125.496 x 130.410 um, 127.656 x 132.570 um with its 1.08 um margins), and the top's last placement uses that one. The final revision fills the same outline to about 55% by this plan.
+The height is set by the top's outline, which must be about twice as wide as tall (derived under Block outline below). That gives a partition core about 156 um tall. The three planes of a column stack at a 43.2 um pitch (eight rows, so every plane lands on the M4 track grid) and stand flush with the north edge, and the 26.46 um band of rows under them runs along the whole south edge for the bus-side flops and repeaters, so the core is 156.06 um tall. The area alone would then give a core 105.07 um wide (4,711 / 0.51 = 9,237 um2 free with the taps, at commit c5aa3fd), but the macros need 105.69 um, so the core is 105.732 x 156.060 um and the planned utilization 50.5%. The final revision fills the same outline to about 55% by this plan.
+
+The first placed runs used a nearly square core of 126.144 x 130.410 um, sized for height first from the columns. ``runs/peniche_llr/outline.rst`` records why it changed.
 
 The clock tree run 2 of ``runs/llr_part/cts_sram_clock.rst`` inserted 4,473 hold buffers and ended at 46.0% utilization. Most of its hold buffers sit on scan inputs rather than on SRAM inputs, so the total lands near the plan while the split differs.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
-Planes 0 to 2 stand in a west column mirrored (MY) so that their pins face east, and planes 3 to 5 in an east column in R0 with their pins facing west. Both columns are flush with the core's north edge. Each column keeps a 6 um pin channel on its inner side, between 1 um halos, and the spine between the channels holds the lane datapath. Plane 6 (MY) stands in the south-west of the spine, 16.2 um above the core's south edge, with its pins toward the lanes. The count SRAM (R0) stands flush in the north-east of the spine with its pins toward ``count_store`` and ``recal`` in the north-west. The table SRAM (R0) stands below it, with its pins toward the lanes. No two macros share a pin channel, and the macros need at least 105.7 um of core width.
+Planes 0 to 2 stand in a west column mirrored (MY) so that their pins face east, and planes 3 to 5 in an east column in R0 with their pins facing west. Both columns are flush with the core's north edge, and every macro origin lies on the M4 track grid so that its pins are on tracks (``runs/llr_part/route_offtrack_pins.rst``). Each column keeps a 6 um pin channel on its inner side, between 1 um halos, and the spine between the channels holds the lane datapath. Plane 6 (MY) stands in the south-west of the spine, 16.2 um above the core's south edge, with its pins toward the lanes. The count SRAM (R0) stands flush in the north-east of the spine with its pins toward ``count_store`` and ``recal`` in the north-west. The table SRAM (R0) stands below it, with its pins toward the lanes. No two macros share a pin channel, and the macros need at least 105.7 um of core width.
 
 Each SRAM has its own address, control and capture flops at its pin edge. ``seq_in``, the LLR output flops and the feedback input flops sit in the 16.2 um of spine below plane 6, under their pins. The macros block M1 to M4 only, so the south pins under the columns reach the spine over them on M5 and M6.
 
@@ -331,22 +333,20 @@ The four partitions stand in one row, P0 to P3 from west to east, with their bus
      - 41.31
      - the RS SRAMs (21.6 um) and a band of 17.6 um for the 640 bits of the banks' read and write buses
    * - core
-     - 543.564 x 204.120
+     - 464.508 x 229.770
      -
    * - die
-     - 545.724 x 206.280
-     - 1.08 um margins
+     - 466.668 x 231.930
+     - 1.08 um margins, 2.01 : 1
 
-The widest south cut lies just east of the P2/P3 channel, where ``seq3`` and most of ``llr3`` run west and ``fb0`` to ``fb2`` run east. The three channels themselves carry 401, 329 and 503 bits. The RS engine's eight SRAMs stand as four facing pairs (P even and odd, Q even and odd of each context) flush with the north edge, ending over the east edge of ``u_part3``, with each pair's XOR and write-back logic between their pin edges. The RS port registers stand beside their ports at the east end of the south strip, and the stripe input's head stage in the lower 40 um of the east channel (``runs/peniche_llr/place.rst``). These figures are from the floorplan at commit 079c95a.
+The widest south cut lies just east of the P2/P3 channel, where ``seq3`` and most of ``llr3`` run west and ``fb0`` to ``fb2`` run east. The three channels themselves carry 404, 327 and 501 bits. The RS engine's eight SRAMs stand as four facing pairs (P even and odd, Q even and odd of each context) flush with the north edge, ending over the east edge of ``u_part3``, with each pair's XOR and write-back logic between their pin edges. The RS port registers stand beside their ports at the east end of the south strip, and the stripe input's head stage in the lower 40 um of the east channel (``runs/peniche_llr/place.rst``). These figures are from the floorplan at commit db2ea3f.
 
-The die is 2.65 times as wide as tall, which misses the specification's "about twice as wide as tall". The partition came out nearly square (126 x 130 um), because the columns of three 42 um planes set its height and the area then sets its width. Four of them in a row make the top long and flat. ``scripts/ci/check_floorplan.tcl`` accepts an aspect between 1.5 and 2.75, so it passes this outline.
-
-The fix is taken with the outline at RTL freeze. The partition becomes taller and narrower, with the columns flush north and a band of rows under them along the whole south edge for the bus-side flops. With ``w`` and ``h`` the partition's core, the top is
+The outline follows from the partition. With ``w`` and ``h`` the partition's core, the top is
 
 * W = 4 (w + 2.16) + 3 x 8.046 + 8.802 + 2.16 = 4w + 43.74 um wide, and
 * H = (h + 2.16) + 30.24 + 41.31 + 2.16 = h + 75.87 um tall.
 
-W = 2H gives h = 2w - 54. With w x h held at the partition's core area of about 16,450 um2, that is about 105 x 156 um, and the macros' 105.7 um makes it about 106 x 156 um. The top then comes to about 468 x 232 um, 2.0 : 1. This takes the strips as they are now. The south cut will move with the narrower partitions, and the floorplan script recomputes it.
+W = 2H gives h = 2w - 54. With w x h held at the partition's core area of about 16,450 um2, that is about 105 x 156 um, which the macros' 105.7 um width allows. The floorplan at commit db2ea3f gives a die of 466.668 x 231.930 um, 2.01 : 1. The first floorplan, with the nearly square partition, was 545.724 x 206.280 um (2.65 : 1). ``scripts/ci/check_floorplan.tcl`` holds the aspect between 1.8 and 2.2.
 
 Pins
 ~~~~
@@ -495,7 +495,7 @@ Power and IR drop
    * - block
      - about 200
 
-The macro figures are the specification's. The logic figures are estimates until the workload run gives the activity. The block averages about 1.8 W/mm2 over its 545.7 x 206.3 um die, but the partition row carries about 45 mW in each partition's 127.7 x 132.6 um, some 2.7 W/mm2, and that sets the grid.
+The macro figures are the specification's. The logic figures are estimates until the workload run gives the activity. The block averages about 1.8 W/mm2 over its 466.7 x 231.9 um die, but the partition row carries about 45 mW in each partition's 107.9 x 158.2 um, some 2.7 W/mm2, and that sets the grid.
 
 The specification allows 2% static drop per rail. The drops of the two levels add, so we share the limit as 0.5% in the partition and 1.5% at the top. The top is fed from its bump positions, not from its whole strap set. The sign-off tool's notes (same document, section on ASAP7) report 1.3% on the top grid at 1.6 W/mm2 with each rail's bumps 50 um apart, each bump fed as points on the straps under its 16 um pad. Static drop grows with power density and with the square of the bump pitch, so our 2.7 W/mm2 gives about 2.2% at 50 um and 1.4% at 40 um. We therefore place bumps 40 um apart per rail and use M8 and M9 straps wider than in that case for margin. If the first grid misses, a 36 um pitch (1.1% by the same scaling) is the next step. The plan was made for 3.3 W/mm2 on a 13,500 um2 partition (1.7% at 40 um), and the larger measured partition lowers the density. The partition needs a dense M5 and M6 grid to stay within 0.5%.
 
