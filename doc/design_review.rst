@@ -96,7 +96,7 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - The port budget check looked at an input path (``seq3`` data into P3) and left the clock tree's insertion delay out of the outputs. The tight path is ``seq3_ready``, which crosses about 300 um in 382 ps including the flop's clock-to-output.
      - serious
      - Port budgets count from the registers' mean clock arrival. Output flops of the far ready outputs sit beside their ports, and the partition's budgets carry the south strip's 150 ps.
-     - ``runs/peniche_llr/place.rst`` (the far ready outputs still fail by up to 60.3 ps at placement). Not run yet: ``signoff run`` timing at both levels after the tree.
+     - ``runs/peniche_llr/place.rst`` (the far ready outputs still fail by up to 29.8 ps at placement, ``runs/peniche_llr/outline.rst``). Not run yet: ``signoff run`` timing at both levels after the tree.
    * - S6
      - The skew between the ``clk`` and ``aclk`` ports was unbounded and missing from sign-off, so a path between the clocks could fail hold at chip level with only 8 ps of uncertainty allowed for.
      - serious

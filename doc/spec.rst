@@ -460,10 +460,18 @@ Every figure below is a placement estimate at SS with ideal clocks. At the top t
      - 079c95a
      - -60.3
      - ``runs/peniche_llr/place.rst``, ``runs/runs.csv`` (``peniche_llr.place.6``)
+   * - partition, placement (105.7 x 156.1 um)
+     - db2ea3f
+     - +23.1
+     - ``runs/peniche_llr/outline.rst``
+   * - top, placement (2.01 : 1)
+     - db2ea3f
+     - -29.8
+     - ``runs/peniche_llr/outline.rst``
 
 The partition's one miss after the tree is a clock-gating check from ``llr_ready`` to the accumulator gate, which is clocked 170 ps ahead of the mean register arrival. The rebuild at 079c95a, whose abstract the top's last run uses, placed at -3.8 ps (TNS -7.0 ps). No clock tree or routing result of that rebuild is recorded.
 
-At the top five endpoints fail, all but one of them ready outputs of the partitions that cross the die: ``seq3_ready`` (-60.3 ps), ``fb0_ready`` (-46.6), ``seq2_ready`` (-44.0) and ``fb1_ready`` (-2.3), with one rebuild FIFO bit at -0.03 ps. The pin order fixes their distance, since ``seq3`` lies west of ``llr0`` and ``fb0`` east of ``llr3``. In the abstract, ``seq_ready`` reaches the partition pin 224 ps after the clock, which leaves the top 382 ps for about 320 um. Two fixes are planned: the partition's ready flops move under their pins, as planned above, and these top nets are routed on M6 and M7.
+At the top, the run at 079c95a failed five endpoints, all but one of them ready outputs of the partitions that cross the die: ``seq3_ready`` (-60.3 ps), ``fb0_ready`` (-46.6), ``seq2_ready`` (-44.0) and ``fb1_ready`` (-2.3), with one rebuild FIFO bit at -0.03 ps. With the narrower partitions of db2ea3f two remain, ``fb0_ready`` (-29.8 ps) and ``seq3_ready`` (-23.9 ps). The pin order fixes their distance, since ``seq3`` lies west of ``llr0`` and ``fb0`` east of ``llr3``. In the abstract, ``seq_ready`` reaches the partition pin 224 ps after the clock, which leaves the top 382 ps for about 320 um. Two fixes are planned: the partition's ready flops move under their pins, as planned above, and these top nets are routed on M6 and M7.
 
 Clock tree
 ~~~~~~~~~~
