@@ -1,7 +1,15 @@
-run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
-peniche_llr.place.1,4fd0cf3,peniche_llr,place,-158.8,-10769.0,-12.9,-,-,2169.0,kit average wire RC; RS head stage placed 150 um from its ports (working tree)
-peniche_llr.place.2,4fd0cf3,peniche_llr,place,-131.7,-512.7,-11.9,-,-,-,M4/M5 wire estimate; RS port registers held at the south-east corner (working tree)
-peniche_llr.place.3,4fd0cf3,peniche_llr,place,-98.6,-252.0,-11.9,-,-,2132.7,and repair_timing in the place stage (working tree)
-peniche_llr.place.4,4fd0cf3,peniche_llr,place,-100.8,-1687.9,-12.2,-,-,-,credit counter back north; head stage round trip fails (working tree)
-peniche_llr.place.5,1ea1e51,peniche_llr,place,-77.3,-192.9,-11.9,-,-,2130.3,input stage in the east channel; only the partitions' far ready outputs fail
-peniche_llr.place.6,079c95a,peniche_llr,place,-60.3,-153.2,-11.7,-,-,2110.0,same flow with llr_part rebuilt at 079c95a; partitions' far ready outputs fail
+run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,utilization_pct,area_um2,note
+llr_part.cts_leaf,83e69c2,llr_part,cts,-7.2,-7.2,8.2,,,47.6,4583.1,SRAM clocks on leaf buffers; 6619 hold buffers (run before that commit's branch)
+llr_part.cts_branch,83e69c2,llr_part,global_route,-10.8,-10.8,8.4,0,,46.4,4470.5,SRAM clock branch; 4473 hold buffers at cts; WNS at SS and hold at FF on global-route parasitics
+llr_part.route_offtrack,83e69c2,llr_part,route (failed),,,,0,,,,DRT-0255 at SRAM pins off the M4 track grid; stopped after 9 min in the first pass
+peniche_llr.place.1,4fd0cf3,peniche_llr,place,-158.8,-10769.0,-12.9,-,-,,2169.0,kit average wire RC; RS head stage placed 150 um from its ports (working tree)
+peniche_llr.place.2,4fd0cf3,peniche_llr,place,-131.7,-512.7,-11.9,-,-,,-,M4/M5 wire estimate; RS port registers held at the south-east corner (working tree)
+peniche_llr.place.3,4fd0cf3,peniche_llr,place,-98.6,-252.0,-11.9,-,-,,2132.7,and repair_timing in the place stage (working tree)
+peniche_llr.place.4,4fd0cf3,peniche_llr,place,-100.8,-1687.9,-12.2,-,-,,-,credit counter back north; head stage round trip fails (working tree)
+peniche_llr.place.5,1ea1e51,peniche_llr,place,-77.3,-192.9,-11.9,-,-,,2130.3,input stage in the east channel; only the partitions' far ready outputs fail
+peniche_llr.place.6,079c95a,peniche_llr,place,-60.3,-153.2,-11.7,-,-,5.2,2110.0,same flow with llr_part rebuilt at 079c95a; partitions' far ready outputs fail
+llr_part.synth.64,5fa1996,llr_part,synth,,,,,,,4222,"31,859 cells at 64 counting lanes"
+llr_part.synth.16,f7e928f,llr_part,synth,,,,,,,3514,"26,921 cells at 16 counting lanes, nearest the 24,000 estimate"
+llr_part.place.tall,db2ea3f,llr_part,place,23.1,0.0,-13.5,,,40.9,3883,"105.7 x 156.1 um core, macros on the M4 track grid, accumulator clear registered; ideal clocks"
+peniche_llr.place.7,db2ea3f,peniche_llr,place,-29.8,-53.8,-16.6,,,5.2,1624,2.01 : 1 outline; fb0_ready and seq3_ready fail
+llr_part.global_route.tall,f16cb15,llr_part,global_route,10.1,0.0,5.3,0,,46.3,4407,SS setup and FF hold on global-route parasitics after the SRAM clock branch and repair
