@@ -6,7 +6,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-This is the base revision, before RTL freeze. It is **not signed off**. The RTL and testbench are complete, the testbench passes on the RTL with coverage and mutants within their bars, the partition is placed and routed, and the top is floorplanned and placed. The open items are listed in `signoff/pending` and below the table.
+This is the base revision, before RTL freeze. It is **not signed off**. The RTL and testbench are complete, the testbench passes on the RTL with coverage and mutants within their bars, the partition is taken through clock tree and global route with no overflow, and the top is floorplanned and placed. Detailed routing, GDS and the full sign-off runs are still open. The open items are listed in `signoff/pending` and below the table.
 
 ## Targets and measured results
 
@@ -14,11 +14,11 @@ Figures come from the commit and run named beside them. Placement figures use id
 
 | target (specification) | measured | run, commit |
 |---|---|---|
-| core clock 1.125 GHz at SS, setup | partition +23.1 ps WNS after placement; top -29.8 ps (two far ready outputs, `fb0_ready` and `seq3_ready`) | `make part-place`, `make top-place`, db2ea3f |
-| hold at FF | -13.5 ps in the partition before any hold repair | `make part-place`, db2ea3f |
+| core clock 1.125 GHz at SS, setup | partition +10.1 ps WNS after clock tree and global route; top -29.8 ps after placement (two far ready outputs, `fb0_ready` and `seq3_ready`) | `make part-global-route`, f16cb15; `make top-place`, db2ea3f |
+| hold at FF | partition +5.3 ps after clock tree and global route | `make part-global-route`, f16cb15 |
 | AXI4-Lite clock 562.5 MHz, synchronous | declared as a generated clock of `clk`; early sign-off clean | `make ci` (`signoff --early`), db2ea3f |
 | port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; early sign-off of both levels passes | `make ci`, db2ea3f |
-| partition utilization 51% base, 55% final | 40.9% placed (50.5% planned with repair, tree and hold growth); routed figure open | `make part-place`, db2ea3f |
+| partition utilization 51% base, 55% final | 46.3% after clock tree and global route (50.5% planned); routed figure open | `make part-global-route`, f16cb15 |
 | channels between partitions at most 12 um | 8.046 um | `make top-check`, db2ea3f |
 | outline about 2 : 1 | die 466.668 x 231.930 um, 2.01 : 1 | `make top-check`, db2ea3f |
 | routing layers M1 to M6 (partition), M1 to M7 (top) | set in the flow and held by the floorplan check; no routed database yet | `make ci`, db2ea3f |
