@@ -6,7 +6,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-This is the base revision, before RTL freeze. It is **not signed off**. The RTL and testbench are complete, the testbench passes on the RTL with coverage and mutants within their bars, the partition is taken through clock tree and global route with no overflow, and the top is floorplanned and placed. Detailed routing, GDS and the full sign-off runs are still open. The open items are listed in `signoff/pending` and below the table.
+This is the base revision, before RTL freeze. It is **not signed off**. The RTL and testbench are complete, the testbench passes on the RTL with coverage and mutants within their bars, the partition is taken through clock tree and global route with no overflow, and the top is floorplanned and placed. Detailed routing, GDS and the full sign-off runs are still open. The open items are listed below the table.
 
 ## Targets and measured results
 
