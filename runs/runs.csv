@@ -13,3 +13,4 @@ llr_part.synth.16,f7e928f,llr_part,synth,,,,,,,3514,"26,921 cells at 16 counting
 llr_part.place.tall,db2ea3f,llr_part,place,23.1,0.0,-13.5,,,40.9,3883,"105.7 x 156.1 um core, macros on the M4 track grid, accumulator clear registered; ideal clocks"
 peniche_llr.place.7,db2ea3f,peniche_llr,place,-29.8,-53.8,-16.6,,,5.2,1624,2.01 : 1 outline; fb0_ready and seq3_ready fail
 llr_part.global_route.tall,f16cb15,llr_part,global_route,10.1,0.0,5.3,0,,46.3,4407,SS setup and FF hold on global-route parasitics after the SRAM clock branch and repair
+llr_part.route.tall,f16cb15,llr_part,route,,,,0,0,46.3,4485,"detailed route clean in 7 iterations; 240,415 um of wire; timing after route not measured yet"

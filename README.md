@@ -6,7 +6,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-This is the base revision, before RTL freeze. It is **not signed off**. The RTL and testbench are complete, the testbench passes on the RTL with coverage and mutants within their bars, the partition is taken through clock tree and global route with no overflow, and the top is floorplanned and placed. Detailed routing, GDS and the full sign-off runs are still open. The open items are listed below the table.
+This is the base revision, before RTL freeze. It is **not signed off**. The RTL and testbench are complete, the testbench passes on the RTL with coverage and mutants within their bars, the partition is routed with no router violation, and the top is floorplanned and placed. Extracted timing, GDS and the full sign-off runs are still open. The open items are listed below the table.
 
 ## Targets and measured results
 
@@ -21,7 +21,7 @@ Figures come from the commit and run named beside them. Placement figures use id
 | partition utilization 51% base, 55% final | 46.3% after clock tree and global route (50.5% planned); routed figure open | `make part-global-route`, f16cb15 |
 | channels between partitions at most 12 um | 8.046 um | `make top-check`, db2ea3f |
 | outline about 2 : 1 | die 466.668 x 231.930 um, 2.01 : 1 | `make top-check`, db2ea3f |
-| routing layers M1 to M6 (partition), M1 to M7 (top) | set in the flow and held by the floorplan check; no routed database yet | `make ci`, db2ea3f |
+| routing layers M1 to M6 (partition), M1 to M7 (top) | partition detailed route on M2 to M6 with 0 violations; top not routed yet | `make part-route`, f16cb15 |
 | SLVT at most 32% of cells | 7.0% partition, 7.1% top (placed) | `place.odb` of db2ea3f |
 | static IR drop within 2% per rail (0.5% partition, 1.5% top) | not run | |
 | seven-read retry at most 4,928 cycles, overhead at most 3,904 | 4,885 and 3,861 (16 counting lanes) | `workload` run, c5aa3fd |
@@ -29,7 +29,7 @@ Figures come from the commit and run named beside them. Placement figures use id
 | cells at most 52,000 (partition), 28,000 (top) | 26,921 synthesized partition cells, 12,470 top | `make part-synth`, `make top-synth`, c5aa3fd |
 | testbench, coverage 90%, mutants 26 of 30 and 14 of 20 | 11 runs pass; lines 99.0%, branches 98.3%; mutants 29 of 30, control 19 of 20 | `make ci-bench`, 6607cfb |
 
-Open: clock tree, routing, GDS and the full `signoff run` of both levels; the top's two far ready outputs (`fb0_ready` -29.8 ps, `seq3_ready` -23.9 ps) at placement; 18 endpoints that the top's floorplan check finds unconstrained (`scan_out[15:0]` through the partition's abstract, and the two reset synchronizers' first stages); IR drop; the final revision with the de-randomizer.
+Open: the partition's fill, GDS, views and extracted timing; the top's clock tree and routing; the full `signoff run` of both levels; the top's two far ready outputs (`fb0_ready` -29.8 ps, `seq3_ready` -23.9 ps) at placement; 18 endpoints that the top's floorplan check finds unconstrained (`scan_out[15:0]` through the partition's abstract, and the two reset synchronizers' first stages); IR drop; the final revision with the de-randomizer.
 
 ## Building and testing
 
