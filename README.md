@@ -18,7 +18,7 @@ Figures come from the commit and run named beside them. Placement figures use id
 | hold at FF | partition +5.3 ps after clock tree and global route | `make part-global-route`, f16cb15 |
 | AXI4-Lite clock 562.5 MHz, synchronous | declared as a generated clock of `clk`; early sign-off clean | `make ci` (`signoff --early`), db2ea3f |
 | port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; early sign-off of both levels passes | `make ci`, db2ea3f |
-| partition utilization 51% base, 55% final | 46.3% after clock tree and global route (50.5% planned); routed figure open | `make part-global-route`, f16cb15 |
+| partition utilization 51% base, 55% final | 46.3% on the routed database (50.5% planned) | `make part-route`, f16cb15 |
 | channels between partitions at most 12 um | 8.046 um | `make top-check`, db2ea3f |
 | outline about 2 : 1 | die 466.668 x 231.930 um, 2.01 : 1 | `make top-check`, db2ea3f |
 | routing layers M1 to M6 (partition), M1 to M7 (top) | partition detailed route on M2 to M6 with 0 violations; top not routed yet | `make part-route`, f16cb15 |
