@@ -79,9 +79,10 @@ FINAL_SDC := $(addprefix $(FINAL_SRC)/,constraints/margins.sdc constraints/llr_p
 FINAL_BACKEND := $(addprefix $(FINAL_SRC)/,$(BACKEND))
 FINAL_RUN = DESIGN=llr_part BUILD_DIR=$(abspath $(FINAL_PART)) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 
-# The base database is only read. Its stamp entry reruns the floorplan when
-# it changes, and no rule here depends on the base's own targets.
-$(FINAL_PART)/floorplan.stamp: FORCE | $(FINAL_PART)/synth.v
+# The base database is only read. Make brings it up to date first (an
+# order-only prerequisite), and its stamp entry reruns the floorplan when it
+# changes.
+$(FINAL_PART)/floorplan.stamp: FORCE | $(FINAL_PART)/synth.v $(FINAL_BASE_PART)
 	@$(STAMP) $@ $(FINAL_PART)/synth.v $(FINAL_BASE_PART) eco/final/floorplan.tcl eco/final/llr_ready.tcl $(FINAL_COMMON) $(FINAL_SDC) \
 	    $(FINAL_SRC)/flow/llr_part/pdn.tcl -- $(TOOLS)
 
@@ -104,7 +105,7 @@ $(eval $(call final_stage,place,place,global_place))
 # margin obstructions of eco/final/edge_keepout.tcl (the partition's wires
 # stay inside the base's abstract), in one rule so that cts.odb is written
 # by all three.
-$(FINAL_PART)/cts.stamp: FORCE | $(FINAL_PART)/place.odb
+$(FINAL_PART)/cts.stamp: FORCE | $(FINAL_PART)/place.odb $(PART)/views/llr_part.lef
 	@$(STAMP) $@ $(FINAL_PART)/place.odb $(FINAL_COMMON) $(FINAL_SDC) $(FINAL_SRC)/flow/scripts/cts.tcl \
 	    $(FINAL_SRC)/flow/llr_part/clock.tcl eco/final/clock_leaves.tcl eco/final/edge_keepout.tcl \
 	    $(PART)/views/llr_part.lef -- $(TOOLS)
@@ -130,7 +131,7 @@ $(eval $(call final_stage,route,route,global_route,$(FINAL_BACKEND)))
 # The finishing stage, then eco/final/edge_keepout.tcl, which takes off the
 # margin obstructions laid after the clock tree and checks that no wire
 # reached the margins, in one rule so that final.odb is written by both.
-$(FINAL_PART)/final.stamp: FORCE | $(FINAL_PART)/route.odb
+$(FINAL_PART)/final.stamp: FORCE | $(FINAL_PART)/route.odb $(PART)/views/llr_part.lef
 	@$(STAMP) $@ $(FINAL_PART)/route.odb $(FINAL_COMMON) $(FINAL_SDC) $(FINAL_SRC)/flow/scripts/finish.tcl $(FINAL_BACKEND) \
 	    $(addprefix $(FINAL_SRC)/,flow/scripts/eco_swap.tcl flow/llr_part/eco.tcl) eco/final/edge_keepout.tcl \
 	    $(PART)/views/llr_part.lef -- $(TOOLS)
@@ -214,9 +215,9 @@ final-targets: $(FINAL_PART)/final.odb
 .PHONY: final-signoff-part
 final-signoff-part: $(FINAL_PART)/synth.v $(FINAL_PART)/final.odb $(FINAL_PART)/final.gds $(FINAL_PART)/views/llr_part.v
 	$(SIGNOFF) run signoff/llr_part_final.toml --only lock --out $(FINAL)/signoff/llr_part_final_lock
-	cd $(FINAL_SRC) && $(SIGNOFF) run $(abspath signoff/llr_part_final.toml) --record \
+	cd $(FINAL_SRC) && $(NICE) $(SIGNOFF) run $(abspath signoff/llr_part_final.toml) --record \
 	    --out $(abspath $(FINAL))/signoff/llr_part_final -j $(FINAL_THREADS)
-	$(PYTHON) flow/scripts/record_merge.py $(FINAL_SRC)/runs/signoff.csv runs/signoff.csv llr_part_final
+	$(RECORD_LOCK) $(PYTHON) flow/scripts/record_merge.py $(FINAL_SRC)/runs/signoff.csv runs/signoff.csv llr_part_final
 
 # Back end of the final top
 # Also an ECO, on the base top's routed database: the floorplan stage takes
@@ -259,8 +260,9 @@ $(FINAL_TOP)/synth.v: $(FINAL_TOP)/synth.stamp
 # its frame (eco/final/top_frame.tcl), what the floorplan stage copies, so a
 # change order on the base top that leaves the frame alone keeps the final
 # top's stages. The frame is written again whenever the database or the
-# frame's scripts are newer than it; no rule here builds the base top.
-$(FINAL_TOP)/base_frame.txt: FORCE
+# frame's scripts are newer than it. Make brings the base top up to date
+# first (an order-only prerequisite).
+$(FINAL_TOP)/base_frame.txt: FORCE | $(FINAL_BASE_TOP)
 	@test -f $(FINAL_BASE_TOP) || { echo "final top: no base top database $(FINAL_BASE_TOP)"; exit 1; }
 	@if [ ! -f $@ ] || [ $(FINAL_BASE_TOP) -nt $@ ] || [ eco/final/top_frame.tcl -nt $@ ] || [ eco/final/frame.tcl -nt $@ ]; then \
 	    mkdir -p $(FINAL_TOP) && BASE_DB=$(FINAL_BASE_TOP) FRAME_OUT=$@ $(OPENROAD) -exit -no_init -no_splash -threads 1 \
@@ -298,7 +300,8 @@ $(eval $(call final_top_stage,flow/peniche_llr/cts.tcl,cts,place,$(FINAL_TOP_BAC
 $(eval $(call final_top_stage,flow/peniche_llr/global_route.tcl,global_route,cts,$(FINAL_TOP_BACKEND)))
 $(eval $(call final_top_stage,flow/scripts/route.tcl,route,global_route,$(FINAL_TOP_BACKEND)))
 $(eval $(call final_top_stage,flow/scripts/finish.tcl,final,route,$(FINAL_TOP_BACKEND) \
-    $(addprefix $(FINAL_SRC)/,flow/peniche_llr/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/extract.tcl)))
+    $(addprefix $(FINAL_SRC)/,flow/peniche_llr/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_ports.tcl \
+    flow/scripts/extract.tcl)))
 
 # netlist, SPEF and SDC of the top's own logic
 $(FINAL_TOP)/views.stamp: FORCE | $(FINAL_TOP)/final.odb
@@ -366,9 +369,9 @@ final-signoff-top: $(FINAL_TOP)/synth.v $(FINAL_TOP)/final.odb $(FINAL_TOP)/fina
     $(FINAL_TOP)/views/peniche_llr.v
 	$(SIGNOFF) run signoff/peniche_llr_final.toml --only lock --out $(FINAL)/signoff/peniche_llr_final_lock
 	$(FINAL_TOP_LINK_VIEWS)
-	cd $(FINAL_SRC) && $(SIGNOFF) run $(abspath signoff/peniche_llr_final.toml) --record \
+	cd $(FINAL_SRC) && $(NICE) $(SIGNOFF) run $(abspath signoff/peniche_llr_final.toml) --record \
 	    --out $(abspath $(FINAL))/signoff/peniche_llr_final -j $(FINAL_THREADS)
-	$(PYTHON) flow/scripts/record_merge.py $(FINAL_SRC)/runs/signoff.csv runs/signoff.csv peniche_llr_final
+	$(RECORD_LOCK) $(PYTHON) flow/scripts/record_merge.py $(FINAL_SRC)/runs/signoff.csv runs/signoff.csv peniche_llr_final
 
 # The project's own checks on the final revision, run in the copy so that
 # the reset and merge-latency runs take the patched RTL: scan shift and flat
@@ -376,7 +379,7 @@ final-signoff-top: $(FINAL_TOP)/synth.v $(FINAL_TOP)/final.odb $(FINAL_TOP)/fina
 .PHONY: final-own-checks
 final-own-checks: $(FINAL_PART)/views/llr_part.v $(FINAL_TOP)/views/peniche_llr.v $(FINAL_PART)/final.odb $(FINAL_TOP)/final.odb
 	$(FINAL_TOP_LINK_VIEWS)
-	cd $(FINAL_SRC) && bash scripts/checks/run_all.sh --final \
+	cd $(FINAL_SRC) && $(NICE) bash scripts/checks/run_all.sh --final \
 	    --part-db $(abspath $(FINAL_PART))/final.odb --top-db $(abspath $(FINAL_TOP))/final.odb \
 	    --part-netlist $(abspath $(FINAL_PART))/views/llr_part.v --part-spef $(abspath $(FINAL_PART))/views/llr_part.spef \
 	    --top-netlist $(abspath $(FINAL_TOP))/views/peniche_llr.v --top-spef $(abspath $(FINAL_TOP))/views/peniche_llr.spef

@@ -6,6 +6,7 @@
 # follow, and the nets around them are routed again.
 
 source flow/scripts/eco_swap.tcl
+source flow/scripts/eco_ports.tcl
 
 # Setup is closed to eco_setup_margin, and the late registers are brought
 # within eco_skew_margin of the port skew limit (ps).
@@ -37,6 +38,14 @@ set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.5
 global_route -start_incremental
+# Port paths get repeaters on every hop over 150 um (flow/scripts/eco_ports.tcl).
+# The final revision's top had fb0_valid's last 254 um to u_part0 without one
+# (-22 ps), and scan-out port buffers of BUFx2 at the partitions' pins
+# driving 188 um to the north edge (338 ps of slew against 320 ps). Hops of
+# 100 to 150 um gained nothing: seq3_ready's two hops of 128 and 144 um took
+# 206 ps with a BUFx12f in each against 192 ps without.
+set port_hop_limit 150
+puts "eco: [repeat_long_port_hops $port_hop_limit BUFx12f_ASAP7_75t_SL] repeaters on port paths"
 # A BUFx10 with 105 loads beside the SRAM band reached 323 ps of slew at SS
 # against 320 ps, 344 ps at FF.
 repair_design -slew_margin $route_slew_margin

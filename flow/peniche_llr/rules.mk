@@ -103,7 +103,8 @@ $(TOP)/route.odb: $(TOP)/route.stamp
 	$(TOP_RUN) -log $(TOP)/route.log flow/scripts/route.tcl
 
 $(TOP)/final.stamp: FORCE | $(TOP)/route.odb
-	@$(STAMP) $@ $(TOP)/route.odb $(TOP_BACKEND_FILES) flow/peniche_llr/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/extract.tcl flow/scripts/finish.tcl -- $(TOOLS)
+	@$(STAMP) $@ $(TOP)/route.odb $(TOP_BACKEND_FILES) flow/peniche_llr/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/eco_ports.tcl flow/scripts/extract.tcl \
+	    flow/scripts/finish.tcl -- $(TOOLS)
 
 $(TOP)/final.odb: $(TOP)/final.stamp
 	$(TOP_RUN) -log $(TOP)/final.log flow/scripts/finish.tcl
@@ -138,4 +139,4 @@ top-final: $(TOP)/final.odb $(TOP)/final.gds
 top-views: $(TOP)/views/peniche_llr.v
 
 signoff-top: $(TOP)/synth.v $(TOP)/final.odb $(TOP)/final.gds $(TOP)/bumps.toml part-views
-	$(SIGNOFF) run signoff/peniche_llr.toml --record -j $(TOP_THREADS)
+	$(RECORD_LOCK) $(NICE) $(SIGNOFF) run signoff/peniche_llr.toml --record -j $(TOP_THREADS)
