@@ -92,14 +92,29 @@ include flow/scripts/images.mk
 include eco/final/rules.mk
 include flow/scripts/handoff.mk
 
-# sign-off of every level of both revisions, with the project's own checks:
-# the base first, then the final revision built on the base's databases
-.PHONY: signoff signoff-base
+# sign-off of every level of both revisions, with the project's own checks
+# One make runs up to SIGNOFF_JOBS recipes at once: the base partition first,
+# then the base top beside the final partition, then the final top, each
+# sign-off and check as soon as its inputs stand. Every stage keeps its own
+# thread count, so its result does not depend on what runs beside it; the
+# sign-off runs and checks run below the stages' priority (nice), so that the
+# stages on the longest chain keep their cores.
+SIGNOFF_JOBS := 4
+NICE := nice -n 10
+# Runs that record into runs/signoff.csv take this lock around the write.
+RECORD_LOCK := flock $(BUILD)/signoff.lock
+.PHONY: signoff signoff-base signoff-all
 signoff-base: signoff-part signoff-top own-checks
+signoff-all: signoff-base final-signoff
+# A top's levels check reads its partition's sign-off report, so in one make
+# the top's sign-off waits for the partition's.
+ifneq ($(filter signoff-all,$(MAKECMDGOALS)),)
+signoff-top: | signoff-part
+final-signoff-top: | final-signoff-part
+endif
 signoff:
-	$(MAKE) --no-print-directory -k signoff-base; base=$$?; \
-	    $(MAKE) --no-print-directory -k final-signoff; final=$$?; \
-	    test $$base -eq 0 -a $$final -eq 0
+	mkdir -p $(BUILD)
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) --output-sync=line signoff-all
 
 # CI: model tests, the testbench of both levels, and llr_part from RTL
 # through global placement, held to its floorplan and its constraints
@@ -164,4 +179,4 @@ clean-top:
 # targets on the routed databases
 .PHONY: own-checks
 own-checks: $(PART)/views/llr_part.v $(TOP)/views/peniche_llr.v $(PART)/final.odb $(TOP)/final.odb
-	bash scripts/checks/run_all.sh
+	$(NICE) bash scripts/checks/run_all.sh

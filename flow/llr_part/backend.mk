@@ -63,4 +63,4 @@ part-final: $(PART)/final.odb $(PART)/final.gds
 part-views: $(PART)/views/llr_part.v
 
 signoff-part: $(PART)/synth.v $(PART)/final.odb $(PART)/final.gds
-	$(SIGNOFF) run signoff/llr_part.toml --record -j $(PART_THREADS)
+	$(RECORD_LOCK) $(NICE) $(SIGNOFF) run signoff/llr_part.toml --record -j $(PART_THREADS)
