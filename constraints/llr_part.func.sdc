@@ -13,22 +13,33 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Partition budgets are the block's plus 150 ps for the south strip's wire and
-# port buffers, so 355 + 150 = 505 ps in, 400 + 150 = 550 and 480 + 150 = 630 out.
+# Partition budgets are the block's plus what the south strip's wire and port
+# buffers take. The sequencer and feedback pins of one channel stand at the
+# far end of the south edge from their partition (seq3 at the west end for
+# u_part3, fb0 east of the middle for u_part0), about 300 um of wire that took
+# 201 ps on the routed top, so those interfaces leave the strip 200 ps: 355 +
+# 200 = 555 ps in and 480 + 200 = 680 ps out. The LLR pins stand under their
+# partition, and the LLR interface leaves it 150 ps: 355 + 150 = 505 ps in and
+# 400 + 150 = 550 ps out.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# sequencer, decoder and feedback streams (south edge)
+# sequencer and feedback streams (south edge)
 set stream_in [get_ports {seq_valid seq_data* seq_die* seq_page_type* seq_read_index* seq_page_addr* seq_last
-                          fb_valid fb_data* fb_ok fb_last llr_ready}]
-set_input_delay {*}$outside -max 505 $stream_in
+                          fb_valid fb_data* fb_ok fb_last}]
+set_input_delay {*}$outside -max 555 $stream_in
 set_input_delay {*}$outside -min 0 $stream_in
+set ready_out [get_ports {seq_ready fb_ready}]
+set_output_delay {*}$outside -max 680 $ready_out
+set_output_delay {*}$outside -min 0 $ready_out
+
+# LLR stream (south edge)
+set llr_in [get_ports llr_ready]
+set_input_delay {*}$outside -max 505 $llr_in
+set_input_delay {*}$outside -min 0 $llr_in
 set llr_out [get_ports {llr_valid llr_data* llr_last}]
 set_output_delay {*}$outside -max 550 $llr_out
 set_output_delay {*}$outside -min 0 $llr_out
-set ready_out [get_ports {seq_ready fb_ready}]
-set_output_delay {*}$outside -max 630 $ready_out
-set_output_delay {*}$outside -min 0 $ready_out
 
 # configuration bus, interrupt, reset and scan inputs (north edge)
 set north_in [get_ports {cfg_req cfg_write cfg_addr* cfg_wdata* rst_n scan_in*}]

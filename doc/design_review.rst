@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan of Peniche-LLR was reviewed against the specification by working concrete cases through it, and every case that failed is kept below with its severity, the fix as now specified (or the reason for none) and the run that covers it. Rows R1 to R12 came from that review, and rows S1 to S6 from a second reading of the plan. Rows D1 to D12 come from a review of the de-randomizer's architecture in ``derandomizer.rst`` before its RTL was written.
+The plan of Peniche-LLR was reviewed against the specification by working concrete cases through it, and every case that failed is kept below with its severity, the fix as now specified (or the reason for none) and the run that covers it. Rows R1 to R12 came from that review, and rows S1 to S6 from a second reading of the plan. Rows D1 to D12 come from a review of the de-randomizer's architecture in ``derandomizer.rst`` before its RTL was written. Row B1 comes from a review of the partition budgets after the routed base failed flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -162,4 +162,8 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - note
      - This stays open until the vendor's scheme is known. The Galois form is cheap to add, because its bit ``n`` is bit ``d-1`` of x^n s mod p for a state ``s``. The jump then takes one more product (``U`` times ``s``, 33 cycles, 264 in all) and the fill takes bit ``d-1`` of the accumulator through the existing degree select. A reversed register needs the ``d`` low bits of the start value reversed.
      - Nothing until the scheme is known. If the Galois form is adopted, the model's tests check it against a plain Galois register. Routed final revision: nothing to run until the scheme is known.
-
+   * - B1
+     - The pin order puts the ``seq3`` pins at the west end of the south edge and ``u_part3`` at the east end, and the ``fb0`` pins east of the middle with ``u_part0`` at the west end: about 300 um of strip wire each. The partition's budgets left the strip 150 ps on every south pin. On the routed base top the wire from the ``seq3`` pins reached ``u_part3`` 201 ps after the port, 51 ps over, and flat timing failed by 19.7 ps at the clock-gate enable behind ``seq_valid`` while both levels passed their own sign-off (the partition's view does not carry the slew that the wire leaves at its pin).
+     - serious
+     - The sequencer and feedback interfaces leave the strip 200 ps (partition budgets 555 ps in, 680 ps out); the LLR interface keeps 150 ps, since its pins stand under their partitions and ``llr_ready`` feeds a clock-gate enable that does not close at 555 ps. The top's change orders add repeaters to any port-path hop over 150 um (``flow/scripts/eco_ports.tcl``).
+     - ``scripts/checks/flat_timing.sh`` on the rebuilt levels; the partition's sign-off at the new budgets

@@ -404,14 +404,14 @@ At SS (0.63 V, 100 C) the 888.8 ps period leaves 861.8 ps after the 27 ps setup 
    * - category counts of the count pass
      - two pipeline stages
    * - port paths through the south strip
-     - up to 300 um of buffered wire in 150 ps
+     - up to 300 um of buffered wire in 200 ps (150 ps for the LLR interface)
 
 Both SRAM figures rest on the abstract SRAM view and are estimates. At the top's placement the bank loops have 462 to 497 ps of slack (``runs/peniche_llr/place.rst``). Flops are LVT, and SLVT is used only where a path needs it, below the specification's 32% of cells.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The top's budgets are the specification's. The partition's budgets for its south pins are the top's plus 150 ps, which the south strip's wire and buffers may use. Its north pins (configuration bus, interrupt, ``rst_n`` and ``scan_in`` in ``func``) come from or go to registers in the north strip and take 450 ps. The budgets are set in ``constraints/*.sdc`` and repeated for sign-off in ``signoff/*.toml``.
+The top's budgets are the specification's. The partition's budgets for its south pins are the top's plus what the south strip's wire and buffers may use: 200 ps for the sequencer and feedback interfaces and 150 ps for the LLR interface. The pin order puts one channel's sequencer pins (``seq3``, at the west end, for ``u_part3``) and one channel's feedback pins (``fb0``, east of the middle, for ``u_part0``) about 300 um of strip wire from their partition, and on the routed top that wire took 201 ps from the ``seq3`` pins to ``u_part3``, against the 150 ps first planned for every interface; flat timing then failed at ``u_part3``'s clock-gate enable behind ``seq_valid`` while each level passed alone (``runs/peniche_llr/closure.rst``). The LLR pins stand under their partitions. Its north pins (configuration bus, interrupt, ``rst_n`` and ``scan_in`` in ``func``) come from or go to registers in the north strip and take 450 ps. The budgets are set in ``constraints/*.sdc`` and repeated for sign-off in ``signoff/*.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +419,10 @@ The top's budgets are the specification's. The partition's budgets for its south
    * - ports
      - top (ps)
      - partition (ps)
-   * - read data and sideband, ``seq_valid``, ``llr_ready``, decoder feedback (in)
+   * - read data and sideband, ``seq_valid``, decoder feedback (in)
+     - 355
+     - 555
+   * - ``llr_ready`` (in)
      - 355
      - 505
    * - LLR data, ``llr_valid``, ``llr_last`` (out)
@@ -427,7 +430,7 @@ The top's budgets are the specification's. The partition's budgets for its south
      - 550
    * - ``seq_ready``, ``fb_ready`` (out)
      - 480
-     - 630
+     - 680
    * - RS input, ``rb_ready`` (in)
      - 445
      -

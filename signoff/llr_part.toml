@@ -19,8 +19,8 @@ sdc = ["constraints/llr_part.shift.sdc"]
 [[timing.port]]
 name = "seq_*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.630]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
@@ -35,8 +35,8 @@ load_ff = 10
 [[timing.port]]
 name = "fb_*"
 modes = ["func"]
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.630]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
