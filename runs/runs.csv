@@ -29,3 +29,10 @@ llr_part_final.final.edge,4e2906f,llr_part,final,17.4,0.0,2.5,0,0,54.98,5320.5,"
 peniche_llr_final.global_route,9a13505,peniche_llr,global_route,-877.3,-54616.4,-12.8,0,,,,"on the final partition of 21c2e99, whose abstract reached 107.303 um: the east strip's RS nets detoured up to 700 um; stopped in detailed routing"
 peniche_llr_final.global_route.2,c5b2f34,peniche_llr,global_route,-83.4,-10966.8,4.2,0,,,,"on the final partition with closed margins; head-stage loop registers 30 um further west than the base's"
 peniche_llr_final.final.2,c5b2f34,peniche_llr,final,-22.0,-370.7,6.3,0,0,,,"base's finishing stage (357 Vt swaps); sign-off FAIL in the copy of bca801e: setup -17.3 ps, two scan-out port buffers over 320 ps of slew"
+peniche_llr_final.eco_hops_100,df3c2ab,peniche_llr,final,-72.6,-217.0,7.9,,0,,,"port-path repeaters on hops over 100 um (32), on the final top of bca801e in a scratch copy; a repeater legalized 52 um off u_part3; not kept (runs/peniche_llr/budgets.rst)"
+peniche_llr_final.eco_hops_150,df3c2ab,peniche_llr,final,-18.2,-188.7,8.1,,0,,,"port-path repeaters on hops over 150 um (11), same database; fb0_valid met, seq3_valid -18.2 ps left to the partition budgets"
+llr_part.budgets_all,f1c9e99,llr_part,global_route,-37.2,-67.5,-0.2,0,,,,"trial before that commit with 555 ps on llr_ready too: its clock-gate enable missed; stopped in detailed routing"
+llr_part.budgets,f1c9e99,llr_part,final,16.4,0.0,5.0,0,0,46.90,4538.4,"partition budgets 555/680 ps (sequencer, feedback), 505/550 ps (LLR); make signoff: SIGNOFF PASS, setup +9.9 ps, hold +5.0 ps"
+peniche_llr.budgets,f1c9e99,peniche_llr,final,5.6,0.0,14.8,0,0,,,"global route -28.6 ps; 9 Vt swaps; 9 port-path repeaters; make signoff: SIGNOFF PASS, setup +11.0 ps, hold +7.6 ps; flat func met, shift hold -17.2 ps"
+llr_part_final.budgets,f1c9e99,llr_part,final,8.2,0.0,4.9,0,0,54.42,5266.2,"global route -12.3 ps (llr_ready); make signoff: SIGNOFF PASS, setup +13.3 ps, hold +4.9 ps"
+peniche_llr_final.budgets,f1c9e99,peniche_llr,final,2.2,0.0,16.1,0,0,,,"global route -31.7 ps; make signoff: SIGNOFF FAIL, hold -2.3 ps at FF (rb_ready), clock slew 96.5 ps on one RS leaf net; flat setup -28.3 ps"

@@ -1,46 +1,46 @@
 name,figure,value
 llr_part,bench_count_lanes,16
 llr_part,bench_retry_cycles,4885
-llr_part,cell_area_um2,4442.54
+llr_part,cell_area_um2,4460.9
 llr_part,core_area_um2,16500.5
 llr_part,die_area_um2,17070.7
 llr_part,excepted_endpoints,0
 llr_part,exceptions,2
-llr_part,hold_slack_ns,0.005153
+llr_part,hold_slack_ns,0.005035
 llr_part,period_ns,0.8888
-llr_part,power_mw,58.6824
-llr_part,setup_slack_ns,0.015956
+llr_part,power_mw,58.7182
+llr_part,setup_slack_ns,0.009897
 llr_part,synth_cells,26628
 llr_part,timed_endpoints,21964
-llr_part,wire_length_um,243157
+llr_part,wire_length_um,245530
 peniche_llr,bench_count_lanes,16
 peniche_llr,bench_retry_cycles,4885
-peniche_llr,cell_area_um2,2553.75
+peniche_llr,cell_area_um2,2579.17
 peniche_llr,core_area_um2,106966
 peniche_llr,die_area_um2,108472
 peniche_llr,excepted_endpoints,8
 peniche_llr,exceptions,7
-peniche_llr,hold_slack_ns,0.00574
+peniche_llr,hold_slack_ns,0.007635
 peniche_llr,max_delays_ns,0.5
 peniche_llr,period_ns,0.8888
-peniche_llr,power_mw,278.998
+peniche_llr,power_mw,279.196
 peniche_llr,retry_overhead_cycles,3861
-peniche_llr,setup_slack_ns,0.002916
+peniche_llr,setup_slack_ns,0.010973
 peniche_llr,synth_cells,12470
 peniche_llr,timed_endpoints,10134
-peniche_llr,wire_length_um,384746
+peniche_llr,wire_length_um,386854
 llr_part_final,bench_count_lanes,16
 llr_part_final,bench_retry_cycles,4885
-llr_part_final,cell_area_um2,5243.07
+llr_part_final,cell_area_um2,5188.69
 llr_part_final,core_area_um2,16500.5
 llr_part_final,die_area_um2,17070.7
 llr_part_final,excepted_endpoints,0
 llr_part_final,exceptions,2
-llr_part_final,final_utilization_pct,54.978
-llr_part_final,hold_slack_ns,0.002431
+llr_part_final,final_utilization_pct,54.416
+llr_part_final,hold_slack_ns,0.004927
 llr_part_final,period_ns,0.8888
-llr_part_final,power_mw,59.24
-llr_part_final,setup_slack_ns,0.017576
+llr_part_final,power_mw,59.1533
+llr_part_final,setup_slack_ns,0.013307
 llr_part_final,synth_cells,32590
 llr_part_final,timed_endpoints,23632
-llr_part_final,wire_length_um,279930
+llr_part_final,wire_length_um,279413
