@@ -142,4 +142,4 @@ Both revisions keep the outline, the pins, the SRAMs and their places, and the b
 Open items
 ----------
 
-The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are: the final top's setup (-17.3 ps at SS on ``seq3_ready`` and -10.5 ps from ``fb0_valid``) and the slew of two of its scan-out port buffers (337.8 ps against 320 ps), flat timing across both levels of both revisions, and the base partition's utilization. The final revision's hand-off views are written from the top that fails those two checks.
+The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are, on the levels built by ``make signoff`` on the scripts of commit f1c9e99: the final top's hold (-2.3 ps at FF from ``rb_ready`` to ``rb_data[3]``) and the clock-pin slew of one RS leaf net (96.5 ps at TT against 60 ps on 7 pins), flat timing (base: ``shift`` hold -17.2 ps at FF on the RS data inputs; final revision: setup -28.3 ps at SS on the ``seq3`` inputs into ``u_part3``, hold -4.9 ps at FF on ``rb_ready``), and the base partition's utilization. The final revision's hand-off views are written from the top that fails those two checks. The partition's south budgets now leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back.
