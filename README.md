@@ -12,7 +12,7 @@ The change at the cause of the flat-timing miss: the pin order puts one channel'
 
 Open rows, each in `signoff/pending` with its figure and cause:
 
-- the final top's `slack` (hold -2.3 ps at FF from `rb_ready` to `rb_data[3]`) and `clocks` (96.5 ps of slew at TT on 7 pins of the leaf net `clknet_3_7__leaf_u_rs.u_x_gate.gated_clk`, whose loads spread over 112 um behind one buffer);
+- the final top's `slack` (hold -2.3 ps at FF from `rb_ready` to `rb_data[3]`) and `clocks` (96.5 ps of slew at TT on 7 pins of the leaf net `clknet_3_7__leaf_u_rs.u_x_gate.gated_clk`: two of the x gate's ten registers stand 110 um west of the rest, and one leaf buffer drives both groups);
 - flat timing across both levels: base `func` met, `shift` hold -17.2 ps at FF (`rs_data[43]` into `u_rs.skid_data[43]`; flat, the port budgets' reference register is an RS SRAM clock pin 43 ps before the top's registers' mean); final revision setup -28.3 ps at SS (`seq3_page_addr[4]` into `u_part3`, whose input path carries five hold buffers) and hold -4.9 ps at FF (`rb_ready`); attempts in `runs/peniche_llr/closure.rst` and `runs/peniche_llr/budgets.rst`;
 - the base partition's utilization, 46.90% against about 51%, since the outline is sized for the final revision.
 
