@@ -16,6 +16,8 @@ set clock_buffer_distance 60
 set clock_max_wire_length 100
 # a leaf buffer farther than this from its registers' centre moves there (um)
 set clock_leaf_reach 20
+# a leaf whose registers' box is wider than this half-perimeter is split (um)
+set clock_leaf_span 60
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 # The partitions stand between the strips, so the tree's buffers avoid them.
 set clock_tree_options {-obstruction_aware -balance_levels}

@@ -182,4 +182,103 @@ proc match_aclk {prefix} {
     }
 }
 
+# wide leaves
+# The register clock pins of a leaf buffer's net, or nothing when the net
+# also drives a buffer, a clock gate, a macro or a partition.
+proc leaf_registers {inst} {
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} { return {} }
+    set sinks {}
+    foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set master [[$load getInst] getMaster]
+        if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return {} }
+        lappend sinks $load
+    }
+    return $sinks
+}
+
+# half-perimeter of the clock pins' box, in database units
+proc sinks_span {sinks} {
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc sinks_centre {sinks} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] ok x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
+}
+
+# Each leaf buffer whose registers spread wider than span_um is split along
+# its wider axis at the cut that leaves the wider half narrowest; the far
+# half goes to a new buffer of the same cell, fed from the same branch net.
+# Returns the number of buffers added.
+proc split_wide_leaves {span_um} {
+    set block [ord::get_db_block]
+    set span [expr {round($span_um * [$block getDbUnitsPerMicron])}]
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[string match BUF* [[$inst getMaster] getName]] && [llength [leaf_registers $inst]] > 1} {
+            lappend queue $inst
+        }
+    }
+    set added 0
+    while {[llength $queue]} {
+        set inst [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set sinks [leaf_registers $inst]
+        if {[llength $sinks] < 2 || [sinks_span $sinks] <= $span} continue
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set ordered [lmap entry [lsort -integer -index $axis [lmap iterm $sinks {
+            lassign [$iterm getAvgXY] ok x y
+            list $iterm $x $y
+        }]] { lindex $entry 0 }]
+        set best 1
+        set best_span ""
+        for {set cut 1} {$cut < [llength $ordered]} {incr cut} {
+            set worse [expr {max([sinks_span [lrange $ordered 0 $cut-1]], [sinks_span [lrange $ordered $cut end]])}]
+            if {$best_span eq "" || $worse < $best_span} {
+                set best_span $worse
+                set best $cut
+            }
+        }
+        set far [lrange $ordered $best end]
+        set input [[$inst findITerm A] getNet]
+        set name [delay_name [$inst getName]_split]
+        set net [clock_net ${name}_net]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [sinks_centre $far] x y
+        set buffer [place_buffer [[$inst getMaster] getName] $name $input $net $x $y]
+        $inst setLocation {*}[sinks_centre [lrange $ordered 0 $best-1]]
+        puts [format "cts: leaf %s split, %d of %d registers to %s" [$inst getName] [llength $far] [llength $sinks] $name]
+        lappend queue $inst $buffer
+        incr added
+    }
+    return $added
+}
+
 set ::clock_delay_index 0

@@ -97,6 +97,18 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
     -distance_between_buffers $clock_buffer_distance -clk_nets $tree_nets
 
+# wide leaves
+# The builder clusters a branch's registers by count. In the final revision
+# one leaf of the RS x gate's tree took two registers placed 110 um west of
+# its other eight; the long wire then got a repeater at global route, and
+# the leaf's seven local clock pins reached 96.5 ps of slew at TT against
+# 60 ps in sign-off. A leaf whose registers spread wider than
+# clock_leaf_span is split in two where the split leaves the wider half
+# narrowest, with a second leaf buffer of the same cell on the same branch,
+# until every leaf is within the span. Each leaf then moves to its
+# registers' centre below.
+puts "cts: [split_wide_leaves $clock_leaf_span] leaf buffers added to split wide leaves"
+
 # long clock wires
 # The wires from the clock port to the region roots run up to 250 um.
 repair_clock_nets -max_wire_length $clock_max_wire_length

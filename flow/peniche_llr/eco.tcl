@@ -13,11 +13,113 @@ source flow/scripts/eco_ports.tcl
 set eco_setup_margin 5
 set eco_skew_margin 6
 
-read_routed_parasitics $out/route.odb $out/eco.spef
+# Routed parasitics, with the port budgets counted again from them
+# The stage read the SDC before any parasitics were set, so its port budgets
+# count from the register that was nearest the mean clock arrival without
+# wires. On the final revision's routed top the flow read +4.1 ps of hold
+# on rb_ready to rb_data[3] from that register, +0.6 ps with the SDC read on
+# the routed parasitics, and sign-off -2.3 ps. The SDC is read again once
+# the parasitics stand, and the
+# parasitics once more after it, since a load set by the SDC is timed
+# wrongly until they are read again.
+proc read_routed_timing {db spef} {
+    read_routed_parasitics $db $spef
+    array unset ::clock_arrival::chosen
+    read_constraints $::sdc_func
+    foreach corner {SS FF} { read_spef -corner $corner $spef }
+    foreach name [lsort [array names ::clock_arrival::chosen]] { puts "eco: port budgets of [split $name ,]" }
+}
+
+read_routed_timing $out/route.odb $out/eco.spef
+
+# port references
+# The block's port budgets count from the mean clock arrival at all its
+# registers. Sign-off finds it among the top's own registers, one corner a
+# session, and flat timing (scripts/checks/flat_timing.sh) among all of
+# them, where the partitions' registers outnumber the top's sixteen to one.
+# At this level those stand behind the partitions' clock pins, so their
+# mean is estimated as each partition's pin arrival plus the mean behind the
+# pin that its views give, weighted by its register count. This session has
+# two corners, so its SDC counts from the register nearest both corners'
+# means, which can stand well off the mean at SS alone. The setup margins of
+# the port paths below take the distance from that register to the later
+# (inputs) or earlier (outputs) of the two means at SS.
+proc partition_registers {} {
+    set file [open $::partition_views/$::partition.v]
+    set count [llength [regexp -all -inline -line {^\s*(?:SDF|DFF|fakeram)\w*\s} [read $file]]]
+    close $file
+    return $count
+}
+
+proc clk_arrival {pin corner} {
+    sta::worst_slack_cmd max
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] clk $corner]]
+}
+
+# {reference top_mean flat_mean} at the corner, in ps
+proc port_references {corner} {
+    set file [open [dict get $::block_clocks $corner]]
+    set behind [string trim [read $file]]
+    close $file
+    set top_count [llength [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]]
+    set top_mean [mean_clock_arrival clk $corner]
+    set part_count [partition_registers]
+    set sum [expr {$top_count * $top_mean}]
+    set count $top_count
+    foreach inst [macros_of $::partition] {
+        set arrival [clk_arrival [sta::find_pin [$inst getName]/$::clock_port] $corner]
+        set sum [expr {$sum + $part_count * ($arrival + $behind)}]
+        incr count $part_count
+    }
+    set flat_mean [expr {$sum / $count}]
+    set chosen [array names ::clock_arrival::chosen clk,*]
+    if {[llength $chosen] != 1} { error "eco: [llength $chosen] port reference registers of clk" }
+    set reference [clk_arrival $::clock_arrival::chosen([lindex $chosen 0]) $corner]
+    puts [format "eco: %s port reference %.1f ps, mean %.1f ps at the top's %d registers, %.1f ps with the partitions' %d each" \
+        $corner $reference $top_mean $top_count $flat_mean $part_count]
+    return [list $reference $top_mean $flat_mean]
+}
+
+# Swaps on the paths that find_timing_paths gives with these options
+proc swap_paths {margin args} {
+    for {set round 0} {$round < 20} {incr round} {
+        set names {}
+        foreach path [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100 \
+                -endpoint_path_count 1 {*}$args] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set cell [get_cells -quiet -of_objects $pin]
+                if {$cell ne ""} { dict set names [get_full_name $cell] 1 }
+            }
+        }
+        set changed 0
+        foreach name [dict keys $names] { incr changed [try_swap $name] }
+        if {!$changed} break
+    }
+}
+
+# The partitions' timing models read paths into their pins as more
+# optimistic than flat timing does. On the final revision's routed top the
+# path from seq3_page_addr[4] to u_part3 had +12.6 ps at SS here, counted
+# from the flat mean, and -7.8 ps flat: about 20 ps apart. Paths into the
+# partitions' inputs are closed with eco_partition_margin more.
+set eco_partition_margin 25
+set partition_inputs [lmap pin [get_pins u_part*/*] {
+    if {[get_property $pin direction] ne "input" || [string match */$clock_port [get_full_name $pin]]} continue
+    set pin
+}]
 
 swap_start
 swap_late_clocks clk SS [expr {0.05 * $clock_period - $eco_skew_margin}]
 swap_setup $eco_setup_margin
+lassign [port_references SS] reference top_mean flat_mean
+set input_offset [expr {max(0.0, max($top_mean, $flat_mean) - $reference)}]
+set output_offset [expr {max(0.0, $reference - min($top_mean, $flat_mean))}]
+puts [format "eco: port path margins at SS: inputs %.1f ps, outputs %.1f ps more" $input_offset $output_offset]
+swap_paths [expr {$eco_setup_margin + $input_offset}] -from [all_inputs -no_clocks]
+swap_paths [expr {$eco_setup_margin + $output_offset}] -to [all_outputs]
+swap_paths [expr {$eco_setup_margin + $eco_partition_margin + $input_offset}] -to $partition_inputs
 swap_report
 report_timing_now eco_swap
 
@@ -55,3 +157,28 @@ puts "eco: [unroute_changed $snapshot] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
 detailed_route -output_drc $out/eco.drc.rpt -verbose 1
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+# second round on the routed change orders
+# The first round repairs hold on the routes from before it, and the nets
+# around its buffers are routed again. On the final revision's top, the
+# path from rb_ready to rb_data[3] had 20 ps of hold margin in that round
+# and +0.6 ps on the extraction after it (sign-off: -2.3 ps). The routed
+# result is extracted again, and endpoints under eco_check_margin get hold
+# buffers in a second round with its own detailed route.
+set eco_check_margin 8
+write_db $out/eco_round1.odb
+read_routed_timing $out/eco_round1.odb $out/eco_round1.spef
+set worst_hold [worst_hold]
+puts [format "eco: hold after the first round %.1f ps" $worst_hold]
+report_timing_now eco_round1
+if {$worst_hold < $eco_check_margin} {
+    set snapshot [placement_snapshot]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $eco_check_margin -max_buffer_percent 1 -verbose
+    place_changed $snapshot
+    puts "eco: [unroute_changed $snapshot] nets to route again in the second round"
+    global_route -end_incremental -congestion_report_file $out/eco_round2.congestion.rpt
+    detailed_route -output_drc $out/eco_round2.drc.rpt -verbose 1
+    if {![design_is_routed]} { error "eco: the design has unrouted nets after the second round" }
+}
+file delete $out/eco_round1.odb

@@ -63,7 +63,7 @@ mkdir -p $work
 run_session() {
     local corner=$1 mode=$2
     local reports=$work/${corner}_$mode
-    FLAT_DESIGN=$design FLAT_CORNER=$corner FLAT_SDC=constraints/$design.$mode.sdc \
+    FLAT_DESIGN=$design FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC=constraints/$design.$mode.sdc \
         FLAT_NETLISTS="${netlists[*]}" FLAT_SPEFS="${spefs[*]}" FLAT_REPORTS=$reports \
         timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/checks/flat_timing.tcl \
         >$work/${corner}_$mode.log 2>&1
@@ -103,10 +103,23 @@ for session in "${sessions[@]}"; do
         continue
     fi
 
-    # Every warning stops the check but two. Taps have no timing view, and
+    # Every warning stops the check but three. Taps have no timing view, and
     # aclk is divided from clk outside the block, so no path joins the ports.
+    # The third is the conflict on the ICG test enables that the session
+    # holds at 0 in the shift mode (flat_timing.tcl), on those pins only.
+    conflict="^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin "
+    held=$work/${corner}_$mode/icg_se.txt
+    if [[ ! -f $held ]]; then
+        bad "$label: no $held"
+        continue
+    fi
+    stray=$(grep "$conflict" $log | sed "s/$conflict//; s/\.\$//" | sort -u | comm -23 - <(sort -u $held))
+    if [[ -n $stray ]]; then
+        echo "$stray" | head -5 | sed 's/^/    /'
+        bad "$label: $(echo "$stray" | wc -l) conflicts of case analysis on pins that the session does not hold (log $log)"
+    fi
     warnings=$(grep "^Warning" $log | grep -v "module TAPCELL_ASAP7_75t_L not found" |
-        grep -v "generated clock aclk source pin aclk missing paths from master clock clk" | sort -u)
+        grep -v "generated clock aclk source pin aclk missing paths from master clock clk" | grep -v "$conflict" | sort -u)
     if [[ -n $warnings ]]; then
         echo "$warnings" | head -5 | sed 's/^/    /'
         bad "$label: $(echo "$warnings" | wc -l) warnings (log $log)"
@@ -126,6 +139,16 @@ for session in "${sessions[@]}"; do
         echo "flat_timing: $label $check WNS $wns ps TNS $tns ps, worst endpoint $endpoint: $verdict"
         [[ $verdict == PASS ]] || status=1
     done
+    read unclocked unclocked_names <<<"$(value unclocked)"
+    read icg_se <<<"$(value icg_se)"
+    if [[ -z $unclocked || -z $icg_se ]]; then
+        bad "$label: no clock counts in $log"
+        continue
+    fi
+    verdict=PASS
+    ((unclocked)) && verdict=FAIL
+    echo "flat_timing: $label clocks: $unclocked registers without a clock${unclocked_names:+ ($unclocked_names)}, $icg_se ICG test enables held at 0: $verdict"
+    [[ $verdict == PASS ]] || status=1
     read unannotated names <<<"$(value unannotated)"
     read partial <<<"$(value partial)"
     read idle idle_names <<<"$(value idle)"

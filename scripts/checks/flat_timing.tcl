@@ -47,6 +47,52 @@ foreach inst [get_cells -hierarchical *] {
 if {[dict size $unknown]} { stop "cells without a timing view: [dict keys $unknown]" }
 figure instances [llength [get_cells -hierarchical *]]
 
+# parasitics
+# The top's SPEF must be read first. A partition's port nets are merged into
+# the top net outside the port, and reading the top afterwards would replace
+# that whole network. They are read before the SDC, as sign-off does: the
+# port budgets count from the register nearest the mean clock arrival, which
+# the SDC finds as it is read. Read before the parasitics, the SDC took a
+# register that was 50 ps after the mean on the wires (u_part0's
+# plane_write_data[36] at 490 ps at SS, against a mean of 440 ps, in the
+# final revision), and every input path lost those 50 ps.
+proc read_parasitics {} {
+    foreach {path spef} $::spefs {
+        if {$path eq "."} {
+            read_spef $spef
+        } else {
+            read_spef -path $path $spef
+        }
+    }
+}
+read_parasitics
+
+# clock gates in the shift mode
+# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1,
+# and the shift mode holds scan_en at 1, which reaches every ICG's SE: the
+# registers behind the clock gates (18,215 of 20,944 in the base) went
+# unclocked and untimed, and the port budgets counted from the mean of the
+# rest. An ICG with SE at 1 passes its clock whatever ENA does; its CLK to
+# GCLK arc is the same with SE at 0 and ENA free, and OpenSTA then passes
+# the edge. So in that mode SE is held at 0 on every ICG before the SDC is
+# read. OpenSTA reports the conflict with the value from scan_en on each of
+# these pins (warning 1521); the script lets that warning stand on the pins
+# listed in icg_se.txt only. FLAT_KEEP_ICG=1 leaves them as the SDC holds
+# them (for the broken-input test).
+set icg_pins {}
+if {$::env(FLAT_MODE) eq "shift" && !([info exists ::env(FLAT_KEEP_ICG)] && $::env(FLAT_KEEP_ICG))} {
+    foreach inst [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend icg_pins [get_full_name $inst]/SE
+        }
+    }
+    foreach pin $icg_pins { set_case_analysis 0 [get_pins $pin] }
+}
+set file [open $reports/icg_se.txt w]
+if {[llength $icg_pins]} { puts $file [join $icg_pins \n] }
+close $file
+figure icg_se [llength $icg_pins]
+
 # constraints
 # An SDC name that matches nothing would leave part of the design untimed.
 set ::clock_tree_built 1
@@ -62,17 +108,24 @@ rename ::sta::sta_warn_plain ::sta::sta_warn
 if {$failed} { stop "reading $sdc: $message" }
 if {[llength $unmatched]} { stop "reading $sdc: [llength $unmatched] warnings, first: [lindex $unmatched 0]" }
 
-# parasitics
-# The top's SPEF must be read first. A partition's port nets are merged into
-# the top net outside the port, and reading the top afterwards would replace
-# that whole network.
-foreach {path spef} $spefs {
-    if {$path eq "."} {
-        read_spef $spef
-    } else {
-        read_spef -path $path $spef
+# A load that the SDC sets is timed wrongly until the parasitics are read
+# again.
+read_parasitics
+
+# Every register must have a rising clock edge at its clock pin (all the
+# block's registers and SRAMs take the rising edge). A clock that reaches the
+# pin without one leaves the register untimed, as behind an ICG held open.
+# The edges are read as the port budgets read them (clock_arrival in the
+# SDC's helper /opt/signoff/sdc.tcl).
+set unclocked {}
+sta::worst_slack_cmd max
+foreach pin [sta::all_registers -clock_pins] {
+    if {![dict size [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]]} {
+        lappend unclocked [get_full_name $pin]
     }
 }
+figure unclocked [llength $unclocked] {*}[lrange $unclocked 0 4]
+
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set text [read [set file [open $reports/annotation.rpt]]]
 close $file
