@@ -22,12 +22,16 @@ set eco_skew_margin 6
 # the parasitics stand, and the
 # parasitics once more after it, since a load set by the SDC is timed
 # wrongly until they are read again.
-proc read_routed_timing {db spef} {
-    read_routed_parasitics $db $spef
+proc reread_constraints {spef} {
     array unset ::clock_arrival::chosen
     read_constraints $::sdc_func
     foreach corner {SS FF} { read_spef -corner $corner $spef }
     foreach name [lsort [array names ::clock_arrival::chosen]] { puts "eco: port budgets of [split $name ,]" }
+}
+
+proc read_routed_timing {db spef} {
+    read_routed_parasitics $db $spef
+    reread_constraints $spef
 }
 
 read_routed_timing $out/route.odb $out/eco.spef
@@ -112,6 +116,13 @@ set partition_inputs [lmap pin [get_pins u_part*/*] {
 
 swap_start
 swap_late_clocks clk SS [expr {0.05 * $clock_period - $eco_skew_margin}]
+# The swaps above move the register that the port budgets count from along
+# with the rest of the late ones: in a trial on the final revision it then
+# stood 18 ps before the mean at SS, the hold repair below read the input
+# paths' setup that much too well, and three hold buffers on rb_ready's
+# shared wire left 184 paths into the rebuild FIFO at -25.5 ps. The SDC is
+# read again once the clocks stand.
+reread_constraints $out/eco.spef
 swap_setup $eco_setup_margin
 lassign [port_references SS] reference top_mean flat_mean
 set input_offset [expr {max(0.0, max($top_mean, $flat_mean) - $reference)}]
@@ -151,7 +162,7 @@ puts "eco: [repeat_long_port_hops $port_hop_limit BUFx12f_ASAP7_75t_SL] repeater
 # A BUFx10 with 105 loads beside the SRAM band reached 323 ps of slew at SS
 # against 320 ps, 344 ps at FF.
 repair_design -slew_margin $route_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 5 -verbose
 place_changed $snapshot
 puts "eco: [unroute_changed $snapshot] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
@@ -174,7 +185,7 @@ report_timing_now eco_round1
 if {$worst_hold < $eco_check_margin} {
     set snapshot [placement_snapshot]
     global_route -start_incremental
-    repair_timing -hold -hold_margin $eco_check_margin -max_buffer_percent 1 -verbose
+    repair_timing -hold -hold_margin $eco_check_margin -setup_margin $eco_setup_margin -max_buffer_percent 1 -verbose
     place_changed $snapshot
     puts "eco: [unroute_changed $snapshot] nets to route again in the second round"
     global_route -end_incremental -congestion_report_file $out/eco_round2.congestion.rpt
