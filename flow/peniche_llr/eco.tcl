@@ -124,13 +124,17 @@ swap_late_clocks clk SS [expr {0.05 * $clock_period - $eco_skew_margin}]
 # read again once the clocks stand.
 reread_constraints $out/eco.spef
 swap_setup $eco_setup_margin
-lassign [port_references SS] reference top_mean flat_mean
-set input_offset [expr {max(0.0, max($top_mean, $flat_mean) - $reference)}]
-set output_offset [expr {max(0.0, $reference - min($top_mean, $flat_mean))}]
-puts [format "eco: port path margins at SS: inputs %.1f ps, outputs %.1f ps more" $input_offset $output_offset]
-swap_paths [expr {$eco_setup_margin + $input_offset}] -from [all_inputs -no_clocks]
-swap_paths [expr {$eco_setup_margin + $output_offset}] -to [all_outputs]
-swap_paths [expr {$eco_setup_margin + $eco_partition_margin + $input_offset}] -to $partition_inputs
+proc swap_port_paths {} {
+    global eco_setup_margin eco_partition_margin partition_inputs
+    lassign [port_references SS] reference top_mean flat_mean
+    set input_offset [expr {max(0.0, max($top_mean, $flat_mean) - $reference)}]
+    set output_offset [expr {max(0.0, $reference - min($top_mean, $flat_mean))}]
+    puts [format "eco: port path margins at SS: inputs %.1f ps, outputs %.1f ps more" $input_offset $output_offset]
+    swap_paths [expr {$eco_setup_margin + $input_offset}] -from [all_inputs -no_clocks]
+    swap_paths [expr {$eco_setup_margin + $output_offset}] -to [all_outputs]
+    swap_paths [expr {$eco_setup_margin + $eco_partition_margin + $input_offset}] -to $partition_inputs
+}
+swap_port_paths
 swap_report
 report_timing_now eco_swap
 
@@ -143,9 +147,14 @@ report_timing_now eco_swap
 # no longer matched, so setup is left to the swaps.
 # Sign-off read the input hold paths up to 9 ps worse than the flow did
 # (rs_data to the skid registers, -2.9 ps after a 10 ps margin here, and
-# scan_in[16], -0.6 ps after 15 ps), and it times TT too, which the flow
-# does not, hence 20 ps of hold margin.
-set eco_hold_margin 20
+# scan_in[16], -0.6 ps after 15 ps) while the flow counted the port budgets
+# from a register chosen without wires, and a margin of 20 ps was taken.
+# With the SDC read on the routed parasitics the two agree within a few ps,
+# and 20 ps put hold buffers on rb_ready's wire ahead of its fanout to the
+# rebuild FIFO in a trial on the final top (sign-off -17.5 ps of setup on 30
+# FIFO paths, hold +11.1 ps). The margin is 10 ps; the second round below
+# checks the routed result, TT's hold lies between SS's and FF's.
+set eco_hold_margin 10
 set snapshot [placement_snapshot]
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 set_global_routing_layer_adjustment M2 0.7
@@ -182,6 +191,16 @@ read_routed_timing $out/eco_round1.odb $out/eco_round1.spef
 set worst_hold [worst_hold]
 puts [format "eco: hold after the first round %.1f ps" $worst_hold]
 report_timing_now eco_round1
+# Setup lost to the first round's hold buffers is taken back by Vt swaps,
+# which keep each cell's footprint and need no routing.
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst_setup < $eco_setup_margin} {
+    puts [format "eco: setup after the first round %.1f ps" $worst_setup]
+    swap_setup $eco_setup_margin
+    swap_port_paths
+    swap_report
+    set worst_hold [worst_hold]
+}
 if {$worst_hold < $eco_check_margin} {
     set snapshot [placement_snapshot]
     global_route -start_incremental
