@@ -68,8 +68,11 @@ TMPDIR=/tmp iverilog -g2012 -o $work/scan_shift.vvp -s scan_shift_tb \
     "${models[@]}" $netlist "${extra[@]}" $work/scan_shift_tb.v >$log 2>&1 \
     || { head -20 $log; fail "the netlist does not compile in Icarus (log $log)"; }
 
+# The top's check took 238 s with its compilation beside two sign-off runs;
+# beside more runs and two flow stages its simulation passed 300 s and
+# timed out, so the simulation gets 900 s.
 log=$work/scan_shift.log
-timeout 300 vvp -n $work/scan_shift.vvp >$log 2>&1
+timeout 900 vvp -n $work/scan_shift.vvp >$log 2>&1
 code=$?
 ((code == 124)) && fail "simulation timed out"
 ((code == 0)) || { tail -5 $log; fail "simulation ended with code $code"; }
