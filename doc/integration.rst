@@ -142,4 +142,4 @@ Both revisions keep the outline, the pins, the SRAMs and their places, and the b
 Open items
 ----------
 
-The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are, on the levels built by ``make signoff`` on the scripts of commit f1c9e99: the final top's hold (-2.3 ps at FF from ``rb_ready`` to ``rb_data[3]``) and the clock-pin slew of one RS leaf net (96.5 ps at TT against 60 ps on 7 pins), flat timing (base: ``shift`` hold -17.2 ps at FF on the RS data inputs; final revision: setup -28.3 ps at SS on the ``seq3`` inputs into ``u_part3``, hold -4.9 ps at FF on ``rb_ready``), and the base partition's utilization. The final revision's hand-off views are written from the top that fails those two checks. The partition's south budgets now leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back.
+The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are, on the levels built by ``make signoff`` carried to commit 6df7356: flat timing of the base (setup -5.2 ps at SS from ``rb_ready`` into ``u_rs.rebuild_busy``; the top's own sign-off passes it, and flat timing counts the port budgets from the mean of all register clock pins, about 13 ps after the top's own registers), flat timing of the final revision (setup -6.8 ps at SS from ``seq3_data[19]`` into ``u_part3``, where the partition's model reads the path about 20 ps better than flat timing), and the base partition's utilization. The port budgets count from the mean clock arrival at the block's registers; flat, that mean lies among the partitions' registers, and a chip that times the block flat should take its input budgets from that mean. The partition's south budgets leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back.

@@ -508,7 +508,7 @@ At the top, the run at 079c95a failed five endpoints, all but one of them ready 
 Clock tree
 ~~~~~~~~~~
 
-The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and give them a branch of their own after it: a ``BUFx16f`` at the centroid of their clock pins drives a ``BUFx12`` beside each macro, fed two stages above the top of the register tree so that the SRAMs are clocked with the registers (``flow/llr_part/clock.tcl``, run 2 of ``runs/llr_part/cts_sram_clock.rst``). The top's tree is built in parts (``runs/peniche_llr/clock_tree.rst``). Its registers are split into four regions (north strip west and east, east channel, south strip), each with a root buffer at its registers' centre and a tree of its own, and the RS clock gates hang on the clock port's net with a tree behind each. Every region root and clock gate is delayed at its root until it meets the latest. The partition clock pins hang on an H of buffers above the partitions, routed at double width and spacing on M4 to M7, and the top's registers and the partitions' registers are brought to one arrival from the mean register arrival that the partition's views carry (``llr_part_SS.clock``). A flat timing run across both levels checks the result.
+The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and give them a branch of their own after it: a ``BUFx16f`` at the centroid of their clock pins drives a ``BUFx12`` beside each macro, fed two stages above the top of the register tree so that the SRAMs are clocked with the registers (``flow/llr_part/clock.tcl``, run 2 of ``runs/llr_part/cts_sram_clock.rst``). The top's tree is built in parts (``runs/peniche_llr/clock_tree.rst``). Its registers are split into four regions (north strip west and east, east channel, south strip), each with a root buffer at its registers' centre and a tree of its own, and the RS clock gates hang on the clock port's net with a tree behind each. A leaf whose registers spread over more than 60 um (half-perimeter) is split in two, each half with a leaf buffer at its centre (``runs/peniche_llr/flat_reference.rst``). Every region root and clock gate is delayed at its root until it meets the latest. The partition clock pins hang on an H of buffers above the partitions, routed at double width and spacing on M4 to M7, and the top's registers and the partitions' registers are brought to one arrival from the mean register arrival that the partition's views carry (``llr_part_SS.clock``). A flat timing run across both levels checks the result.
 
 Power and IR drop
 -----------------
@@ -666,8 +666,8 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ea
      - measures the merge latency in Icarus, from the first read at the plane pins to the first ``llr_valid``
      - 5 cycles against the limit of 6 (commit 4e25cb9)
    * - ``scripts/checks/flat_timing.sh``
-     - times both levels' netlists with their SPEFs in OpenSTA, one session per corner (SS, FF) and mode (``func``, ``shift``), and fails on negative setup or hold slack, on a driver with loads and no parasitics, on an unexpected warning, on a missing file and on a time-out
-     - fails on the routed levels (partition e61d717, top 5d6cd19): setup -284.6 ps at SS (``aresetn`` to the AXI reset synchronizer), hold -196.7 ps in ``shift`` at SS; the hold misses follow the top's clock tree, and the reset input's setup miss is not diagnosed yet
+     - times both levels' netlists with their SPEFs in OpenSTA, one session per corner (SS, FF) and mode (``func``, ``shift``), and fails on negative setup or hold slack, on a register without a rising clock edge, on a driver with loads and no parasitics, on an unexpected warning, on a missing file and on a time-out. The SPEFs are read before the SDC, as sign-off reads them, so that the port budgets count from the register nearest the mean clock arrival on the wires, and again after it. In ``shift`` the ICGs' test enables are held at 0 in the session, since OpenSTA passes no rising edge through an ICG whose test enable is held at 1 and would leave the registers behind the clock gates untimed; an ICG with its test enable at 1 passes its clock whatever its enable does, and its clock arc is the same
+     - on the levels built by ``make signoff`` carried to commit 6df7356: the base fails setup by 5.2 ps at SS from ``rb_ready`` into ``u_rs.rebuild_busy`` and passes hold (+5.1 ps at FF), ``shift`` and the clock and parasitics items; the final revision fails setup by 6.8 ps at SS from ``seq3_data[19]`` into ``u_part3`` and passes hold (+2.2 ps at FF), ``shift`` and the clock and parasitics items (``runs/peniche_llr/flat_reference.rst``)
    * - ``scripts/checks/targets.sh``
      - measures the routed databases: partition utilization by the definition under Partition area (49 to 53% for the base, 53 to 57% for the final revision), every channel between partitions at most 12 um, the top's outline aspect within the floorplan's band of 1.8 to 2.2, and the SLVT share of each level and of the block at most 32%. A database that is not routed fails.
      - on the same databases: channels 8.316 um, outline 2.017 : 1, SLVT 5.95% of the block and 8.21% of the top's own cells pass; partition utilization 46.84% fails its band of 49 to 53%
@@ -675,6 +675,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ea
      - holds a placed database of either level to the floorplan: macros, orientations, halos, pin edges, order and count, channel widths, the top's outline aspect, utilization band, scan chains, the supply grid and unconstrained endpoints
      - the top's placement passes 102 items and fails ``unconstrained`` on 18 endpoints (``runs/peniche_llr/place.rst``)
 
-``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
+``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), the partition timed alone at FF in ``shift`` with its ICG test enables left as the SDC holds them (4,388 registers without a clock), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
 
 The SDC sets no limit on clock-path slew, so no clock-slew check exists.

@@ -36,3 +36,5 @@ llr_part.budgets,f1c9e99,llr_part,final,16.4,0.0,5.0,0,0,46.90,4538.4,"partition
 peniche_llr.budgets,f1c9e99,peniche_llr,final,5.6,0.0,14.8,0,0,,,"global route -28.6 ps; 9 Vt swaps; 9 port-path repeaters; make signoff: SIGNOFF PASS, setup +11.0 ps, hold +7.6 ps; flat func met, shift hold -17.2 ps"
 llr_part_final.budgets,f1c9e99,llr_part,final,8.2,0.0,4.9,0,0,54.42,5266.2,"global route -12.3 ps (llr_ready); make signoff: SIGNOFF PASS, setup +13.3 ps, hold +4.9 ps"
 peniche_llr_final.budgets,f1c9e99,peniche_llr,final,2.2,0.0,16.1,0,0,,,"global route -31.7 ps; make signoff: SIGNOFF FAIL, hold -2.3 ps at FF (rb_ready), clock slew 96.5 ps on one RS leaf net; flat setup -28.3 ps"
+peniche_llr.flat_reference,0958389,peniche_llr,final,8.7,0.0,9.3,0,0,,,"wide clock leaves split (3); global route -41.2 ps; SDC read again on routed parasitics; 7 Vt swaps, 10 port-path repeaters, 175 hold buffers at a 10 ps margin; hold 9.3 ps after the first round, no second; make signoff: SIGNOFF PASS, setup +7.3 ps, hold +7.2 ps, clock slew 28.3 ps; flat setup -5.2 ps (rb_ready)"
+peniche_llr_final.flat_reference,0958389,peniche_llr,final,4.4,0.0,9.3,0,0,,,"wide clock leaves split (4); global route -34.3 ps; SDC read again on routed parasitics and after the late-clock swaps; 70 Vt swaps, 9 port-path repeaters, hold margin 10 ps, second round on 7 nets with Vt swaps; make signoff: SIGNOFF PASS, setup +4.4 ps, hold +5.0 ps, clock slew 50.8 ps; flat setup -6.8 ps (seq3_data into u_part3)"

@@ -13,22 +13,6 @@ llr_part,setup_slack_ns,0.009897
 llr_part,synth_cells,26628
 llr_part,timed_endpoints,21964
 llr_part,wire_length_um,245530
-peniche_llr,bench_count_lanes,16
-peniche_llr,bench_retry_cycles,4885
-peniche_llr,cell_area_um2,2579.17
-peniche_llr,core_area_um2,106966
-peniche_llr,die_area_um2,108472
-peniche_llr,excepted_endpoints,8
-peniche_llr,exceptions,7
-peniche_llr,hold_slack_ns,0.007635
-peniche_llr,max_delays_ns,0.5
-peniche_llr,period_ns,0.8888
-peniche_llr,power_mw,279.196
-peniche_llr,retry_overhead_cycles,3861
-peniche_llr,setup_slack_ns,0.010973
-peniche_llr,synth_cells,12470
-peniche_llr,timed_endpoints,10134
-peniche_llr,wire_length_um,386854
 llr_part_final,bench_count_lanes,16
 llr_part_final,bench_retry_cycles,4885
 llr_part_final,cell_area_um2,5188.69
@@ -44,3 +28,35 @@ llr_part_final,setup_slack_ns,0.013307
 llr_part_final,synth_cells,32590
 llr_part_final,timed_endpoints,23632
 llr_part_final,wire_length_um,279413
+peniche_llr,bench_count_lanes,16
+peniche_llr,bench_retry_cycles,4885
+peniche_llr,cell_area_um2,2510.19
+peniche_llr,core_area_um2,106966
+peniche_llr,die_area_um2,108472
+peniche_llr,excepted_endpoints,8
+peniche_llr,exceptions,7
+peniche_llr,hold_slack_ns,0.007152
+peniche_llr,max_delays_ns,0.5
+peniche_llr,period_ns,0.8888
+peniche_llr,power_mw,279.096
+peniche_llr,retry_overhead_cycles,3861
+peniche_llr,setup_slack_ns,0.007257
+peniche_llr,synth_cells,12470
+peniche_llr,timed_endpoints,10134
+peniche_llr,wire_length_um,386166
+peniche_llr_final,bench_count_lanes,16
+peniche_llr_final,bench_retry_cycles,4885
+peniche_llr_final,cell_area_um2,2520.27
+peniche_llr_final,core_area_um2,106966
+peniche_llr_final,die_area_um2,108472
+peniche_llr_final,excepted_endpoints,8
+peniche_llr_final,exceptions,7
+peniche_llr_final,hold_slack_ns,0.00504
+peniche_llr_final,max_delays_ns,0.5
+peniche_llr_final,period_ns,0.8888
+peniche_llr_final,power_mw,281.111
+peniche_llr_final,retry_overhead_cycles,3861
+peniche_llr_final,setup_slack_ns,0.004413
+peniche_llr_final,synth_cells,12525
+peniche_llr_final,timed_endpoints,10134
+peniche_llr_final,wire_length_um,385389

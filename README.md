@@ -6,52 +6,65 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Both levels of the base revision and the final revision's partition are signed off on the scripts of commit f1c9e99; the final top's run is below.** `make signoff NUM_THREADS=8` ran in a second working copy of those scripts (the base partition's stages by `make part-views` first, then the rest as one make): `llr_part` gives `SIGNOFF PASS` (28 checks), `peniche_llr` `SIGNOFF PASS` (30 checks) and `llr_part_final` `SIGNOFF PASS` (28 checks, in the patched copy), each with `--record` (`runs/signoff.csv`). The final top (`peniche_llr_final`, in the patched copy) gives `SIGNOFF FAIL` with 27 checks passed: hold misses by 2.3 ps at FF on one input path (`rb_ready` to `rb_data[3]`; setup is met by 3.5 ps), and seven clock pins of one leaf net of the RS engine's x-gate tree reach 96.5 ps of slew at TT against 60 ps. The scan-out slew and the setup misses of the earlier final top are closed. The own checks pass on both revisions but for flat timing and the base partition's utilization.
+**Release 1.0: `signoff run --release` gives SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and `make signoff` records SIGNOFF PASS on all four. Flat timing across both levels, one of the project's own checks, still misses on both revisions (setup -5.2 ps on the base, -6.8 ps on the final revision, at SS), and the base partition's utilization (46.90%) is below its band; both are listed below.** The figures below come from one `make signoff NUM_THREADS=8` in a third working copy whose `build/` began empty (18:56 on 2026-12-25, at commit c735c4b), carried to commit 6df7356: the partition's scripts did not change between the two, and the later commits (d529c8a, b5ea84b, 0958389, 6df7356: the top's tree stage and change orders, the flat-timing check, the pending rows) were checked out into the same copy as they landed, so make redid only the stages whose inputs' content changed. Three recipes were stopped and redone when a script changed under them, and the final top's finishing stage once more after the kernel's out-of-memory killer ended it beside two other runs (`runs/peniche_llr/flat_reference.rst`). `signoff run --release` then ran on all four configurations on those databases: `llr_part`, `peniche_llr` and `llr_part_final` at commit 0958389, `peniche_llr_final` at 6df7356. Between the two commits only rows of `signoff/pending` changed; the final top's two rows were removed for its run.
 
-The change at the cause of the flat-timing miss: the pin order puts one channel's sequencer pins and one channel's feedback pins about 300 um of strip from their partition, and the routed top took 201 ps where the partition's budgets left 150 ps. The sequencer and feedback interfaces now leave the strip 200 ps (partition budgets 555 ps in, 680 ps out; the LLR interface keeps 150 ps), and the top's change orders add repeaters to port-path hops over 150 um (`runs/peniche_llr/budgets.rst`, design review row B1). Flat timing in `func` now passes on the base (setup +11.7 ps, hold +12.2 ps at SS and +5.1 ps at FF, from -19.7 ps).
+| configuration | `signoff run --release` | `signoff run --record` (make signoff) |
+|---|---|---|
+| `llr_part` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| `peniche_llr` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+| `llr_part_final` (patched copy) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
+| `peniche_llr_final` (patched copy) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+
+What changed in this run, each at a cause found on the builds of f1c9e99's scripts (`runs/peniche_llr/flat_reference.rst`):
+
+- The top's tree stage splits a clock leaf whose registers span more than 60 um. One leaf of the RS x gate had two registers 110 um from its other eight, and its clock pins reached 96.5 ps of slew at TT. The base top's worst clock-pin slew is now 28.3 ps (from 48.9 ps).
+- The top's change orders read the SDC again on the routed parasitics, so that the port budgets count from a register chosen on wires, as sign-off's does. Every stage reads its SDC before any parasitics are set. They take the hold margin back to 10 ps, check the routed result with a second round, and give the port paths setup swaps for the distance to the flat mean. Paths into partition inputs get 25 ps more, since the partitions' models read those paths about 20 ps better than flat timing does.
+- Flat timing (`scripts/checks/flat_timing.sh`) had two errors, both fixed:
+  - It read the SDC before the SPEFs. Its reference register then stood 50 ps after the mean on the final revision, which made the -28.3 ps that was listed.
+  - In `shift` it left the registers behind clock gates without a clock. OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so 18,215 of the base's 20,944 register clock pins were untimed, without a word.
+
+  The check now holds the ICGs' test enables at 0 in `shift` and fails on any register without a rising clock edge. A broken-input test shows that it fails.
 
 Open rows, each in `signoff/pending` with its figure and cause:
 
-- the final top's `slack` (hold -2.3 ps at FF from `rb_ready` to `rb_data[3]`) and `clocks` (96.5 ps of slew at TT on 7 pins of the leaf net `clknet_3_7__leaf_u_rs.u_x_gate.gated_clk`: two of the x gate's ten registers stand 110 um west of the rest, and one leaf buffer drives both groups);
-- flat timing across both levels: base `func` met, `shift` hold -17.2 ps at FF (`rs_data[43]` into `u_rs.skid_data[43]`; flat, the port budgets' reference register is an RS SRAM clock pin 43 ps before the top's registers' mean); final revision setup -28.3 ps at SS (`seq3_page_addr[4]` into `u_part3`, whose input path carries five hold buffers) and hold -4.9 ps at FF (`rb_ready`); attempts in `runs/peniche_llr/closure.rst` and `runs/peniche_llr/budgets.rst`;
+- flat timing of the base: setup -5.2 ps at SS from `rb_ready` into `u_rs.rebuild_busy` (4 endpoints from `rb_ready` and `rs_valid` into the RS engine), while the top's own sign-off passes it. Flat, the port budgets count from the mean of all register clock pins, about 13 ps after the top's own registers at SS, and the change orders' Vt swaps found nothing more on that path. Hold, `shift` and the clock items pass.
+- flat timing of the final revision: setup -6.8 ps at SS from `seq3_data[19]` into `u_part3` (3 endpoints). The `seq3` pins stand about 300 um of strip from `u_part3`, and the top's wire leaves 55 ps of slew at the pin. The partition's model carries no slew from the top and reads such paths about 20 ps better than flat timing does; the change orders' Vt swaps found nothing more on them. Hold and `shift` pass. Before the check was corrected it read -28.3 ps here.
 - the base partition's utilization, 46.90% against about 51%, since the outline is sized for the final revision.
-
-Release 1.0 has not been made: it needs `make signoff NUM_THREADS=8` from a clean checkout (build/ empty), started early in a session, and `signoff run --release` on the four configurations, after the rows above are closed or allowed to stand. The run above took 3 hours 30 minutes on 8 threads a stage from the base partition's floorplan, so a clean run fits in a session.
 
 The base's RTL is frozen at commit c5aa3fd, with one later change whose reason is given in the specification (`doc/spec.rst`, section RTL freeze). The final revision is the base with the patches of `eco/final/` (the de-randomizer and the top's decode of word 0x00A), built in a copy. Both revisions share one floorplan: `llr_part` has a die of 107.892 x 158.220 um (17,071 um2), and `peniche_llr` a die of 467.694 x 231.930 um (108,472 um2). Each die area is a locked goal.
 
 ## Targets and measured results
 
-Every figure comes from one run: `make signoff NUM_THREADS=8` on the scripts of commit f1c9e99, in a second working copy (`signoff run ... --record` into `runs/signoff.csv`; the final levels in the patched copy; own checks from `scripts/checks/run_all.sh` in the same make). Flow figures are in `runs/runs.csv`.
+Every figure comes from the run above: `make signoff NUM_THREADS=8` carried to commit 6df7356 in a third working copy (`signoff run ... --record` into `runs/signoff.csv`; the final levels in the patched copy; own checks from `scripts/checks/run_all.sh`), and `signoff run --release` at that commit on the same databases. The partitions' databases are those of f1c9e99's run, since their scripts have not changed, and their figures equal it. Flow figures are in `runs/runs.csv`.
 
 | target (specification) | base: measured | final revision: measured | run |
 |---|---|---|---|
-| core clock 1.125 GHz at SS, setup | partition +9.9 ps; top +11.0 ps | partition +13.3 ps; top +3.5 ps | `signoff run` |
-| hold at FF (and SS, TT) | partition +5.0 ps (SS +14.0, TT +10.6); top +7.6 ps (SS +17.8, TT +17.4) | partition +4.9 ps (SS +20.4, TT +11.8); top -2.3 ps (miss, listed; SS +10.3, TT +3.9) | `signoff run` |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 36.9 ps; top 30.6 ps | partition 32.0 ps; top 35.4 ps | `signoff run` |
-| clock-pin slew at TT at most 60 ps | partition 41.2 ps; top 48.9 ps | partition 45.4 ps; top 96.5 ps on 7 pins of one RS leaf net (miss, listed) | `signoff run` |
-| AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 3.4 ps of their mean; aclk's mean 22.4 ps after clk's at SS | aclk port registers within 2.2 ps of their mean; aclk's mean 25.9 ps after clk's at SS | `signoff run` |
+| core clock 1.125 GHz at SS, setup | partition +9.9 ps; top +7.3 ps | partition +13.3 ps; top +4.4 ps | `signoff run` |
+| hold at FF (and SS, TT) | partition +5.0 ps (SS +14.0, TT +10.6); top +7.2 ps (SS +13.6, TT +13.0) | partition +4.9 ps (SS +20.4, TT +11.8); top +5.0 ps (SS +15.0, TT +6.5) | `signoff run` |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 36.9 ps; top 29.8 ps | partition 32.0 ps; top 39.8 ps | `signoff run` |
+| clock-pin slew at TT at most 60 ps | partition 41.2 ps; top 28.3 ps | partition 45.4 ps; top 50.8 ps (96.5 ps before the leaf split) | `signoff run` |
+| AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 3.2 ps of their mean; aclk's mean 23.0 ps after clk's at SS | aclk port registers within 2.2 ps of their mean; aclk's mean 7.6 ps after clk's at SS | `signoff run` |
 | port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; the partition's south budgets add 200 ps (sequencer, feedback) or 150 ps (LLR) for the strip; sign-off's `sdc` check passes | the same SDC; `sdc` passes at both levels | `signoff run` |
-| flat timing across both levels | func met (setup +11.7 ps, hold +12.2 ps at SS, +5.1 ps at FF); shift hold -17.2 ps at FF (miss, listed) | setup -28.3 ps at SS from `seq3_page_addr[4]`, hold -4.9 ps at FF from `rb_ready` (misses, listed); `shift` met | `scripts/checks/flat_timing.sh` |
+| flat timing across both levels | setup -5.2 ps at SS in `func` from `rb_ready` (miss, listed); hold +5.1 ps at FF; `shift` met with every register clocked | setup -6.8 ps at SS in `func` from `seq3_data[19]` into `u_part3` (miss, listed); hold +2.2 ps at FF; `shift` met with every register clocked | `scripts/checks/flat_timing.sh` |
 | static IR drop within 2% per rail (0.5% partition, 1.5% top) | partition 0.20% VDD, 0.20% VSS; top 0.86% VDD, 1.09% VSS | partition 0.23% VDD, 0.22% VSS; top 0.86% VDD, 1.09% VSS | `signoff run` (`runs/peniche_llr/ir.rst`) |
 | routing layers M1 to M6 (partition), M1 to M7 (top) | 0 router and 0 DRC violations at both levels | partition 0 and 0; top 0 and 0 | `signoff run` |
 | partition utilization 51% base, 55% final | 46.90% (miss, listed: the outline is sized for the final revision) | 54.42% | `scripts/checks/targets.sh` |
 | channels between partitions at most 12 um | 8.316 um | the same placements (frozen) | `scripts/checks/targets.sh`, `make final-top-frozen` |
 | outline about 2 : 1 | 2.017 : 1 | the same outline (frozen) | `scripts/checks/targets.sh` |
-| SLVT at most 32% of cells | partition 4.65%, top 9.41%, block 5.45% (partition counted four times) | partition 10.73%, top 11.60%, block 10.86% | `scripts/checks/targets.sh` |
+| SLVT at most 32% of cells | partition 4.65%, top 9.06%, block 5.37% (partition counted four times) | partition 10.73%, top 10.76%, block 10.73% | `scripts/checks/targets.sh` |
 | seven-read retry at most 4,928 cycles, overhead at most 3,904 | 4,885 and 3,861 (16 counting lanes) | 4,885 | `signoff run` |
 | merge latency at most six cycles | 5 cycles | 5 cycles | `scripts/checks/merge_latency.sh` |
 | cells at most 52,000 (partition), 28,000 (top); final partition planned 33,100 | 26,628 synthesized partition cells, 12,470 top | partition 32,590; top 12,525 | `signoff run` |
 | frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition: `frozen` passes (ports, pins, pin order, outline); top `frozen` passes; partitions, SRAMs, 1,924 pins and their order, M8/M9 straps and vias equal the base's (`make final-top-frozen`; the partition's `make final-frozen` passes too) | `signoff` `frozen`, `eco/final` checks |
 | testbench, coverage 90%, mutants 85% and control 70% | partition lines 99.4%, branches 99.3%, mutants 96.7%, control 95%; top lines 99.7%, branches 99.6%, mutants 96.7%, control 95% | partition lines 99.2%, branches 98.9%, mutants 96.7%, control 100%; top lines 99.5%, branches 99.3%, mutants 96.7%, control 95% | `signoff run` |
-| power | partition 58.7 mW, top 279.2 mW on the workload at TT | partition 59.2 mW; top 281.1 mW | `signoff run` |
+| power | partition 58.7 mW, top 279.1 mW on the workload at TT | partition 59.2 mW; top 281.1 mW | `signoff run` |
 | scan shift through all 20 chains, four-state reset | pass on the routed netlists of both levels | pass on the routed netlists of both levels (`make final-own-checks`) | `scripts/checks/run_all.sh` |
 
-Records: `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters of this run), `runs/peniche_llr/closure.rst` (the base top's closure and the first flat-timing attempt), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
+Records: `runs/peniche_llr/flat_reference.rst` (this run: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's tests, the testbench with coverage and mutants of both levels under `signoff`, the flow of `llr_part` through global placement with the floorplan check, and the early sign-off of both levels. `.ci/run` installs what it needs and calls it. The parts run side by side on 15 cores, with 6 for the partition's bench, 5 for the top's and 4 for the flow and the early runs behind it, and each `signoff run` writes to its own folder in `build/signoff/`. The core counts are fixed so that a run repeats exactly. From a clean clone with an empty `HOME`, `.ci/run` took 317 s (5.3 minutes) at commit f1c9e99 on an otherwise idle machine (330 s at 7aeb863, 559 s at b568931 with the final top routing on 8 threads beside it). The final revision's `lock`, `design` and `bench` checks of both levels run beside them on 2 cores, on a copy of the commit with the patches of `eco/final/` applied (target `ci-final`), so that the patches are tested on every commit. Further targets can run beside the rest with `make ci CI_EXTRA=...`.
+The test command is `make ci`. It runs the reference model's tests, the testbench with coverage and mutants of both levels under `signoff`, the flow of `llr_part` through global placement with the floorplan check, and the early sign-off of both levels. `.ci/run` installs what it needs and calls it. The parts run side by side on 15 cores, with 6 for the partition's bench, 5 for the top's and 4 for the flow and the early runs behind it, and each `signoff run` writes to its own folder in `build/signoff/`. The core counts are fixed so that a run repeats exactly. From a clean clone with an empty `HOME`, `.ci/run` took 326 s (5.4 minutes) at commit 6df7356 beside one sign-off run, and 317 s at commit f1c9e99 on an otherwise idle machine (330 s at 7aeb863, 559 s at b568931 with the final top routing on 8 threads beside it). The final revision's `lock`, `design` and `bench` checks of both levels run beside them on 2 cores, on a copy of the commit with the patches of `eco/final/` applied (target `ci-final`), so that the patches are tested on every commit. Further targets can run beside the rest with `make ci CI_EXTRA=...`.
 
 | target | what it does |
 |---|---|
@@ -59,7 +72,7 @@ The test command is `make ci`. It runs the reference model's tests, the testbenc
 | `make part-views` | the partition's LEF, Liberty (SS, TT, FF, each in a session of its own), netlist, SPEF and SDC |
 | `make top-place`, `make top-final` | `peniche_llr` on the partition's routed views, through placement, clock tree, routing, fill and GDS (`TOP_EARLY=1` starts from the placed partition's abstract instead) |
 | `make top-views` | the top's netlist, SPEF and SDC, for flat timing |
-| `make signoff NUM_THREADS=8` | both revisions from a clean checkout to GDS, as one make with up to four recipes at once: the base partition, then the base top beside the final partition (built on the base's routed databases), then the final top; `signoff run --record` on all four configurations (the final ones in the patched copy, their rows carried into `runs/signoff.csv`) and the project's own checks on both revisions, each as soon as its inputs stand and under `nice`. A failing level does not stop the rest. Every stage runs on the 8 threads that its stamp holds, so its result does not depend on what runs beside it; the run of commit f1c9e99's scripts took about 3.5 hours. |
+| `make signoff NUM_THREADS=8` | both revisions from a clean checkout to GDS, as one make with up to four recipes at once: the base partition, then the base top beside the final partition (built on the base's routed databases), then the final top; `signoff run --record` on all four configurations (the final ones in the patched copy, their rows carried into `runs/signoff.csv`) and the project's own checks on both revisions, each as soon as its inputs stand and under `nice`. A failing level does not stop the rest. Every stage runs on the 8 threads that its stamp holds, so its result does not depend on what runs beside it; the run of commit f1c9e99's scripts took about 3.5 hours from the base partition's floorplan, and the run above about 5 hours from an empty `build/`, with the top's stages redone as its scripts changed. A run beside other work can run out of memory: two top finishing stages in detailed routing take about 14 GB each. |
 | `make own-checks`, `make final-own-checks` | four-state reset simulation, scan shift through every chain of both final netlists, merge latency, flat timing across both levels, and the targets that `signoff` does not measure (utilization, channels, outline, SLVT share), on the base and on the final revision |
 | `make handoff` | the hand-off views of each level and revision under `build/handoff/NAME`: GDS, abstract LEF, Liberty at SS, TT and FF (each from a session of its own), netlist, SPEF per corner, SDC per mode, and a manifest (`doc/integration.rst`) |
 | `make congestion-image LEVEL=...` | the global route's congestion map of a level, as `runs/LEVEL/congestion.png` |
