@@ -48,7 +48,7 @@ endef
 
 # llr_part
 PART := $(BUILD)/llr_part
-PART_SDC := constraints/margins.sdc constraints/llr_part.func.sdc /opt/signoff/sdc.tcl
+PART_SDC := constraints/margins.sdc constraints/boundary.sdc constraints/llr_part.func.sdc /opt/signoff/sdc.tcl
 
 $(eval $(call synthesis,llr_part))
 $(eval $(call stage,llr_part,floorplan,$(PART)/synth.v,$(PART_SDC) flow/llr_part/floorplan.tcl flow/llr_part/pdn.tcl))

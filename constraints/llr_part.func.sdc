@@ -11,6 +11,15 @@ set_case_analysis 0 [get_ports scan_en]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Slow paths from the inputs are closed with the slew that the top may
+# deliver at the pins (constraints/boundary.sdc) at their driver's input,
+# and hold paths with a sharp edge.
+source constraints/boundary.sdc
+foreach {ports slew} $boundary_slew {
+    set_driving_cell -max -lib_cell BUFx2_ASAP7_75t_R -pin Y -input_transition_rise $slew \
+        -input_transition_fall $slew [get_ports $ports]
+}
 set_load 10 [all_outputs]
 
 # Partition budgets are the block's plus what the south strip's wire and port

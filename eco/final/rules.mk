@@ -75,7 +75,7 @@ FINAL_BASE_PART ?= $(PART)/final.odb
 FINAL_THREADS := $(PART_THREADS)
 FINAL_TOOLS := $(subst threads=$(NUM_THREADS),threads=$(FINAL_THREADS),$(TOOLS))
 FINAL_COMMON := $(addprefix $(FINAL_SRC)/,$(COMMON) flow/llr_part/setup.tcl)
-FINAL_SDC := $(addprefix $(FINAL_SRC)/,constraints/margins.sdc constraints/llr_part.func.sdc) /opt/signoff/sdc.tcl
+FINAL_SDC := $(addprefix $(FINAL_SRC)/,constraints/margins.sdc constraints/boundary.sdc constraints/llr_part.func.sdc) /opt/signoff/sdc.tcl
 FINAL_BACKEND := $(addprefix $(FINAL_SRC)/,$(BACKEND))
 FINAL_RUN = DESIGN=llr_part BUILD_DIR=$(abspath $(FINAL_PART)) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS)
 

@@ -32,15 +32,20 @@ foreach lib $libs { read_liberty $lib }
 apply_dont_use
 
 # The model is written without port drivers. write_timing_model would
-# otherwise add the clock port's driving cell to every arc.
-set source [open $sdc_func]
-set text [read $source]
-close $source
-set free_sdc $views/$design.no_drivers.sdc
-set file [open $free_sdc w]
-puts $file [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\M}] \n]
-close $file
-read_constraints $free_sdc
+# otherwise add the clock port's driving cell to every arc. Instead the
+# inputs take the boundary slew (constraints/boundary.sdc) on slow paths and
+# a sharp edge on fast ones, so that setup is modelled with the slowest edge
+# that the top may deliver and hold with the fastest.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+read_constraints $sdc_func
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+source constraints/boundary.sdc
+foreach {ports slew} $boundary_slew {
+    set_input_transition -max $slew [get_ports $ports]
+    set_input_transition -min 0 [get_ports $ports]
+}
 read_spef $views/$design.spef
 
 # The chains are timed too: with scan_en free, the model has the clk to
@@ -58,6 +63,33 @@ close $file
 
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view $views/${design}_$view.lib
+
+# The boundary slew becomes each input pin's max_transition, which the top's
+# repair and sign-off hold the top's wires to.
+set limits [dict create]
+foreach {ports slew} $boundary_slew {
+    foreach port [get_ports $ports] { dict set limits [get_full_name $port] [format %.1f $slew] }
+}
+set file [open $views/${design}_$view.lib]
+set lines [split [read $file] \n]
+close $file
+set limited {}
+set file [open $views/${design}_$view.lib w]
+set pin ""
+foreach line $lines {
+    puts $file $line
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} continue
+    if {$pin ne "" && [dict exists $limits $pin] && [regexp {^\s*direction : input;$} $line]} {
+        puts $file "      max_transition : [dict get $limits $pin];"
+        lappend limited $pin
+    }
+    set pin ""
+}
+close $file
+if {[llength $limited] != [dict size $limits]} {
+    error "views: max_transition on [llength $limited] of [dict size $limits] input pins"
+}
+puts "views: max_transition on [llength $limited] input pins"
 if {$view eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
