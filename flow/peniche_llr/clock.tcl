@@ -26,6 +26,9 @@ set clock_tree_options {-obstruction_aware -balance_levels}
 set partition_trunk_buffer BUFx16f_ASAP7_75t_L
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set trunk_layers M4:M7
+# The trunk's global routes run on M6, this far above its pins (um).
+set trunk_route_layer M6
+set trunk_route_rise 4.0
 
 # clk root delay until the top's registers meet the partitions' (offset in
 # ps, later is positive)

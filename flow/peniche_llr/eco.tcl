@@ -103,19 +103,131 @@ proc swap_paths {margin args} {
     }
 }
 
-# The partitions' timing models read paths into their pins as more
-# optimistic than flat timing does. On the final revision's routed top the
-# path from seq3_page_addr[4] to u_part3 had +12.6 ps at SS here, counted
-# from the flat mean, and -7.8 ps flat: about 20 ps apart. Paths into the
-# partitions' inputs are closed with eco_partition_margin more.
-set eco_partition_margin 25
-set partition_inputs [lmap pin [get_pins u_part*/*] {
-    if {[get_property $pin direction] ne "input" || [string match */$clock_port [get_full_name $pin]]} continue
-    set pin
-}]
+# clock balance on the routed parasitics
+# Port budgets count from the mean clock arrival at the registers: at this
+# level, and in sign-off, the mean of the top's own registers, and in flat
+# timing the mean of all of them, which the partitions' registers set. The
+# tree stage matches the two on placement estimates in steps of a delay
+# buffer. Here the top's clock buffers on the path shared by all its
+# registers, its region roots and the trunk's buffers are swapped between
+# LVT and SLVT, one at a time and each the best of all, until the top's
+# mean stands at the flat mean and the partition pins together at SS and FF.
+# An SLVT swap moves a clock about three times as far at SS as at FF, so the
+# worse of the two corners is the measure.
+proc partition_pins {} {
+    return [lmap inst [macros_of $::partition] { sta::find_pin [$inst getName]/$::clock_port }]
+}
+
+proc vt_twin {cell} {
+    set master [get_property $cell ref_name]
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} {
+        set twin ${base}_ASAP7_75t_SL
+    } elseif {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} {
+        set twin ${base}_ASAP7_75t_L
+    } else {
+        return ""
+    }
+    if {[get_lib_cells -quiet */$twin] eq ""} { return "" }
+    return $twin
+}
+
+# {top_mean flat_mean pin_arrivals} at the corner, in ps
+proc clock_groups {corner} {
+    set file [open [dict get $::block_clocks $corner]]
+    set behind [string trim [read $file]]
+    close $file
+    set top_count [llength [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]]
+    set top_mean [mean_clock_arrival clk $corner]
+    set part_count [partition_registers]
+    set pins [lmap pin [partition_pins] { clk_arrival $pin $corner }]
+    set part_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $behind}]
+    set flat_mean [expr {($top_count * $top_mean + [llength $pins] * $part_count * $part_mean)
+                         / ($top_count + [llength $pins] * $part_count)}]
+    return [list $top_mean $flat_mean $pins $behind]
+}
+
+proc balance_error {} {
+    set worst 0.0
+    foreach corner {SS FF} {
+        lassign [clock_groups $corner] top_mean flat_mean pins
+        set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+        set worst [expr {max($worst, abs($top_mean - $flat_mean), $spread)}]
+    }
+    return $worst
+}
+
+proc report_clock_groups {label} {
+    foreach corner {SS FF} {
+        lassign [clock_groups $corner] top_mean flat_mean pins behind
+        puts [format "eco: clock groups %s at %s: top %.1f ps, partition pins %s ps (registers %.1f ps behind), flat mean %.1f ps" \
+            $label $corner $top_mean [join [lmap pin $pins { format %.1f $pin }] ", "] $behind $flat_mean]
+    }
+}
+
+# The buffers from the clock port down to the first branch that leads away
+# from the top's registers, the region roots and the group delay buffers,
+# and the trunk.
+proc balance_candidates {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        if {[regexp {^(partition_trunk_\w+_buffer|u_part\d+_clock_buffer|clk_\w+_root|cts_delay_(clk|trunk)_\d+|clk_group_delay_\d+)$} $name]} {
+            lappend names $name
+        }
+    }
+    set net [[$block findBTerm clk] getNet]
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
+        set buffers [lmap iterm $loads {
+            set name [[$iterm getInst] getName]
+            if {[string match partition_trunk* $name] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
+            set iterm
+        }]
+        if {[llength $buffers] != 1} break
+        set inst [[lindex $buffers 0] getInst]
+        lappend names [$inst getName]
+        set net [[$inst findITerm Y] getNet]
+    }
+    return [lsort -unique $names]
+}
+
+set eco_balance_step 0.3
+proc balance_clocks {} {
+    report_clock_groups before
+    set error [balance_error]
+    set candidates [balance_candidates]
+    puts [format "eco: clock balance %.1f ps off, %d candidate buffers" $error [llength $candidates]]
+    for {set round 0} {$round < 12} {incr round} {
+        set best ""
+        set best_error $error
+        foreach name $candidates {
+            if {[dict exists $::swapped $name]} continue
+            set cell [sta::find_instance $name]
+            set twin [vt_twin $cell]
+            if {$twin eq ""} continue
+            set master [get_property $cell ref_name]
+            replace_cell $cell $twin
+            set trial [balance_error]
+            replace_cell $cell $master
+            if {$trial < $best_error - $::eco_balance_step} {
+                set best_error $trial
+                set best [list $name $master $twin]
+            }
+        }
+        if {$best eq ""} break
+        lassign $best name master twin
+        replace_cell [sta::find_instance $name] $twin
+        set error $best_error
+        puts [format "eco: clock balance %s %s to %s, %.1f ps off" $name $master $twin $error]
+    }
+    report_clock_groups after
+}
 
 swap_start
 swap_late_clocks clk SS [expr {0.05 * $clock_period - $eco_skew_margin}]
+balance_clocks
 # The swaps above move the register that the port budgets count from along
 # with the rest of the late ones: in a trial on the final revision it then
 # stood 18 ps before the mean at SS, the hold repair below read the input
@@ -125,14 +237,13 @@ swap_late_clocks clk SS [expr {0.05 * $clock_period - $eco_skew_margin}]
 reread_constraints $out/eco.spef
 swap_setup $eco_setup_margin
 proc swap_port_paths {} {
-    global eco_setup_margin eco_partition_margin partition_inputs
+    global eco_setup_margin
     lassign [port_references SS] reference top_mean flat_mean
     set input_offset [expr {max(0.0, max($top_mean, $flat_mean) - $reference)}]
     set output_offset [expr {max(0.0, $reference - min($top_mean, $flat_mean))}]
     puts [format "eco: port path margins at SS: inputs %.1f ps, outputs %.1f ps more" $input_offset $output_offset]
     swap_paths [expr {$eco_setup_margin + $input_offset}] -from [all_inputs -no_clocks]
     swap_paths [expr {$eco_setup_margin + $output_offset}] -to [all_outputs]
-    swap_paths [expr {$eco_setup_margin + $eco_partition_margin + $input_offset}] -to $partition_inputs
 }
 swap_port_paths
 swap_report

@@ -59,12 +59,28 @@ fi
 rm -rf $work
 mkdir -p $work
 
+# The top on the partitions' models first, as its own sign-off times it: its
+# worst paths into and out of the partitions are timed flat again at SS in
+# func, for the comparison of the two.
+boundary=""
+if ((!alone)) && [[ " $corners " == *" SS "* && " $modes " == *" func "* ]]; then
+    part_lib=$(dirname $part_netlist)/llr_part_SS.lib
+    [[ -f $part_lib ]] || fail "$part_lib not found"
+    MODEL_CORNER=SS MODEL_MODE=func MODEL_REPORTS=$work/models MODEL_LIB=$part_lib MODEL_NETLIST=$top_netlist \
+        MODEL_SPEF=$top_spef timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/checks/top_models.tcl \
+        >$work/models.log 2>&1 || fail "the session on the partitions' models ended with code $? (log $work/models.log)"
+    boundary=$work/models/boundary_paths.txt
+    [[ -s $boundary ]] || fail "no boundary paths in $boundary"
+fi
+
 # sessions, at most four at a time on one thread each
 run_session() {
     local corner=$1 mode=$2
     local reports=$work/${corner}_$mode
+    local paths=""
+    [[ $corner == SS && $mode == func ]] && paths=$boundary
     FLAT_DESIGN=$design FLAT_CORNER=$corner FLAT_MODE=$mode FLAT_SDC=constraints/$design.$mode.sdc \
-        FLAT_NETLISTS="${netlists[*]}" FLAT_SPEFS="${spefs[*]}" FLAT_REPORTS=$reports \
+        FLAT_NETLISTS="${netlists[*]}" FLAT_SPEFS="${spefs[*]}" FLAT_REPORTS=$reports FLAT_BOUNDARY=$paths \
         timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/checks/flat_timing.tcl \
         >$work/${corner}_$mode.log 2>&1
     echo $? >$work/${corner}_$mode.code
@@ -160,7 +176,20 @@ for session in "${sessions[@]}"; do
     ((unannotated || partial)) && verdict=FAIL
     echo "flat_timing: $label parasitics: $unannotated unannotated drivers with loads${names:+ ($names)}, $partial partially annotated, $idle without loads${idle_names:+ ($idle_names)}: $verdict"
     [[ $verdict == PASS ]] || status=1
+
+    groups=$(value clock_group)
+    if [[ -n $groups ]]; then
+        echo "flat_timing: $label mean clock arrival by group (registers, ps): $(echo "$groups" | awk '{printf "%s%s %s (%s)", NR > 1 ? ", " : "", $1, $3, $2}')"
+    fi
 done
+
+# The twenty worst paths into and out of the partitions on the models, with
+# their flat slack. This is a record for the run, not a verdict.
+if [[ -n $boundary && -f $work/SS_func.log ]]; then
+    echo "flat_timing: worst boundary paths at SS in func, slack on the partitions' models and flat (ps):"
+    sed -n 's/^figure boundary //p' $work/SS_func.log | sort -g -k4 | head -20 |
+        awk '{printf "    %-3s %-40s %-40s %8.1f %8.1f %+6.1f\n", $1, $2, $3, $4, $5, $5 - $4}'
+fi
 
 if ((status)); then
     echo "flat_timing: FAIL"

@@ -179,4 +179,40 @@ foreach {check side} {setup max hold min} {
         from [get_full_name [get_property $path startpoint]]
 }
 report_check_types -violators > $reports/violators.rpt
+
+# mean clock arrival by group: the top's registers and each partition's
+set groups [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict size $times]} continue
+    set group [expr {[regexp {^(u_part\d+)/} [get_full_name $pin] -> instance] ? $instance : "top"}]
+    dict lappend groups $group [lindex [dict values [lindex [dict values $times] 0]] 0]
+    dict lappend groups all [lindex [dict values [lindex [dict values $times] 0]] 0]
+}
+foreach group [lsort [dict keys $groups]] {
+    set times [dict get $groups $group]
+    figure clock_group $group [llength $times] [sta::format_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] 1]
+}
+
+# the paths that the top's own timing on the partitions' models found worst
+# into and out of the partitions, timed flat
+if {[info exists ::env(FLAT_BOUNDARY)] && $::env(FLAT_BOUNDARY) ne ""} {
+    set source [open $::env(FLAT_BOUNDARY)]
+    set lines [split [string trim [read $source]] \n]
+    close $source
+    if {![llength $lines]} { stop "no boundary paths in $::env(FLAT_BOUNDARY)" }
+    foreach line $lines {
+        lassign $line side first second model
+        set from [sta::find_pin $first]
+        set to [sta::find_pin $second]
+        if {$from eq "NULL" || $to eq "NULL"} { stop "boundary path $first to $second not found" }
+        if {$side eq "in"} {
+            set paths [find_timing_paths -path_delay max -from $from -through $to -group_path_count 1]
+        } else {
+            set paths [find_timing_paths -path_delay max -through $from -to $to -group_path_count 1]
+        }
+        if {![llength $paths]} { stop "no flat path for boundary path $first to $second" }
+        figure boundary $side $first $second $model [format %.2f [get_property [lindex $paths 0] slack]]
+    }
+}
 exit 0

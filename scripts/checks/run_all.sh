@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Reset X, scan shift, merge latency, flat timing and target checks
+# Reset X, scan shift, merge latency, flat timing, boundary slew and target checks
 # usage: scripts/checks/run_all.sh [--final] [--part-db DB] [--top-db DB] [--part-netlist V] [--part-spef SPEF] [--top-netlist V] [--top-spef SPEF] [NETLIST|DATABASE TOP [BLOCK_NETLIST...]] (one scan shift target; both final netlists by default)
 set -u
 cd "$(dirname "$0")/../.."
@@ -19,10 +19,12 @@ done
 scan=("$@")
 part_netlist=build/llr_part/views/llr_part.v
 top_netlist=build/peniche_llr/views/peniche_llr.v
+top_spef=build/peniche_llr/views/peniche_llr.spef
 for ((i = 0; i < ${#flat[@]}; i += 2)); do
     case ${flat[i]} in
         --part-netlist) part_netlist=${flat[i + 1]} ;;
         --top-netlist) top_netlist=${flat[i + 1]} ;;
+        --top-spef) top_spef=${flat[i + 1]} ;;
     esac
 done
 
@@ -49,6 +51,8 @@ else
 fi
 run merge_latency scripts/checks/merge_latency.sh
 run flat_timing scripts/checks/flat_timing.sh "${flat[@]}"
+run boundary_slew scripts/checks/boundary_slew.sh --top-netlist $top_netlist --top-spef $top_spef \
+    --part-lib $(dirname $part_netlist)/llr_part_SS.lib
 run targets scripts/checks/targets.sh "${targets[@]}"
 
 echo "== summary"

@@ -56,6 +56,10 @@ flat_shift=(scripts/checks/flat_timing.sh --alone --corners FF --modes shift --p
 expect_failure flat_unclocked "registers without a clock" env FLAT_KEEP_ICG=1 "${flat_shift[@]}" \
     --part-spef $views/llr_part.spef --work $log/flat_unclocked
 
+# The boundary slew at a quarter of its value, which the routed top's
+# partition input pins exceed
+expect_failure boundary_slew "over their limit (u_part" scripts/checks/boundary_slew.sh --scale 0.25 --work $log/boundary_slew
+
 # The top with u_part1 moved 5 um east, which widens the channel to its west
 cat >$log/move_partition.tcl <<EOF_TCL
 read_db build/peniche_llr/place.odb
