@@ -7,3 +7,8 @@ set boundary_slew {
     {cfg_req cfg_write cfg_addr* cfg_wdata* rst_n}  120
     {scan_en scan_in*}  240
 }
+
+# Slew at the partition clock pins (ps) that the trunk's pin buffers give at
+# each corner. The partition's views are written with it, so that the clock
+# latency behind the pin is that of the block in place.
+set clock_pin_slew {SS 28 TT 20 FF 16}

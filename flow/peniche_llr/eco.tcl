@@ -131,98 +131,134 @@ proc vt_twin {cell} {
     return $twin
 }
 
-# {top_mean flat_mean pin_arrivals} at the corner, in ps
-proc clock_groups {corner} {
+# the top's mean and the partition pins' arrivals at each corner, in ps
+proc clock_state {} {
+    set state {}
+    foreach corner {SS FF} {
+        lappend state [mean_clock_arrival clk $corner] [lmap pin [partition_pins] { clk_arrival $pin $corner }]
+    }
+    return $state
+}
+
+# The partitions' registers stand the views' mean behind their pins.
+proc clock_behind {corner} {
     set file [open [dict get $::block_clocks $corner]]
     set behind [string trim [read $file]]
     close $file
-    set top_count [llength [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]]
-    set top_mean [mean_clock_arrival clk $corner]
-    set part_count [partition_registers]
-    set pins [lmap pin [partition_pins] { clk_arrival $pin $corner }]
-    set part_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $behind}]
-    set flat_mean [expr {($top_count * $top_mean + [llength $pins] * $part_count * $part_mean)
-                         / ($top_count + [llength $pins] * $part_count)}]
-    return [list $top_mean $flat_mean $pins $behind]
+    return $behind
 }
 
-proc balance_error {} {
+# {top_mean flat_mean pins} of a state at a corner
+proc clock_groups {state corner} {
+    lassign [lrange $state [expr {$corner eq "SS" ? 0 : 2}] end] top_mean pins
+    set part_mean [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $::clock_behind($corner)}]
+    set parts [expr {[llength $pins] * $::partition_register_count}]
+    set flat_mean [expr {($::top_register_count * $top_mean + $parts * $part_mean) / ($::top_register_count + $parts)}]
+    return [list $top_mean $flat_mean $pins]
+}
+
+proc balance_error {state} {
     set worst 0.0
     foreach corner {SS FF} {
-        lassign [clock_groups $corner] top_mean flat_mean pins
+        lassign [clock_groups $state $corner] top_mean flat_mean pins
         set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
         set worst [expr {max($worst, abs($top_mean - $flat_mean), $spread)}]
     }
     return $worst
 }
 
-proc report_clock_groups {label} {
+proc report_clock_groups {label state} {
     foreach corner {SS FF} {
-        lassign [clock_groups $corner] top_mean flat_mean pins behind
+        lassign [clock_groups $state $corner] top_mean flat_mean pins
         puts [format "eco: clock groups %s at %s: top %.1f ps, partition pins %s ps (registers %.1f ps behind), flat mean %.1f ps" \
-            $label $corner $top_mean [join [lmap pin $pins { format %.1f $pin }] ", "] $behind $flat_mean]
+            $label $corner $top_mean [join [lmap pin $pins { format %.1f $pin }] ", "] $::clock_behind($corner) $flat_mean]
     }
 }
 
-# The buffers from the clock port down to the first branch that leads away
-# from the top's registers, the region roots and the group delay buffers,
-# and the trunk.
+# The buffers from the clock port down to the first branch, the region roots,
+# the root delay buffers of both sides and the trunk.
 proc balance_candidates {} {
     set block [ord::get_db_block]
     set names {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match BUF* [[$inst getMaster] getName]]} continue
-        if {[regexp {^(partition_trunk_\w+_buffer|u_part\d+_clock_buffer|clk_\w+_root|cts_delay_(clk|trunk)_\d+|clk_group_delay_\d+)$} $name]} {
+        if {[regexp {^(partition_trunk_\w+_buffer|u_part\d+_clock_buffer|clk_\w+_root|cts_delay_(clk|trunk)_\d+)$} $name]} {
             lappend names $name
         }
     }
     set net [[$block findBTerm clk] getNet]
     for {set depth 0} {$depth < 16} {incr depth} {
-        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else { continue } }]
-        set buffers [lmap iterm $loads {
-            set name [[$iterm getInst] getName]
-            if {[string match partition_trunk* $name] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
-            set iterm
-        }]
+        set buffers {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match partition_trunk* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            lappend buffers $inst
+        }
         if {[llength $buffers] != 1} break
-        set inst [[lindex $buffers 0] getInst]
-        lappend names [$inst getName]
-        set net [[$inst findITerm Y] getNet]
+        lappend names [[lindex $buffers 0] getName]
+        set net [[[lindex $buffers 0] findITerm Y] getNet]
     }
     return [lsort -unique $names]
 }
 
+# Each candidate's swap is timed once, and the swaps are chosen on the sum of
+# their moves, which holds while each moves a different buffer.
 set eco_balance_step 0.3
 proc balance_clocks {} {
-    report_clock_groups before
-    set error [balance_error]
-    set candidates [balance_candidates]
-    puts [format "eco: clock balance %.1f ps off, %d candidate buffers" $error [llength $candidates]]
-    for {set round 0} {$round < 12} {incr round} {
+    set ::top_register_count [llength [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]]
+    set ::partition_register_count [partition_registers]
+    foreach corner {SS FF} { set ::clock_behind($corner) [clock_behind $corner] }
+    set start [clock_state]
+    report_clock_groups before $start
+    set moves [dict create]
+    foreach name [balance_candidates] {
+        if {[dict exists $::swapped $name]} continue
+        set cell [sta::find_instance $name]
+        set twin [vt_twin $cell]
+        if {$twin eq ""} continue
+        set master [get_property $cell ref_name]
+        replace_cell $cell $twin
+        set moved [clock_state]
+        replace_cell $cell $master
+        set move {}
+        foreach {top pins} $moved {top_start pins_start} $start {
+            lappend move [expr {$top - $top_start}] [lmap pin $pins pin_start $pins_start { expr {$pin - $pin_start} }]
+        }
+        dict set moves $name [list $master $twin $move]
+    }
+    puts [format "eco: clock balance %.1f ps off, %d candidate buffers" [balance_error $start] [dict size $moves]]
+    set state $start
+    set error [balance_error $state]
+    set chosen {}
+    while {1} {
         set best ""
         set best_error $error
-        foreach name $candidates {
-            if {[dict exists $::swapped $name]} continue
-            set cell [sta::find_instance $name]
-            set twin [vt_twin $cell]
-            if {$twin eq ""} continue
-            set master [get_property $cell ref_name]
-            replace_cell $cell $twin
-            set trial [balance_error]
-            replace_cell $cell $master
-            if {$trial < $best_error - $::eco_balance_step} {
-                set best_error $trial
-                set best [list $name $master $twin]
+        dict for {name entry} $moves {
+            if {$name in $chosen} continue
+            set trial {}
+            foreach {top pins} $state {top_move pins_move} [lindex $entry 2] {
+                lappend trial [expr {$top + $top_move}] [lmap pin $pins move $pins_move { expr {$pin + $move} }]
+            }
+            set trial_error [balance_error $trial]
+            if {$trial_error < $best_error - $::eco_balance_step} {
+                set best $name
+                set best_error $trial_error
+                set best_state $trial
             }
         }
         if {$best eq ""} break
-        lassign $best name master twin
-        replace_cell [sta::find_instance $name] $twin
+        lappend chosen $best
+        set state $best_state
         set error $best_error
-        puts [format "eco: clock balance %s %s to %s, %.1f ps off" $name $master $twin $error]
+        lassign [dict get $moves $best] master twin
+        replace_cell [sta::find_instance $best] $twin
+        puts [format "eco: clock balance %s %s to %s, %.1f ps off as estimated" $best $master $twin $error]
     }
-    report_clock_groups after
+    set end [clock_state]
+    report_clock_groups after $end
+    puts [format "eco: clock balance %.1f ps off after %d swaps" [balance_error $end] [llength $chosen]]
 }
 
 swap_start

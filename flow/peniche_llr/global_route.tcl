@@ -83,6 +83,7 @@ proc trunk_segments {pins row} {
 proc route_trunk {names} {
     set block [ord::get_db_block]
     set file $::out/global_route.segments
+    if {![grt::have_routes]} { error "route_trunk: no global routes" }
     grt::write_segments $file
     set source [open $file]
     set lines [split [read $source] \n]

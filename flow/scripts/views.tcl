@@ -46,6 +46,7 @@ foreach {ports slew} $boundary_slew {
     set_input_transition -max $slew [get_ports $ports]
     set_input_transition -min 0 [get_ports $ports]
 }
+set_input_transition [dict get $clock_pin_slew $view] [get_ports $clock_port]
 read_spef $views/$design.spef
 
 # The chains are timed too: with scan_en free, the model has the clk to
@@ -64,6 +65,42 @@ close $file
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${design}_$view $views/${design}_$view.lib
 
+# write_timing_model leaves out the derates, so a setup or hold constraint
+# at an input pin lacked the late derate of the path behind the pin and the
+# early derate of the capture clock (or the other way round for hold): on
+# seq_data[18] the setup constraint read -105.9 ps against -69.5 ps in flat
+# timing, which is 5% of both paths and the boundary slew. Each constraint
+# is raised to what the derated worst path from the pin gives, with the
+# clock's source latency at 0 and no uncertainty, as the model counts it.
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set derated [dict create]
+foreach {ports slew} $boundary_slew {
+    foreach port [get_ports $ports] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach {check side} {setup max hold min} {
+                foreach path [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 10 -endpoint_path_count 1] {
+                    set endpoint [get_property $path endpoint]
+                    if {[get_property $endpoint is_port]} continue
+                    set points [get_property $path points]
+                    set arrival [get_property [lindex $points end] arrival]
+                    set data [expr {$arrival - [get_property [lindex $points 0] arrival]}]
+                    if {$check eq "setup"} {
+                        set required [expr {$arrival + [get_property $path slack]}]
+                        set value [expr {$data - ($required - $clock_period)}]
+                    } else {
+                        set required [expr {$arrival - [get_property $path slack]}]
+                        set value [expr {$required - $data}]
+                    }
+                    dict set derated $name,$check,$edge $value
+                    break
+                }
+            }
+        }
+    }
+}
+
 # The boundary slew becomes each input pin's max_transition, which the top's
 # repair and sign-off hold the top's wires to.
 set limits [dict create]
@@ -74,21 +111,39 @@ set file [open $views/${design}_$view.lib]
 set lines [split [read $file] \n]
 close $file
 set limited {}
+set raised 0
 set file [open $views/${design}_$view.lib w]
 set pin ""
+set check ""
+set edge ""
+set header 0
 foreach line $lines {
+    set after_header $header
+    set header 0
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+        set check ""
+        set header 1
+    } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;$} $line -> check]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\) \{$} $line -> edge]} {
+    } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]
+              && [dict exists $derated $pin,$check,$edge]} {
+        set worse [dict get $derated $pin,$check,$edge]
+        if {$worse > $value} {
+            set line $head[format %.5f $worse]$tail
+            incr raised
+        }
+    }
     puts $file $line
-    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} continue
-    if {$pin ne "" && [dict exists $limits $pin] && [regexp {^\s*direction : input;$} $line]} {
+    if {$after_header && [dict exists $limits $pin] && [regexp {^\s*direction : input;$} $line]} {
         puts $file "      max_transition : [dict get $limits $pin];"
         lappend limited $pin
     }
-    set pin ""
 }
 close $file
 if {[llength $limited] != [dict size $limits]} {
     error "views: max_transition on [llength $limited] of [dict size $limits] input pins"
 }
+puts "views: [dict size $derated] derated constraints at the input pins, $raised raised in the model"
 puts "views: max_transition on [llength $limited] input pins"
 if {$view eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
