@@ -102,7 +102,10 @@ foreach {ports slew} $boundary_slew {
 }
 
 # The boundary slew becomes each input pin's max_transition, which the top's
-# repair and sign-off hold the top's wires to.
+# repair and sign-off hold the top's wires to. An output pin's capacitance
+# is that of its net inside the partition (3.41 fF on cfg_ack), which the
+# pin's delay table already drives, so the top counted it twice: 9 ps more
+# on cfg_ack than flat timing at SS. It is set to 0.
 set limits [dict create]
 foreach {ports slew} $boundary_slew {
     foreach port [get_ports $ports] { dict set limits [get_full_name $port] [format %.1f $slew] }
@@ -117,12 +120,21 @@ set pin ""
 set check ""
 set edge ""
 set header 0
+set output 0
+set unloaded 0
 foreach line $lines {
     set after_header $header
     set header 0
     if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
         set check ""
         set header 1
+        set output 0
+    } elseif {$after_header && [regexp {^\s*direction : output;$} $line]} {
+        set output 1
+    } elseif {$output && [regexp {^(\s*capacitance : )[0-9.]+;$} $line -> head]} {
+        set line "${head}0;"
+        set output 0
+        incr unloaded
     } elseif {[regexp {^\s*timing_type : (setup|hold)_rising;$} $line -> check]} {
     } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\) \{$} $line -> edge]} {
     } elseif {$check ne "" && [regexp {^(\s*values\(")([-0-9.]+)("\);)$} $line -> head value tail]
@@ -144,6 +156,7 @@ if {[llength $limited] != [dict size $limits]} {
     error "views: max_transition on [llength $limited] of [dict size $limits] input pins"
 }
 puts "views: [dict size $derated] derated constraints at the input pins, $raised raised in the model"
+puts "views: capacitance of $unloaded output pins set to 0"
 puts "views: max_transition on [llength $limited] input pins"
 if {$view eq "TT"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -179,7 +179,7 @@ for session in "${sessions[@]}"; do
 
     groups=$(value clock_group)
     if [[ -n $groups ]]; then
-        echo "flat_timing: $label mean clock arrival by group (registers, ps): $(echo "$groups" | awk '{printf "%s%s %s (%s)", NR > 1 ? ", " : "", $1, $3, $2}')"
+        echo "flat_timing: $label mean clock arrival by group (registers, ps): $(echo "$groups" | awk '{printf "%s%s %s (%s)", (NR > 1 ? ", " : ""), $1, $3, $2}')"
     fi
 done
 
