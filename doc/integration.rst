@@ -96,7 +96,7 @@ Views
      - the flow's GDS; ``write_abstract_lef -bloat_occupied_layers``
    * - timing
      - ``NAME_SS.lib``, ``NAME_TT.lib``, ``NAME_FF.lib``
-     - ``write_timing_model``, one corner a session, without port drivers, with ``scan_en`` free so that the chains' shift arcs are kept; the partition's are the views that the top is built on
+     - ``write_timing_model``, one corner a session, without port drivers, with ``scan_en`` free so that the chains' shift arcs are kept; the partition's are the views that the top is built on, written as in ``doc/spec.rst`` (partition models and boundary slew): input constraints at the boundary slew and derated, the clock pin at the trunk's slew, output pins without their inner net's capacitance, and each input pin's boundary slew as its ``max_transition``
    * - netlist
      - ``NAME.v``
      - the routed netlist without fill

@@ -460,6 +460,42 @@ In ``func`` the scan inputs keep their setup check at the flops' SI pins althoug
 
 Port budgets count from the registers' mean clock arrival, not from the clock port. An output budget then holds from the flop that drives the port, and the tree's insertion delay does not eat it. The ready outputs have the least time. At the top, ``seq3_ready`` crosses about 300 um in 382 ps including the flop's clock-to-output. Output flops of the far ready outputs therefore sit beside their ports, and the partition's ready outputs leave it from flops under their pins.
 
+Partition models and boundary slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top and its sign-off time the partitions by their Liberty models, while flat timing (and a chip that times the block flat) sees their netlists. The two agree only if the model is written under the conditions that the top creates at the partition's pins. On the release 1.0 top the model read the paths into the partitions 20 to 40 ps better than flat timing, and we traced four causes, each fixed in ``flow/scripts/views.tcl``.
+
+* Input slew. The views were written with ideal inputs, while the top's strip wires deliver up to 90 ps at the pins. Each input interface now has a boundary slew, the largest slew that the top may deliver there (``constraints/boundary.sdc``). The views compute setup constraints with it and hold constraints with a sharp edge, and each input pin carries it as its ``max_transition``, so the top's repair and its sign-off hold the top's wires to it. The partition's own SDC gives each input's BUFx2 driver the same slew at its input on slow paths.
+* Derates. ``write_timing_model`` leaves out the 5% derates (its constraints are the same with and without them), so a setup constraint lacked the late derate of the data path behind the pin and the early derate of the capture clock. Each input constraint is raised to the value of the derated worst path from the pin.
+* Clock pin slew. The views are written with the slew that the trunk's pin buffers deliver at the partitions' clock pins (28, 20 and 16 ps at SS, TT and FF), so that the latency behind the pin, which the top balances against (``llr_part_CORNER.clock``), is that of the partition in place.
+* Output pin capacitance. The model gave each output pin the capacitance of its port net inside the partition, which the pin's delay table already drives, so the top counted it twice. It is set to 0.
+
+On ``seq_data[18]`` of ``u_part3`` the setup constraint read -105.9 ps in the release 1.0 model and -69.5 ps from flat timing's path, and -76.8 ps in the new model with the 60 ps boundary slew (the top delivered 42 ps on that pin).
+
+.. list-table:: Boundary slew at SS (ps)
+   :header-rows: 1
+
+   * - interface
+     - worst on the release 1.0 top (base, final)
+     - limit
+   * - sequencer inputs (``seq_valid``, data, sideband, ``seq_last``)
+     - 65.7, 60.3
+     - 60
+   * - feedback inputs (``fb_valid``, data, ``fb_ok``, ``fb_last``)
+     - 84.3, 89.8
+     - 60
+   * - ``llr_ready``
+     - 42.9, 44.1
+     - 60
+   * - configuration bus and ``rst_n``
+     - 102.5, 86.9
+     - 120
+   * - ``scan_en``, ``scan_in``
+     - 92.3, 195.6
+     - 240
+
+Each 10 ps of slew at a pin adds about 2.6 ps to the first stage behind it (15.6 ps at the median for 60 ps), and the south streams have the tightest budgets. Their limit is therefore set below the worst seen on the release top, and the top's repair sharpens the feedback pins' last repeaters to meet it. The north interfaces have 450 ps of budget, and 120 ps covers the worst seen with 17% to spare. ``scan_en`` is constant in both modes and ``scan_in`` is timed at 10 ns in shift, so 240 ps covers the 196 ps seen and stays under the cells' 320 ps. ``scripts/checks/boundary_slew.sh`` times the routed top on the partitions' models at SS in both modes and fails on any partition input pin over its limit. On the release 1.0 base top it fails 70 of 748 pins, all feedback inputs, with ``u_part3/fb_data[42]`` worst at 84.3 ps.
+
 Placed results
 ~~~~~~~~~~~~~~
 
@@ -508,7 +544,9 @@ At the top, the run at 079c95a failed five endpoints, all but one of them ready 
 Clock tree
 ~~~~~~~~~~
 
-The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and give them a branch of their own after it: a ``BUFx16f`` at the centroid of their clock pins drives a ``BUFx12`` beside each macro, fed two stages above the top of the register tree so that the SRAMs are clocked with the registers (``flow/llr_part/clock.tcl``, run 2 of ``runs/llr_part/cts_sram_clock.rst``). The top's tree is built in parts (``runs/peniche_llr/clock_tree.rst``). Its registers are split into four regions (north strip west and east, east channel, south strip), each with a root buffer at its registers' centre and a tree of its own, and the RS clock gates hang on the clock port's net with a tree behind each. A leaf whose registers spread over more than 60 um (half-perimeter) is split in two, each half with a leaf buffer at its centre (``runs/peniche_llr/flat_reference.rst``). Every region root and clock gate is delayed at its root until it meets the latest. The partition clock pins hang on an H of buffers above the partitions, routed at double width and spacing on M4 to M7, and the top's registers and the partitions' registers are brought to one arrival from the mean register arrival that the partition's views carry (``llr_part_SS.clock``). A flat timing run across both levels checks the result.
+The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and give them a branch of their own after it: a ``BUFx16f`` at the centroid of their clock pins drives a ``BUFx12`` beside each macro, fed two stages above the top of the register tree so that the SRAMs are clocked with the registers (``flow/llr_part/clock.tcl``, run 2 of ``runs/llr_part/cts_sram_clock.rst``). The top's tree is built in parts (``runs/peniche_llr/clock_tree.rst``). Its registers are split into four regions (north strip west and east, east channel, south strip), each with a root buffer at its registers' centre and a tree of its own, and the RS clock gates hang on the clock port's net with a tree behind each. A leaf whose registers spread over more than 60 um (half-perimeter) is split in two, each half with a leaf buffer at its centre (``runs/peniche_llr/flat_reference.rst``). Every region root and clock gate is delayed at its root until it meets the latest. The partition clock pins hang on an H of buffers above the partitions, at double spacing. The global route stage routes the H itself: each of its three nets drops on M5 from its pins to one M6 row above the trunk, the root's row below the branches'. Left to the router, the east branch of the release 1.0 top ran on M4 with jogs to M2 every 4.3 um along ``u_part2``'s north edge, 3.1 kohm from the root against 1.7 kohm on the west branch, and ``u_part2`` and ``u_part3`` were clocked 12 ps after ``u_part0`` and ``u_part1`` at SS and 11 ps at FF. A wire's delay is much the same at every corner, so no cell swap could balance both corners. On that top's global routes the M6 trunk brings the four pins within 0.2 ps at SS and FF.
+
+Flat timing counts the port budgets from the mean clock arrival over all the block's registers, which the partitions' registers dominate (19,648 of 20,944 in the base), and the top's own timing counts them from the mean of its own. The two must be the same, or every port path of the top is timed against a different clock flat. The tree stage brings the top's registers to the partitions' registers in steps of a delay buffer, on placement estimates, from the mean register arrival that the partition's views carry (``llr_part_CORNER.clock``). The change orders on the routed database then balance on extracted parasitics (``flow/peniche_llr/eco.tcl``). They estimate the flat mean from the top's registers, the partitions' pin arrivals and the views' mean behind the pins, weighted by register count, and swap the top's shared clock buffers, region roots, root delay buffers and trunk buffers between LVT and SLVT, each the best of all, until the top's mean and the flat mean, and the four partition pins, lie as close as they can at SS and FF. An SLVT swap moves a clock about three times as far at SS as at FF, so this fine step works only on what the tree stage and the trunk leave. ``scripts/checks/flat_timing.sh`` prints the mean arrival of each group of registers.
 
 Power and IR drop
 -----------------
