@@ -89,7 +89,8 @@ proc route_trunk {names} {
     set lines [split [read $source] \n]
     close $source
 
-    # pin gcells of each trunk net in the router's routes
+    # pin gcells of each trunk net in the router's routes: its M1 to M2
+    # vias, which the router writes in either order
     set pins [dict create]
     set name ""
     foreach line $lines {
@@ -98,8 +99,9 @@ proc route_trunk {names} {
             dict set pins $name {}
         } elseif {$line eq ")"} {
             set name ""
-        } elseif {$name ne "" && [regexp {^(\d+) (\d+) M1 (\d+) (\d+) M2$} $line -> x y]} {
-            dict lappend pins $name [list $x $y]
+        } elseif {$name ne "" && ([regexp {^(\d+) (\d+) M1 \1 \2 M2$} $line -> x y]
+                                  || [regexp {^(\d+) (\d+) M2 \1 \2 M1$} $line -> x y])} {
+            dict set pins $name [lsort -unique [concat [dict get $pins $name] [list [list $x $y]]]]
         }
     }
     set rows {}
