@@ -24,7 +24,7 @@ Clocks
 
 The two clocks are synchronous and the block times every path between them as such. The block allows 20 ps of skew between the rising edges at the ``clk`` and ``aclk`` ports, and the chip's clock tree must keep the two ports within that. The divider must be bypassed in scan shift, where the tester drives both ports with a 10 ns clock.
 
-Inside the block the top's registers, the partitions' registers and the port budgets refer to one mean clock arrival (``runs/peniche_llr/clock_tree.rst``). Port timing in ``constraints/peniche_llr.func.sdc`` is given against that mean (``at_mean_arrival``), so the chip sees the block's ports as if clocked by an ideal clock at the mean insertion delay of its registers.
+Inside the block the top's registers and the partitions' registers are balanced toward one mean clock arrival, which the port budgets refer to (``runs/peniche_llr/clock_tree.rst``, ``runs/peniche_llr/flat_models.rst``). The top's own timing counts from the mean of its own registers; flat, the mean of all registers lies among the partitions' registers, and on the release 1.1 base the top's registers stand 9.5 ps after it at SS and 10.2 ps after it at FF. Port timing in ``constraints/peniche_llr.func.sdc`` is given against that mean (``at_mean_arrival``), so the chip sees the block's ports as if clocked by an ideal clock at the mean insertion delay of its registers.
 
 Resets
 ------
@@ -142,4 +142,4 @@ Both revisions keep the outline, the pins, the SRAMs and their places, and the b
 Open items
 ----------
 
-The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are, on the levels built by ``make signoff`` carried to commit 6df7356: flat timing of the base (setup -5.2 ps at SS from ``rb_ready`` into ``u_rs.rebuild_busy``; the top's own sign-off passes it, and flat timing counts the port budgets from the mean of all register clock pins, about 13 ps after the top's own registers), flat timing of the final revision (setup -6.8 ps at SS from ``seq3_data[19]`` into ``u_part3``, where the partition's model reads the path about 20 ps better than flat timing), and the base partition's utilization. The port budgets count from the mean clock arrival at the block's registers; flat, that mean lies among the partitions' registers, and a chip that times the block flat should take its input budgets from that mean. The partition's south budgets leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back.
+The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are, on the levels built by ``make signoff`` at commit 789ffeb: flat timing of the base (hold -5.4 ps at FF from ``rs_data[41]`` into ``u_rs.skid_data[41]``; setup at SS is met flat, +14.7 ps), flat timing of the final revision (on release 1.0's levels, setup -6.8 ps at SS from ``seq3_data[19]`` into ``u_part3``; the final revision of commit 789ffeb was still building when these notes were written), and the base partition's utilization. The port budgets count from the mean clock arrival at the block's registers. Flat, that mean lies among the partitions' registers, and the top's own registers stand about 10 ps after it at FF (the top's own sign-off counts from their own mean and passes), so a chip that times the block flat should take its input budgets from that mean, and allow about 10 ps more hold on the inputs whose first register is in the top (such as ``rs_data``), until the top's tree is balanced to it at both corners. The partition's south budgets leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back.

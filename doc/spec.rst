@@ -460,6 +460,8 @@ In ``func`` the scan inputs keep their setup check at the flops' SI pins althoug
 
 Port budgets count from the registers' mean clock arrival, not from the clock port. An output budget then holds from the flop that drives the port, and the tree's insertion delay does not eat it. The ready outputs have the least time. At the top, ``seq3_ready`` crosses about 300 um in 382 ps including the flop's clock-to-output. Output flops of the far ready outputs therefore sit beside their ports, and the partition's ready outputs leave it from flops under their pins.
 
+Each partition input interface also has a boundary slew, the largest slew that the top may deliver at its pins at SS: 60 ps on the sequencer, feedback and ``llr_ready`` inputs, 120 ps on the configuration bus and ``rst_n``, and 240 ps on ``scan_en`` and ``scan_in`` (``constraints/boundary.sdc``). The partition meets its budgets with that slew at its inputs, and the top holds every partition input pin at or below it (next section).
+
 Partition models and boundary slew
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -494,7 +496,7 @@ On ``seq_data[18]`` of ``u_part3`` the setup constraint read -105.9 ps in the re
      - 92.3, 195.6
      - 240
 
-Each 10 ps of slew at a pin adds about 2.6 ps to the first stage behind it (15.6 ps at the median for 60 ps), and the south streams have the tightest budgets. Their limit is therefore set below the worst seen on the release top, and the top's repair sharpens the feedback pins' last repeaters to meet it. The north interfaces have 450 ps of budget, and 120 ps covers the worst seen with 17% to spare. ``scan_en`` is constant in both modes and ``scan_in`` is timed at 10 ns in shift, so 240 ps covers the 196 ps seen and stays under the cells' 320 ps. ``scripts/checks/boundary_slew.sh`` times the routed top on the partitions' models at SS in both modes and fails on any partition input pin over its limit. On the release 1.0 base top it fails 70 of 748 pins, all feedback inputs, with ``u_part3/fb_data[42]`` worst at 84.3 ps.
+Each 10 ps of slew at a pin adds about 2.6 ps to the first stage behind it (15.6 ps at the median for 60 ps), and the south streams have the tightest budgets. Their limit is therefore set below the worst seen on the release top, and the top's repair sharpens the feedback pins' last repeaters to meet it. The north interfaces have 450 ps of budget, and 120 ps covers the worst seen with 17% to spare. ``scan_en`` is constant in both modes and ``scan_in`` is timed at 10 ns in shift, so 240 ps covers the 196 ps seen and stays under the cells' 320 ps. With the slew and the derates in the models, the top's change orders close the paths into partition inputs to the same setup margin as every other path; the 25 ps that they added to those paths in release 1.0, for the models' error, is gone. ``scripts/checks/boundary_slew.sh`` times the routed top on the partitions' models at SS in both modes and fails on any partition input pin over its limit. On the release 1.0 base top it fails 70 of 748 pins, all feedback inputs, with ``u_part3/fb_data[42]`` worst at 84.3 ps.
 
 Placed results
 ~~~~~~~~~~~~~~

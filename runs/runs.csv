@@ -38,3 +38,5 @@ llr_part_final.budgets,f1c9e99,llr_part,final,8.2,0.0,4.9,0,0,54.42,5266.2,"glob
 peniche_llr_final.budgets,f1c9e99,peniche_llr,final,2.2,0.0,16.1,0,0,,,"global route -31.7 ps; make signoff: SIGNOFF FAIL, hold -2.3 ps at FF (rb_ready), clock slew 96.5 ps on one RS leaf net; flat setup -28.3 ps"
 peniche_llr.flat_reference,0958389,peniche_llr,final,8.7,0.0,9.3,0,0,,,"wide clock leaves split (3); global route -41.2 ps; SDC read again on routed parasitics; 7 Vt swaps, 10 port-path repeaters, 175 hold buffers at a 10 ps margin; hold 9.3 ps after the first round, no second; make signoff: SIGNOFF PASS, setup +7.3 ps, hold +7.2 ps, clock slew 28.3 ps; flat setup -5.2 ps (rb_ready)"
 peniche_llr_final.flat_reference,0958389,peniche_llr,final,4.4,0.0,9.3,0,0,,,"wide clock leaves split (4); global route -34.3 ps; SDC read again on routed parasitics and after the late-clock swaps; 70 Vt swaps, 9 port-path repeaters, hold margin 10 ps, second round on 7 nets with Vt swaps; make signoff: SIGNOFF PASS, setup +4.4 ps, hold +5.0 ps, clock slew 50.8 ps; flat setup -6.8 ps (seq3_data into u_part3)"
+llr_part.flat_models,789ffeb,llr_part,final,5.3,0.0,3.1,0,0,46.73,4522.5,"closed with the boundary slew (60/120/240 ps), views derated and with the clock pin slew; global route -5.9 ps; make signoff: SIGNOFF PASS, setup +8.7 ps, hold +3.1 ps, 58.6 mW"
+peniche_llr.flat_models,789ffeb,peniche_llr,final,7.5,0.0,9.5,0,0,,,"M6 trunk by the global route stage (pins 7.2 ps apart at SS, 4.9 at FF routed); global route -108.8 ps after the trunk's routes (estimate); clock balance 18.1 to 5.4 ps off the flat mean at SS, 13.6 to 9.9 at FF by 2 SLVT swaps; no 25 ps allowance; make signoff: SIGNOFF FAIL, clocks (71.8 ps at TT on one register) and electrical (321.1 ps at one ICG SE), setup +1.0 ps, hold +5.4 ps; flat setup +14.7 ps at SS, hold -5.4 ps at FF (rs_data)"

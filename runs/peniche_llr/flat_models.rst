@@ -78,4 +78,154 @@ The global route stage now replaces the trunk's three global routes with M5 drop
      - 168.3, 168.2, 172.9, 173.1
      - 102.4, 102.2, 105.8, 105.9
 
-In the routed trial the resistances matched (1,682 and 1,713 ohm from the root, 1,037 to 1,066 ohm on the branches), and 4.6 ps remained at SS: the east branch net carries 21.2 fF against 19.2 fF on the west one. The change orders' Vt swaps take that up.
+In the routed trial the resistances matched (1,682 and 1,713 ohm from the root, 1,037 to 1,066 ohm on the branches), and 4.6 ps remained at SS: the east branch net carried 21.2 fF against 19.2 fF on the west one.
+
+The release 1.1 run
+-------------------
+
+``make signoff NUM_THREADS=8`` of commit 789ffeb, from an empty ``build/`` at 08:24 on 2026-12-26, built both revisions with the changes above. The first start of the same run, at commit 1479c86, stopped at the base top's global route stage: the router had written one of the root net's pin vias as M2 to M1, and the trunk routine, which took a pin's gcell from its M1 to M2 via only, found two pins of three. Commit 789ffeb reads the via in either order, and the run was started again from an empty ``build/``.
+
+The trunk after detailed routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router kept the guides: each branch is one M6 wire of 116 um with M5 drops, the root one M6 wire of 233 um. The extraction gives the two branches the same resistance (1,885 and 1,897 ohm), but the east branch 19.5 fF against 15.0 fF on the west one, and the root's east leg is slower too: the east branch buffer's input sees 78.6 ps of slew against 72.0 ps on the west one. The wires are the same length on the same layers, so the extra capacitance is coupling to the wires around the east half of the trunk, which the global route cannot see.
+
+.. list-table:: partition clock pin arrivals, routed (``u_part0`` to ``u_part3``, ps)
+   :header-rows: 1
+
+   * - base top
+     - SS
+     - FF
+   * - release 1.0
+     - 164.3, 163.1, 176.2, 174.5 (13.1 apart)
+     - 100.3, 99.2, 111.4, 109.9 (12.2 apart)
+   * - release 1.1 (the M6 trunk)
+     - 166.6, 166.2, 173.4, 173.3 (7.2 apart)
+     - 100.8, 100.5, 105.4, 105.4 (4.9 apart)
+
+The M6 trunk halved the spread, but the 3 ps that the partitions' pins should stand within is not met. The change orders swap only threshold voltages, which keep each cell's footprint and routes; a swap on the trunk moves SS about three times as far as FF, so it cannot take up a difference that is nearly the same at both corners. A resize can. On this run's routed database and extraction, with the routes left as they are (STA only, ``replace_cell``), the west branch buffer as ``BUFx24`` in place of ``BUFx16f`` loads the root's west leg and brings the four pins to 172.0, 171.6, 173.4, 173.4 ps at SS and 105.3, 104.9, 105.4, 105.4 ps at FF, 1.8 ps apart at both corners; with the east branch buffer as ``BUFx10`` SLVT as well, 0.9 ps. A resize changes the cell's footprint, so the change orders would have to place it again and route its two nets; that is not in this release.
+
+The top's registers against the flat mean
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage brings the top's registers to the partitions' registers on placement estimates, in steps of one delay buffer (about 24 ps at SS). It estimated the partition pins at 205 ps at SS (``clock: u_part0/clk at 205.8 ps``) and their registers at 452.0 ps, and stopped the top's registers at 458.4 ps, the first step past it. The routed M6 trunk brought the pins to 166 to 173 ps, 36 ps sooner than the estimate, so the routed top's registers stood 18.1 ps after the flat mean at SS.
+
+.. list-table:: the change orders' clock balance on the routed base top (``flow/peniche_llr/eco.tcl``, ps)
+   :header-rows: 1
+
+   * - 
+     - top's registers, SS
+     - flat mean, SS
+     - top's registers, FF
+     - flat mean, FF
+   * - before
+     - 435.9
+     - 417.8
+     - 272.5
+     - 258.9
+   * - after two SLVT swaps (``cts_delay_clk_0``, ``cts_delay_clk_1``)
+     - 422.5
+     - 417.1
+     - 268.6
+     - 258.7
+
+The two swaps took 13.4 ps off at SS and 3.9 ps at FF, and the balance stopped 5.4 ps off at SS and 9.9 ps off at FF, where no further swap helped both corners.
+
+Flat timing and the mean arrival by group
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/checks/flat_timing.sh`` on the routed base of this run (``make own-checks``):
+
+.. list-table:: mean clock arrival by group, flat, base (ps; registers: top 1,296, each partition 4,912, all 20,944)
+   :header-rows: 1
+
+   * - corner
+     - run
+     - top's registers
+     - ``u_part0`` to ``u_part3``
+     - all
+   * - SS
+     - release 1.0
+     - 416.8
+     - 420.4, 419.2, 432.3, 430.6
+     - 425.1
+   * - SS
+     - release 1.1
+     - 423.4
+     - 410.2, 409.7, 416.8, 416.5
+     - 413.9
+   * - FF
+     - release 1.0
+     - 259.3
+     - 259.7, 258.6, 270.9, 269.3
+     - 264.3
+   * - FF
+     - release 1.1
+     - 267.1
+     - 254.1, 253.8, 258.6, 258.3
+     - 256.9
+
+The top's registers went from 8.3 ps before the flat mean at SS to 9.5 ps after it, and from 5.0 ps before it at FF to 10.2 ps after it; the partitions from 12 ps apart to 7 ps at SS and 5 ps at FF.
+
+.. code-block:: text
+
+   flat_timing: peniche_llr SS func setup WNS 14.7 ps TNS 0.0 ps, worst endpoint u_rs.u_rebuild.fifo_count[2]$_SDFF_PN0_/D from rb_ready: PASS
+   flat_timing: peniche_llr SS func hold WNS 14.3 ps TNS 0.0 ps, worst endpoint u_rs.g_bank[0].u_q_bank.contribution[31]$_DFF_P_/SI from u_rs.x_weight[4]$_SDFF_PP0_/QN: PASS
+   flat_timing: peniche_llr FF func hold WNS -5.4 ps TNS -132.7 ps, worst endpoint u_rs.skid_data[41]$_DFFE_PP_/D from rs_data[41]: FAIL
+   flat_timing: peniche_llr FF shift hold WNS -5.4 ps TNS -132.7 ps, worst endpoint u_rs.skid_data[41]$_DFFE_PP_/D from rs_data[41]: FAIL
+   boundary_slew: SS func: 748 partition input pins, 0 over their limit, worst u_part2/seq_page_addr[19] 49.2 ps against 60.0 ps: PASS
+
+Setup at SS now passes flat: the release 1.0 miss from ``rb_ready`` (-5.2 ps) came from the top's registers standing before the flat mean, and they now stand after it. The same offset costs the input hold paths into the top's registers at FF: ``rs_data`` reaches the RS engine's skid registers 10.2 ps sooner against their clock flat than in the top's own sign-off, which counts the port budgets from the top's own mean (267.1 ps at FF) and passes.
+
+Correlation of the boundary paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 20 worst paths into and out of the partitions at SS in ``func``, slack on the partitions' models as the top's sign-off times them, and flat (``flat_timing.sh``, base):
+
+.. code-block:: text
+
+    in  seq3_valid    u_part3/seq_valid                  4.7   15.8  +11.1
+    in  scan_in[3]    u_part0/scan_in[3]                24.4   52.8  +28.5
+    out u_part3/cfg_ack  bridge_rdata[18]$_DFFE_PP_/D   28.3   43.9  +15.6
+    ... 15 more paths from u_part3/cfg_ack into bridge_rdata, +12.2 to +15.6
+    out u_part3/seq_ready  seq3_ready                   32.9   33.6   +0.8
+
+Only ``seq3_ready`` agrees within 3 ps. The others differ for three reasons, all on the safe side (the models read worse than flat):
+
+* Inputs from the block's ports (``seq3_valid``): the port budgets count from the top's own mean at SS in the top's sign-off (423.4 ps) and from the mean of all registers flat (413.9 ps), so an input arrives 9.5 ps sooner flat; the remaining 1.6 ps is the model's.
+* Register paths out of a partition (``cfg_ack`` into the bridge's read data, a path between registers, so no port budget enters): on the model the arc from ``u_part3/clk`` to ``cfg_ack`` is 535.1 ps at 1.44 fF before the derate. It equals the model's latest clock tree path (``max_clock_tree_path``, 287.0 ps) plus the flat delay from ``cfg_ack``'s register to the pin (about 248.9 ps before the derate), within 1 ps. Flat, that register's own clock arrives about 20 ps before the partition's latest, so ``write_timing_model`` counts this arc from the tree's latest register rather than from the register that launches it. That was read from one path's reports of both sessions; the model's code was not read.
+* ``scan_in`` in ``func``: the views are written with ``scan_en`` free, so that the chains' shift arcs are kept, and the setup constraint of ``scan_in`` is that of its slowest path in either mode.
+
+Sign-off of the run
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run --record`` in ``make signoff`` of 789ffeb:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - figures
+   * - ``llr_part``
+     - SIGNOFF PASS (27 passed; ``--release``: SIGNOFF PASS, 28 passed)
+     - setup +8.7 ps, hold +3.1 ps, 58.6 mW, 26,628 synthesized cells
+   * - ``peniche_llr``
+     - SIGNOFF FAIL (27 passed; failed: clocks, electrical)
+     - setup +1.0 ps, hold +5.4 ps, 278.9 mW
+   * - ``llr_part_final`` (patched copy)
+     - SIGNOFF PASS (28 passed)
+     - setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%
+
+The base top's two failures, as sign-off printed them:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 502 s
+           fail slew/func/SS: 1 pins over; worst u_rs.u_rebuild.u_gate.u_icg/SE 0.3211 ns (at most 0.32)
+           fail slew/shift/SS: 1 pins over; worst u_rs.u_rebuild.u_gate.u_icg/SE 0.3211 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 657 s
+           fail slew/func/TT: 71.764 ps (at most 60), u_rs.u_rebuild.fifo[95]$_DFFE_PP_/CLK; 1 of 1288 pins over
+           fail slew/shift/TT: 71.764 ps (at most 60), u_rs.u_rebuild.fifo[95]$_DFFE_PP_/CLK; 1 of 1288 pins over
+
+Read on the routed database: ``fifo[95]``'s clock pin hangs on ``net10876``, an upper net of the rebuild engine's gated tree that also feeds five leaf buffers, driven by ``wire10882``, a ``BUFx12f`` that the tree stage's ``repair_design`` put into ``clknet_2_3_0_u_rs.u_rebuild.rebuild_clk`` (it is in ``cts.odb``); the register stands about 85 um from it. The flow times SS and FF only, and nothing in it bounds a clock pin's slew at TT. The ICG's ``SE`` is the one far sink of ``load_slew12255``, a ``BUFx24`` that drives 21 scan-enable pins beside it and the ICG 187 um away; the change orders' ``repair_design`` ran before their detailed route, and the routed wire came out 1.1 ps over. Release 1.0 passed both items on the same scripts; the tree and the change orders came out differently on the new partition models. Each needs a change in the top's flow (a register on an upper clock net moved to a leaf, and a slew repair after the last detailed route) and a new clean run, which did not fit in this session.
