@@ -196,6 +196,51 @@ Only ``seq3_ready`` agrees within 3 ps. The others differ for three reasons, all
 * Register paths out of a partition (``cfg_ack`` into the bridge's read data, a path between registers, so no port budget enters): on the model the arc from ``u_part3/clk`` to ``cfg_ack`` is 535.1 ps at 1.44 fF before the derate. It equals the model's latest clock tree path (``max_clock_tree_path``, 287.0 ps) plus the flat delay from ``cfg_ack``'s register to the pin (about 248.9 ps before the derate), within 1 ps. Flat, that register's own clock arrives about 20 ps before the partition's latest, so ``write_timing_model`` counts this arc from the tree's latest register rather than from the register that launches it. That was read from one path's reports of both sessions; the model's code was not read.
 * ``scan_in`` in ``func``: the views are written with ``scan_en`` free, so that the chains' shift arcs are kept, and the setup constraint of ``scan_in`` is that of its slowest path in either mode.
 
+The final revision
+~~~~~~~~~~~~~~~~~~
+
+The final top is an ECO in the base top's routed floorplan, trunk included, on the final partition's views. Its change orders read the partition pins at 167.9, 168.0, 175.5, 174.9 ps at SS and 101.9, 102.0, 107.6, 107.1 ps at FF (7.6 and 5.6 ps apart), the top's registers 0.9 ps after their estimate of the flat mean at SS and 14.7 ps after it at FF, and found no swap that brought both corners closer. ``flat_timing.sh`` on the final revision (``make final-own-checks``):
+
+.. code-block:: text
+
+   flat_timing: peniche_llr SS func setup WNS 1.8 ps TNS 0.0 ps, worst endpoint u_part0/u_retry_ctl.ready_hold[1]$_SDFFE_PN0P_/D from fb0_ok: PASS
+   flat_timing: peniche_llr SS func mean clock arrival by group (registers, ps): all 435.7 (22600), top 443.2 (1296), u_part0 431.8 (5326), u_part1 431.3 (5326), u_part2 438.9 (5326), u_part3 438.9 (5326)
+   flat_timing: peniche_llr FF func hold WNS -11.5 ps TNS -579.4 ps, worst endpoint u_rs.u_rebuild.s_q[32]$_DFFE_PP_/SI from scan_in[17]: FAIL
+   flat_timing: peniche_llr FF func mean clock arrival by group (registers, ps): all 270.5 (22600), top 286.0 (1296), u_part0 267.0 (5326), u_part1 266.6 (5326), u_part2 272.2 (5326), u_part3 272.2 (5326)
+   flat_timing: peniche_llr FF shift hold WNS -11.5 ps TNS -579.4 ps, worst endpoint u_rs.u_rebuild.s_q[32]$_DFFE_PP_/SI from scan_in[17]: FAIL
+   boundary_slew: SS func: 748 partition input pins, 0 over their limit, worst u_part3/seq_data[2] 50.9 ps against 60.0 ps: PASS
+
+Setup at SS is met flat (release 1.0: -6.8 ps from ``seq3_data[19]``), and the ``seq3`` paths into ``u_part3`` now read 4.5 to 12.2 ps better flat than on the models. Hold at FF misses on input paths into the top's registers for the same reason as on the base, with 15.5 ps of offset. In release 1.0 the final top's registers stood 5.1 ps before the flat mean at SS (434.7 against 439.8 ps). The 20 worst boundary paths are all inputs into ``u_part0``'s feedback pins and ``u_part3``'s sequencer pins; flat reads them 4.5 to 13.7 ps better than the models, of which 7.5 ps is the reference (the top's own mean against the flat mean at SS) and the rest the boundary slew, which the models take at its limit of 60 ps where the top delivers up to 50.9 ps.
+
+Trials for the next run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+On the base top's routed database and extraction (STA only, ``replace_cell``, no routing), resizing the first delay buffer of the top's shared clock chain (``cts_delay_clk_0``, ``BUFx4`` SLVT) moves the top's registers by these amounts (mean of 1,176 ``clk`` registers, 422.0 ps at SS and 268.3 ps at FF as routed):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cts_delay_clk_0`` as
+     - SS (ps)
+     - FF (ps)
+   * - ``BUFx2`` SLVT
+     - +5.4
+     - +0.9
+   * - ``BUFx3`` SLVT
+     - -3.8
+     - -3.3
+   * - ``BUFx8`` SLVT
+     - -7.5
+     - -3.0
+   * - ``BUFx6f`` SLVT
+     - -12.5
+     - -6.8
+   * - ``BUFx12f`` SLVT
+     - -14.4
+     - -6.8
+
+The flat mean wants about -9.5 ps at SS and -10.2 ps at FF (the flat check's figures above). Most resizes move SS about twice as far as FF (``BUFx3``: about as far), and a Vt swap three times, so once the SLVT swaps have spent SS no single step closes FF: the tree stage must stop at the right delay step on an estimate of the routed trunk, and the change orders then need resizes as well as swaps, chosen at both corners together.
+
 Sign-off of the run
 ~~~~~~~~~~~~~~~~~~~
 

@@ -6,14 +6,14 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Released: 1.0 (below). Release 1.1, flat timing met on both revisions, is not reached.** One `make signoff NUM_THREADS=8` of commit 789ffeb, from an empty `build/` at 08:24 on 2026-12-26, built both revisions with the changes for it (partition models written with the boundary slew and the derates, the partition trunk routed on M6 by the global route stage, the top's clocks balanced against the flat mean on routed parasitics; `runs/peniche_llr/flat_models.rst`). On the base it gives:
+**Released: 1.0 (below). Release 1.1, flat timing met on both revisions, is not reached.** One `make signoff NUM_THREADS=8` of commit 789ffeb, from an empty `build/` at 08:24 on 2026-12-26, built both revisions with the changes for it (partition models written with the boundary slew and the derates, the partition trunk routed on M6 by the global route stage, the top's clocks balanced against the flat mean on routed parasitics; `runs/peniche_llr/flat_models.rst`). The run took 4 h 39 min. It gives:
 
-- `llr_part`: SIGNOFF PASS with `--record` (setup +8.7 ps, hold +3.1 ps, 58.6 mW) and under `--release`; `llr_part_final`: SIGNOFF PASS with `--record` (setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%).
+- `llr_part`: SIGNOFF PASS with `--record` (setup +8.7 ps, hold +3.1 ps, 58.6 mW) and under `--release` (28 checks); `llr_part_final`: SIGNOFF PASS with `--record` (setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%) and under `--release` (29 checks). The final levels' recipes begin with `signoff run ... --only lock`, which needs the lock folder beside the repository; the working copy stood where there was none, that step failed for the final partition, and make skipped both final sign-offs. The folder was then linked beside the copy and the two recipes were run as written (`make final-signoff-part`'s commands by hand, then `make final-signoff-top`), in the same copy and build, with no stage rebuilt.
 - `peniche_llr`: **SIGNOFF FAIL** with `--record` on two items that release 1.0 passed: the clock-pin slew at TT, 71.8 ps against 60 ps on `u_rs.u_rebuild.fifo[95]`, a register that the tree stage's electrical repair left on an upper net of the rebuild engine's gated tree, 85 um from its driver; and the slew at SS on `u_rs.u_rebuild.u_gate.u_icg/SE`, 321.1 ps against 320 ps, the one far sink of a scan-enable buffer 187 um away. Setup +1.0 ps, hold +5.4 ps, 278.9 mW; the other 27 checks pass.
 - Flat timing of the base (`scripts/checks/flat_timing.sh`): setup at SS is met, +14.7 ps (release 1.0: -5.2 ps), and hold at FF misses, -5.4 ps from `rs_data[41]` into `u_rs.skid_data[41]`: the top's registers stand 10.2 ps after the flat mean at FF. Every partition input pin is within its boundary slew (`scripts/checks/boundary_slew.sh`, worst 49.2 ps against 60 ps).
 - The partitions' clock pins stand 7.2 ps apart at SS and 4.9 ps at FF (release 1.0: 13.1 and 12.2 ps), against a goal of 3 ps.
 
-The final revision's top was still in its change orders when this status was written (its balance found no swap: its registers 0.9 ps after the flat mean at SS and 14.7 ps after it at FF). Both sign-off failures need a change to the top's flow and a new clean run, which did not fit in this session; the causes and the trials are in `runs/peniche_llr/flat_models.rst`. The pending rows keep release 1.0's names, with this run's figures.
+On the final revision: flat timing meets setup at SS, +1.8 ps (release 1.0: -6.8 ps), and misses hold at FF, -11.5 ps from `scan_in[17]` into `u_rs.u_rebuild.s_q[32]`, with the top's registers 15.5 ps after the flat mean at FF; every partition input pin is within its boundary slew (worst 50.9 ps); the reset, scan-shift, merge-latency and target checks pass (final partition utilization 54.97%). The final top's own sign-off (`make final-signoff-top`, run after the make as above) was still running when this status was written. Both sign-off failures need a change to the top's flow and a new clean run, which did not fit in this session; the causes and the trials are in `runs/peniche_llr/flat_models.rst`. The pending rows keep release 1.0's names, with this run's figures.
 
 **Release 1.0: `signoff run --release` gives SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and `make signoff` records SIGNOFF PASS on all four. Flat timing across both levels, one of the project's own checks, still misses on both revisions (setup -5.2 ps on the base, -6.8 ps on the final revision, at SS), and the base partition's utilization (46.90%) is below its band; both are listed below.** The figures below come from one `make signoff NUM_THREADS=8` in a third working copy whose `build/` began empty (18:56 on 2026-12-25, at commit c735c4b), carried to commit 6df7356: the partition's scripts did not change between the two, and the later commits (d529c8a, b5ea84b, 0958389, 6df7356: the top's tree stage and change orders, the flat-timing check, the pending rows) were checked out into the same copy as they landed, so make redid only the stages whose inputs' content changed. Three recipes were stopped and redone when a script changed under them, and the final top's finishing stage once more after the kernel's out-of-memory killer ended it beside two other runs (`runs/peniche_llr/flat_reference.rst`). `signoff run --release` then ran on all four configurations on those databases: `llr_part`, `peniche_llr` and `llr_part_final` at commit 0958389, `peniche_llr_final` at 6df7356. Between the two commits only rows of `signoff/pending` changed; the final top's two rows were removed for its run.
 
