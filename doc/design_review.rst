@@ -166,4 +166,4 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - The pin order puts the ``seq3`` pins at the west end of the south edge and ``u_part3`` at the east end, and the ``fb0`` pins east of the middle with ``u_part0`` at the west end: about 300 um of strip wire each. The partition's budgets left the strip 150 ps on every south pin. On the routed base top the wire from the ``seq3`` pins reached ``u_part3`` 201 ps after the port, 51 ps over, and flat timing failed by 19.7 ps at the clock-gate enable behind ``seq_valid`` while both levels passed their own sign-off (the partition's view does not carry the slew that the wire leaves at its pin).
      - serious
      - The sequencer and feedback interfaces leave the strip 200 ps (partition budgets 555 ps in, 680 ps out); the LLR interface keeps 150 ps, since its pins stand under their partitions and ``llr_ready`` feeds a clock-gate enable that does not close at 555 ps. The top's change orders add repeaters to any port-path hop over 150 um (``flow/scripts/eco_ports.tcl``).
-     - the partition's sign-off at the new budgets (``signoff/llr_part.toml``, SIGNOFF PASS, setup +9.9 ps) and ``scripts/checks/flat_timing.sh`` on the levels built by ``make signoff`` carried to commit 6df7356, with the check's reference corrected (``runs/peniche_llr/flat_reference.rst``): the ``seq`` and ``fb`` paths into the partitions are met on the base; the base misses by 5.2 ps at SS from ``rb_ready`` into the RS engine, a top path; the final revision misses by 6.8 ps at SS from ``seq3_data[19]`` into ``u_part3``, the same ``seq3`` route, where the partition's model reads the path about 20 ps better than flat timing (``signoff/pending``)
+     - the partition's sign-off at the new budgets with the boundary slew (``signoff/llr_part.toml``, SIGNOFF PASS, setup +8.7 ps, in ``make signoff`` at commit 789ffeb), ``scripts/checks/boundary_slew.sh`` (every partition input pin within its boundary slew at SS on both revisions; it failed 70 feedback pins on release 1.0), and ``scripts/checks/flat_timing.sh`` on that run: the ``seq`` and ``fb`` paths into the partitions meet setup flat on both revisions (base +14.7 ps, final revision +1.8 ps at SS, where release 1.0 missed by 6.8 ps from ``seq3_data[19]``); both revisions still miss flat hold at FF on input paths into the top's own registers, a clock-balance fault, not the strip's (``signoff/pending``, ``runs/peniche_llr/flat_models.rst``)
