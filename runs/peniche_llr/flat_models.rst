@@ -259,8 +259,11 @@ Sign-off of the run
      - SIGNOFF FAIL (27 passed; failed: clocks, electrical)
      - setup +1.0 ps, hold +5.4 ps, 278.9 mW
    * - ``llr_part_final`` (patched copy)
-     - SIGNOFF PASS (28 passed)
+     - SIGNOFF PASS (28 passed; ``--release``: SIGNOFF PASS, 29 passed)
      - setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%
+   * - ``peniche_llr_final`` (patched copy, ``make final-signoff-top`` after the run)
+     - fails slack and clocks (the other checks passed or were still running when this record was written)
+     - setup -7.8 ps at SS from ``fb0_ok`` into ``u_part0/fb_ok`` on the partition's model (3 endpoints, -11.4 ps in all; flat +1.9 ps); port-register skew at FF 47.2 ps on ``cfg_rdata[128]`` against 44.4 ps
 
 The base top's two failures, as sign-off printed them:
 
@@ -273,4 +276,4 @@ The base top's two failures, as sign-off printed them:
            fail slew/func/TT: 71.764 ps (at most 60), u_rs.u_rebuild.fifo[95]$_DFFE_PP_/CLK; 1 of 1288 pins over
            fail slew/shift/TT: 71.764 ps (at most 60), u_rs.u_rebuild.fifo[95]$_DFFE_PP_/CLK; 1 of 1288 pins over
 
-Read on the routed database: ``fifo[95]``'s clock pin hangs on ``net10876``, an upper net of the rebuild engine's gated tree that also feeds five leaf buffers, driven by ``wire10882``, a ``BUFx12f`` that the tree stage's ``repair_design`` put into ``clknet_2_3_0_u_rs.u_rebuild.rebuild_clk`` (it is in ``cts.odb``); the register stands about 85 um from it. The flow times SS and FF only, and nothing in it bounds a clock pin's slew at TT. The ICG's ``SE`` is the one far sink of ``load_slew12255``, a ``BUFx24`` that drives 21 scan-enable pins beside it and the ICG 187 um away; the change orders' ``repair_design`` ran before their detailed route, and the routed wire came out 1.1 ps over. Release 1.0 passed both items on the same scripts; the tree and the change orders came out differently on the new partition models. Each needs a change in the top's flow (a register on an upper clock net moved to a leaf, and a slew repair after the last detailed route) and a new clean run, which did not fit in this session.
+Read on the routed database: ``fifo[95]``'s clock pin hangs on ``net10876``, an upper net of the rebuild engine's gated tree that also feeds five leaf buffers, driven by ``wire10882``, a ``BUFx12f`` that the tree stage's ``repair_design`` put into ``clknet_2_3_0_u_rs.u_rebuild.rebuild_clk`` (it is in ``cts.odb``); the register stands about 85 um from it. The flow times SS and FF only, and nothing in it bounds a clock pin's slew at TT. The ICG's ``SE`` is the one far sink of ``load_slew12255``, a ``BUFx24`` that drives 21 scan-enable pins beside it and the ICG 187 um away; the change orders' ``repair_design`` ran before their detailed route, and the routed wire came out 1.1 ps over. Release 1.0 passed both items on the same scripts; the tree and the change orders came out differently on the new partition models. The final top passes both of these, and fails two others: the setup of ``fb0_ok`` into ``u_part0``, which the models read 7.5 ps worse than flat timing (the models take the boundary slew at its 60 ps limit, and the port budget counts from the top's own mean, 7.5 ps after the flat mean at SS), and the skew of one port register (``cfg_rdata[128]``, 47.2 ps before the mean at FF, where the top's registers stand 15.5 ps after the flat mean). Each needs a change in the top's flow (a register on an upper clock net moved to a leaf, and a slew repair after the last detailed route) and a new clean run, which did not fit in this session.
