@@ -262,8 +262,8 @@ Sign-off of the run
      - SIGNOFF PASS (28 passed; ``--release``: SIGNOFF PASS, 29 passed)
      - setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%
    * - ``peniche_llr_final`` (patched copy, ``make final-signoff-top`` after the run)
-     - fails slack and clocks (the other checks passed or were still running when this record was written)
-     - setup -7.8 ps at SS from ``fb0_ok`` into ``u_part0/fb_ok`` on the partition's model (3 endpoints, -11.4 ps in all; flat +1.9 ps); port-register skew at FF 47.2 ps on ``cfg_rdata[128]`` against 44.4 ps
+     - SIGNOFF FAIL (28 passed; failed: slack, clocks; ``frozen`` passes)
+     - setup -7.8 ps at SS from ``fb0_ok`` into ``u_part0/fb_ok`` on the partition's model (3 endpoints, -11.4 ps in all; flat +1.9 ps); port-register skew at FF 47.2 ps on ``cfg_rdata[128]`` against 44.4 ps; hold +5.3 ps, 281.5 mW
 
 The base top's two failures, as sign-off printed them:
 

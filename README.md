@@ -13,7 +13,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 - Flat timing of the base (`scripts/checks/flat_timing.sh`): setup at SS is met, +14.7 ps (release 1.0: -5.2 ps), and hold at FF misses, -5.4 ps from `rs_data[41]` into `u_rs.skid_data[41]`: the top's registers stand 10.2 ps after the flat mean at FF. Every partition input pin is within its boundary slew (`scripts/checks/boundary_slew.sh`, worst 49.2 ps against 60 ps).
 - The partitions' clock pins stand 7.2 ps apart at SS and 4.9 ps at FF (release 1.0: 13.1 and 12.2 ps), against a goal of 3 ps.
 
-On the final revision: flat timing meets setup at SS, +1.8 ps (release 1.0: -6.8 ps), and misses hold at FF, -11.5 ps from `scan_in[17]` into `u_rs.u_rebuild.s_q[32]`, with the top's registers 15.5 ps after the flat mean at FF; every partition input pin is within its boundary slew (worst 50.9 ps); the reset, scan-shift, merge-latency and target checks pass (final partition utilization 54.97%). The final top's own sign-off (`make final-signoff-top`, run after the make as above) **fails** two items (its other checks had passed or were still running when this status was written): setup at SS, -7.8 ps from `fb0_ok` into `u_part0/fb_ok` on the partition's model (3 endpoints; flat timing reads the same path +1.9 ps), and the port-register skew at FF, `cfg_rdata[128]` 47.2 ps from the mean against 44.4 ps. Its clock-pin slew and electrical items pass. The tops' sign-off failures need a change to the top's flow and a new clean run, which did not fit in this session; the causes and the trials are in `runs/peniche_llr/flat_models.rst`. The pending rows keep release 1.0's names, with this run's figures.
+On the final revision: flat timing meets setup at SS, +1.8 ps (release 1.0: -6.8 ps), and misses hold at FF, -11.5 ps from `scan_in[17]` into `u_rs.u_rebuild.s_q[32]`, with the top's registers 15.5 ps after the flat mean at FF; every partition input pin is within its boundary slew (worst 50.9 ps); the reset, scan-shift, merge-latency and target checks pass (final partition utilization 54.97%). The final top's own sign-off (`make final-signoff-top`, run after the make as above) gives **SIGNOFF FAIL** (28 passed; failed: slack, clocks; hold +5.3 ps, 281.5 mW, `frozen` passes): setup at SS, -7.8 ps from `fb0_ok` into `u_part0/fb_ok` on the partition's model (3 endpoints; flat timing reads the same path +1.9 ps), and the port-register skew at FF, `cfg_rdata[128]` 47.2 ps from the mean against 44.4 ps. Its clock-pin slew and electrical items pass. The tops' sign-off failures need a change to the top's flow and a new clean run, which did not fit in this session; the causes and the trials are in `runs/peniche_llr/flat_models.rst`. The pending rows keep release 1.0's names, with this run's figures.
 
 **Release 1.0: `signoff run --release` gives SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and `make signoff` records SIGNOFF PASS on all four. Flat timing across both levels, one of the project's own checks, still misses on both revisions (setup -5.2 ps on the base, -6.8 ps on the final revision, at SS), and the base partition's utilization (46.90%) is below its band; both are listed below.** The figures below come from one `make signoff NUM_THREADS=8` in a third working copy whose `build/` began empty (18:56 on 2026-12-25, at commit c735c4b), carried to commit 6df7356: the partition's scripts did not change between the two, and the later commits (d529c8a, b5ea84b, 0958389, 6df7356: the top's tree stage and change orders, the flat-timing check, the pending rows) were checked out into the same copy as they landed, so make redid only the stages whose inputs' content changed. Three recipes were stopped and redone when a script changed under them, and the final top's finishing stage once more after the kernel's out-of-memory killer ended it beside two other runs (`runs/peniche_llr/flat_reference.rst`). `signoff run --release` then ran on all four configurations on those databases: `llr_part`, `peniche_llr` and `llr_part_final` at commit 0958389, `peniche_llr_final` at 6df7356. Between the two commits only rows of `signoff/pending` changed; the final top's two rows were removed for its run.
 
