@@ -282,3 +282,57 @@ proc split_wide_leaves {span_um} {
 }
 
 set ::clock_delay_index 0
+
+# registers on branch nets
+# A register left on a net that also feeds leaf buffers hangs on an upper
+# wire of the tree. In the base top one register of the gated rebuild tree
+# was left on such a net, 86 um from its wire buffer, and its clock pin saw
+# 71.8 ps of slew at TT against 60 ps in sign-off; a leaf buffer of the same
+# net stood 6 um from it. Each such register moves to the leaf buffer of its
+# own net that stands nearest, where one stands nearer than the net's driver.
+# A buffer counts as a leaf when it drives only registers, so that a leaf
+# that feeds an SRAM's clock buffer keeps its registers. Returns the number
+# of registers moved.
+proc registers_to_leaves {} {
+    set block [ord::get_db_block]
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set registers {}
+        set leaves {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+                lappend registers $iterm
+            } elseif {[string match BUF* [$master getName]] && [llength [leaf_registers $inst]]} {
+                lappend leaves $inst
+            }
+        }
+        if {$driver eq "" || ![llength $registers] || ![llength $leaves]} continue
+        lassign [$driver getAvgXY] ok dx dy
+        foreach iterm $registers {
+            lassign [$iterm getAvgXY] ok x y
+            set best ""
+            set best_distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            foreach leaf $leaves {
+                lassign [[$leaf findITerm A] getAvgXY] ok lx ly
+                set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+                if {$distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            $iterm disconnect
+            $iterm connect [[$best findITerm Y] getNet]
+            puts [format "cts: register %s moved from branch net %s to leaf %s" \
+                [[$iterm getInst] getName] [$net getName] [$best getName]]
+            incr moved
+        }
+    }
+    return $moved
+}

@@ -112,6 +112,7 @@ puts "cts: [split_wide_leaves $clock_leaf_span] leaf buffers added to split wide
 # long clock wires
 # The wires from the clock port to the region roots run up to 250 um.
 repair_clock_nets -max_wire_length $clock_max_wire_length
+puts "cts: [registers_to_leaves] registers moved from branch nets to leaves"
 
 # leaf buffers to their registers
 # The builder left some leaf buffers of the gated RS trees up to 75 um from
@@ -272,6 +273,7 @@ report_timing_summary cts_before_repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 10000
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
+puts "cts: [registers_to_leaves] registers moved from branch nets to leaves after repair"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

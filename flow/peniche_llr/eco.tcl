@@ -22,9 +22,46 @@ set eco_skew_margin 6
 # the parasitics stand, and the
 # parasitics once more after it, since a load set by the SDC is timed
 # wrongly until they are read again.
+# Flat timing counts the port budgets from the mean of all registers, which
+# can stand before the reference that this level counts from at FF: its
+# input hold paths into the top's registers then have that much less
+# margin. From the hold round on, the SDC is read with the minimum input
+# delays of clk lowered by that distance (eco_input_hold_offset, ps), so that
+# hold repair closes those paths for both; maximum delays stay as written.
+set eco_input_hold_offset 0.0
+proc set_input_delay_offset {args} {
+    set clock ""
+    set min 0
+    set positions {}
+    for {set index 0} {$index < [llength $args]} {incr index} {
+        set word [lindex $args $index]
+        switch -- $word {
+            -clock { incr index; set clock [lindex $args $index] }
+            -reference_pin { incr index }
+            -min { set min 1 }
+            default { if {![string match -* $word]} { lappend positions $index } }
+        }
+    }
+    if {$min && $clock eq "clk" && [llength $positions]} {
+        set at [lindex $positions 0]
+        set args [lreplace $args $at $at [expr {[lindex $args $at] - $::eco_input_hold_offset}]]
+    }
+    set_input_delay_written {*}$args
+}
+
 proc reread_constraints {spef} {
     array unset ::clock_arrival::chosen
-    read_constraints $::sdc_func
+    if {$::eco_input_hold_offset > 0} {
+        rename ::set_input_delay ::set_input_delay_written
+        rename ::set_input_delay_offset ::set_input_delay
+        set failed [catch {read_constraints $::sdc_func} message]
+        rename ::set_input_delay ::set_input_delay_offset
+        rename ::set_input_delay_written ::set_input_delay
+        if {$failed} { error $message }
+        puts [format "eco: minimum input delays of clk lowered by %.1f ps" $::eco_input_hold_offset]
+    } else {
+        read_constraints $::sdc_func
+    }
     foreach corner {SS FF} { read_spef -corner $corner $spef }
     foreach name [lsort [array names ::clock_arrival::chosen]] { puts "eco: port budgets of [split $name ,]" }
 }
@@ -109,11 +146,16 @@ proc swap_paths {margin args} {
 # timing the mean of all of them, which the partitions' registers set. The
 # tree stage matches the two on placement estimates in steps of a delay
 # buffer. Here the top's clock buffers on the path shared by all its
-# registers, its region roots and the trunk's buffers are swapped between
-# LVT and SLVT, one at a time and each the best of all, until the top's
-# mean stands at the flat mean and the partition pins together at SS and FF.
-# An SLVT swap moves a clock about three times as far at SS as at FF, so the
-# worse of the two corners is the measure.
+# registers, its region roots and the trunk's buffers are changed, one at a
+# time and each the best of all, until the top's mean stands at the flat
+# mean and the partition pins together at SS and FF. The worse of the two
+# corners is the measure. An SLVT swap moves a clock about three times as
+# far at SS as at FF, and a resize about twice (BUFx3 about once), so the
+# top's buffers may also change size: in the run of 789ffeb the Vt swaps
+# alone left the final top's registers 15.5 ps after the flat mean at FF
+# and 7.5 ps at SS. The trunk's buffers keep their size, since their nets
+# are routed on M6 by the global route stage, and a resized cell's nets are
+# routed again below.
 proc partition_pins {} {
     return [lmap inst [macros_of $::partition] { sta::find_pin [$inst getName]/$::clock_port }]
 }
@@ -203,8 +245,42 @@ proc balance_candidates {} {
     return [lsort -unique $names]
 }
 
-# Each candidate's swap is timed once, and the swaps are chosen on the sum of
-# their moves, which holds while each moves a different buffer.
+# The masters that a candidate may take: its Vt twin, and for buffers off the
+# trunk each of these sizes in either Vt.
+set eco_balance_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc balance_options {name} {
+    set cell [sta::find_instance $name]
+    set master [get_property $cell ref_name]
+    set options {}
+    set twin [vt_twin $cell]
+    if {$twin ne ""} { lappend options $twin }
+    if {[regexp {^(partition_trunk_\w+_buffer|u_part\d+_clock_buffer|cts_delay_trunk_\d+)$} $name]} { return $options }
+    foreach size $::eco_balance_sizes {
+        foreach vt {L SL} {
+            set other ${size}_ASAP7_75t_$vt
+            if {$other eq $master || $other in $options || [get_lib_cells -quiet */$other] eq ""} continue
+            lappend options $other
+        }
+    }
+    return $options
+}
+
+# Cells whose size changed, with their master before: the hold round below
+# places them again, between cells that stand, and routes their nets again.
+set ::clock_resized [dict create]
+proc clock_change {name master} {
+    set cell [sta::find_instance $name]
+    set before [get_property $cell ref_name]
+    replace_cell $cell $master
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[[ord::get_db] findMaster $before] getWidth] != [[$inst getMaster] getWidth]
+        && ![dict exists $::clock_resized $name]} {
+        dict set ::clock_resized $name $before
+    }
+}
+
+# Each candidate's change is timed once, and the changes are chosen on the
+# sum of their moves, which holds while each moves a different buffer.
 set eco_balance_step 0.3
 proc balance_clocks {} {
     set ::top_register_count [llength [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]]]
@@ -212,49 +288,55 @@ proc balance_clocks {} {
     foreach corner {SS FF} { set ::clock_behind($corner) [clock_behind $corner] }
     set start [clock_state]
     report_clock_groups before $start
-    set moves [dict create]
+    set moves {}
+    set candidates 0
     foreach name [balance_candidates] {
         if {[dict exists $::swapped $name]} continue
         set cell [sta::find_instance $name]
-        set twin [vt_twin $cell]
-        if {$twin eq ""} continue
         set master [get_property $cell ref_name]
-        replace_cell $cell $twin
-        set moved [clock_state]
-        replace_cell $cell $master
-        set move {}
-        foreach {top pins} $moved {top_start pins_start} $start {
-            lappend move [expr {$top - $top_start}] [lmap pin $pins pin_start $pins_start { expr {$pin - $pin_start} }]
+        set options [balance_options $name]
+        if {![llength $options]} continue
+        incr candidates
+        foreach other $options {
+            replace_cell $cell $other
+            set moved [clock_state]
+            replace_cell $cell $master
+            set move {}
+            foreach {top pins} $moved {top_start pins_start} $start {
+                lappend move [expr {$top - $top_start}] [lmap pin $pins pin_start $pins_start { expr {$pin - $pin_start} }]
+            }
+            lappend moves [list $name $master $other $move]
         }
-        dict set moves $name [list $master $twin $move]
     }
-    puts [format "eco: clock balance %.1f ps off, %d candidate buffers" [balance_error $start] [dict size $moves]]
+    puts [format "eco: clock balance %.1f ps off, %d candidate buffers, %d changes timed" \
+        [balance_error $start] $candidates [llength $moves]]
     set state $start
     set error [balance_error $state]
     set chosen {}
     while {1} {
         set best ""
         set best_error $error
-        dict for {name entry} $moves {
+        foreach entry $moves {
+            lassign $entry name master other move
             if {$name in $chosen} continue
             set trial {}
-            foreach {top pins} $state {top_move pins_move} [lindex $entry 2] {
-                lappend trial [expr {$top + $top_move}] [lmap pin $pins move $pins_move { expr {$pin + $move} }]
+            foreach {top pins} $state {top_move pins_move} $move {
+                lappend trial [expr {$top + $top_move}] [lmap pin $pins move_pin $pins_move { expr {$pin + $move_pin} }]
             }
             set trial_error [balance_error $trial]
             if {$trial_error < $best_error - $::eco_balance_step} {
-                set best $name
+                set best $entry
                 set best_error $trial_error
                 set best_state $trial
             }
         }
         if {$best eq ""} break
-        lappend chosen $best
+        lassign $best name master other
+        lappend chosen $name
         set state $best_state
         set error $best_error
-        lassign [dict get $moves $best] master twin
-        replace_cell [sta::find_instance $best] $twin
-        puts [format "eco: clock balance %s %s to %s, %.1f ps off as estimated" $best $master $twin $error]
+        clock_change $name $other
+        puts [format "eco: clock balance %s %s to %s, %.1f ps off as estimated" $name $master $other $error]
     }
     set end [clock_state]
     report_clock_groups after $end
@@ -282,6 +364,84 @@ proc swap_port_paths {} {
     swap_paths [expr {$eco_setup_margin + $output_offset}] -to [all_outputs]
 }
 swap_port_paths
+
+# early port registers
+# Sign-off holds every register on a port path within 5% of the period of
+# the mean at each corner. In the run of 789ffeb the final top's
+# cfg_rdata[128] stood 47.2 ps before the mean at FF, against 44.4 ps, on a
+# leaf of BUFx12. A leaf buffer above a port register that stands earlier
+# than the mean by more than the limit, at SS or FF, takes the largest
+# smaller size of its Vt that brings its registers within the limit at both
+# corners; none is taken where none does.
+proc port_registers {} {
+    set pins [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+        [get_fanin -to [all_outputs] -startpoints_only -flat]]
+    set names [dict create]
+    foreach pin $pins {
+        if {[catch {get_cells -quiet -of_objects $pin} cell] || $cell eq ""} continue
+        dict set names [get_full_name $cell] 1
+    }
+    return $names
+}
+
+proc slow_early_leaves {clock limit} {
+    set registers [port_registers]
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock]
+    set by_leaf [dict create]
+    dict for {pin corners} $latencies {
+        foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                dict lappend by_leaf [$iterm getInst] $pin
+            }
+        }
+    }
+    set leaves [dict create]
+    foreach corner {SS FF} {
+        set mean [mean_clock_arrival $clock $corner]
+        dict for {pin corners} $latencies {
+            if {![dict exists $registers [get_full_name [get_cells -of_objects $pin]]]} continue
+            if {$mean - [sta::time_sta_ui [dict get $corners $corner]] <= $limit} continue
+            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    dict set leaves [$iterm getInst] 1
+                }
+            }
+        }
+    }
+    set changed 0
+    foreach inst [dict keys $leaves] {
+        set name [$inst getName]
+        set cell [sta::find_instance $name]
+        set master [get_property $cell ref_name]
+        if {![regexp {^BUFx(\d+)\w*_ASAP7_75t_(\w+)$} $master -> size vt]} continue
+        set sinks [dict get $by_leaf $inst]
+        set taken ""
+        foreach smaller [lreverse $::eco_balance_sizes] {
+            if {![regexp {^BUFx(\d+)} $smaller -> other_size] || $other_size >= $size} continue
+            set other ${smaller}_ASAP7_75t_$vt
+            if {[get_lib_cells -quiet */$other] eq ""} continue
+            replace_cell $cell $other
+            set inside 1
+            foreach corner {SS FF} {
+                set mean [mean_clock_arrival $clock $corner]
+                foreach sink $sinks {
+                    if {abs([clk_arrival $sink $corner] - $mean) > $limit} { set inside 0 }
+                }
+            }
+            replace_cell $cell $master
+            if {$inside} { set taken $other; break }
+        }
+        if {$taken eq ""} {
+            puts "eco: early leaf $name ($master): no smaller size brings its registers within [format %.1f $limit] ps"
+            continue
+        }
+        clock_change $name $taken
+        puts "eco: early leaf $name $master to $taken"
+        incr changed
+    }
+    return $changed
+}
+puts "eco: [slow_early_leaves clk [expr {0.05 * $clock_period - $eco_skew_margin}]] early port register leaves slowed"
 swap_report
 report_timing_now eco_swap
 
@@ -302,7 +462,15 @@ report_timing_now eco_swap
 # FIFO paths, hold +11.1 ps). The margin is 10 ps; the second round below
 # checks the routed result, TT's hold lies between SS's and FF's.
 set eco_hold_margin 10
+lassign [port_references FF] reference top_mean flat_mean
+set eco_input_hold_offset [expr {max(0.0, $reference - $flat_mean)}]
+reread_constraints $out/eco.spef
 set snapshot [placement_snapshot]
+dict for {name before} $::clock_resized {
+    set inst [[ord::get_db_block] findInst $name]
+    dict set snapshot $inst [list [$inst getLocation] $before]
+}
+puts "eco: [dict size $::clock_resized] clock buffers resized, to be placed and routed again"
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 set_global_routing_layer_adjustment M2 0.7
 set_global_routing_layer_adjustment M3 0.5
@@ -343,19 +511,31 @@ report_timing_now eco_round1
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst_setup < $eco_setup_margin} {
     puts [format "eco: setup after the first round %.1f ps" $worst_setup]
+    set ::swap_hold_floor [expr {min($::hold_margin, $worst_hold)}]
     swap_setup $eco_setup_margin
     swap_port_paths
     swap_report
     set worst_hold [worst_hold]
 }
+# Slew is repaired again on the same extraction: in the run of 789ffeb a
+# scan-enable buffer that the first round added reached 321.1 ps at its far
+# sink at SS once routed, against 320 ps.
+set snapshot [placement_snapshot]
+global_route -start_incremental
+repair_design -slew_margin $route_slew_margin
 if {$worst_hold < $eco_check_margin} {
-    set snapshot [placement_snapshot]
-    global_route -start_incremental
     repair_timing -hold -hold_margin $eco_check_margin -setup_margin $eco_setup_margin -max_buffer_percent 1 -verbose
+}
+set round2 0
+foreach inst [[ord::get_db_block] getInsts] { if {![unchanged $snapshot $inst]} { incr round2 } }
+puts "eco: second round, $round2 cells new or changed"
+if {$round2} {
     place_changed $snapshot
     puts "eco: [unroute_changed $snapshot] nets to route again in the second round"
     global_route -end_incremental -congestion_report_file $out/eco_round2.congestion.rpt
     detailed_route -output_drc $out/eco_round2.drc.rpt -verbose 1
     if {![design_is_routed]} { error "eco: the design has unrouted nets after the second round" }
+} else {
+    global_route -end_incremental -congestion_report_file $out/eco_round2.congestion.rpt
 }
 file delete $out/eco_round1.odb
