@@ -548,7 +548,7 @@ Clock tree
 
 The SRAM inputs need about 50 ps of hold. The tree builder would put the SRAMs on a macro tree that clocks them well before their own address and data flops, which costs many hold buffers. We disconnect the SRAM clock pins before clock tree synthesis and give them a branch of their own after it: a ``BUFx16f`` at the centroid of their clock pins drives a ``BUFx12`` beside each macro, fed two stages above the top of the register tree so that the SRAMs are clocked with the registers (``flow/llr_part/clock.tcl``, run 2 of ``runs/llr_part/cts_sram_clock.rst``). The top's tree is built in parts (``runs/peniche_llr/clock_tree.rst``). Its registers are split into four regions (north strip west and east, east channel, south strip), each with a root buffer at its registers' centre and a tree of its own, and the RS clock gates hang on the clock port's net with a tree behind each. A leaf whose registers spread over more than 60 um (half-perimeter) is split in two, each half with a leaf buffer at its centre (``runs/peniche_llr/flat_reference.rst``). Every region root and clock gate is delayed at its root until it meets the latest. The partition clock pins hang on an H of buffers above the partitions, at double spacing. The global route stage routes the H itself: each of its three nets drops on M5 from its pins to one M6 row above the trunk, the root's row below the branches'. Left to the router, the east branch of the release 1.0 top ran on M4 with jogs to M2 every 4.3 um along ``u_part2``'s north edge, 3.1 kohm from the root against 1.7 kohm on the west branch, and ``u_part2`` and ``u_part3`` were clocked 12 ps after ``u_part0`` and ``u_part1`` at SS and 11 ps at FF. A wire's delay is much the same at every corner, so no cell swap could balance both corners. On that top's global routes the M6 trunk brings the four pins within 0.2 ps at SS and FF.
 
-Flat timing counts the port budgets from the mean clock arrival over all the block's registers, which the partitions' registers dominate (19,648 of 20,944 in the base), and the top's own timing counts them from the mean of its own. The two must be the same, or every port path of the top is timed against a different clock flat. The tree stage brings the top's registers to the partitions' registers in steps of a delay buffer, on placement estimates, from the mean register arrival that the partition's views carry (``llr_part_CORNER.clock``). The change orders on the routed database then balance on extracted parasitics (``flow/peniche_llr/eco.tcl``). They estimate the flat mean from the top's registers, the partitions' pin arrivals and the views' mean behind the pins, weighted by register count, and swap the top's shared clock buffers, region roots, root delay buffers and trunk buffers between LVT and SLVT, each the best of all, until the top's mean and the flat mean, and the four partition pins, lie as close as they can at SS and FF. An SLVT swap moves a clock about three times as far at SS as at FF, so this fine step works only on what the tree stage and the trunk leave. ``scripts/checks/flat_timing.sh`` prints the mean arrival of each group of registers.
+Flat timing counts the port budgets from the mean clock arrival over all the block's registers, which the partitions' registers dominate (19,648 of 20,944 in the base), and the top's own timing counts them from the mean of its own. The two must be the same, or every port path of the top is timed against a different clock flat. The tree stage brings the top's registers to the partitions' registers in steps of a delay buffer, on placement estimates, from the mean register arrival that the partition's views carry (``llr_part_CORNER.clock``). The change orders on the routed database then balance on extracted parasitics (``flow/peniche_llr/eco.tcl``). They estimate the flat mean from the top's registers, the partitions' pin arrivals and the views' mean behind the pins, weighted by register count, and change the top's shared clock buffers, region roots, root delay buffers and trunk buffers, one at a time and each the best of all, until the top's mean and the flat mean, and the four partition pins, lie as close as they can at SS and FF. Each may swap between LVT and SLVT; all but the trunk's may also change size, and a resized buffer is placed again between cells that stand and its nets are routed again. An SLVT swap moves a clock about three times as far at SS as at FF, and most resizes about twice, while a wire's delay is the same at both, so the step closes only what the corners share. What is left at FF is given to hold repair instead: from the hold round on, the minimum input delays of ``clk`` are lowered by the distance from this level's port reference register to the flat mean at FF, so that input paths get the hold margin that flat timing needs. A register that the tree left on a branch net (one that also feeds leaf buffers) is moved to the nearest leaf of that net, and a leaf above a port register that stands further before the mean than the port-skew limit takes a smaller size where one brings it within. ``scripts/checks/flat_timing.sh`` prints the mean arrival of each group of registers.
 
 Power and IR drop
 -----------------

@@ -277,3 +277,46 @@ The base top's two failures, as sign-off printed them:
            fail slew/shift/TT: 71.764 ps (at most 60), u_rs.u_rebuild.fifo[95]$_DFFE_PP_/CLK; 1 of 1288 pins over
 
 Read on the routed database: ``fifo[95]``'s clock pin hangs on ``net10876``, an upper net of the rebuild engine's gated tree that also feeds five leaf buffers, driven by ``wire10882``, a ``BUFx12f`` that the tree stage's ``repair_design`` put into ``clknet_2_3_0_u_rs.u_rebuild.rebuild_clk`` (it is in ``cts.odb``); the register stands about 85 um from it. The flow times SS and FF only, and nothing in it bounds a clock pin's slew at TT. The ICG's ``SE`` is the one far sink of ``load_slew12255``, a ``BUFx24`` that drives 21 scan-enable pins beside it and the ICG 187 um away; the change orders' ``repair_design`` ran before their detailed route, and the routed wire came out 1.1 ps over. Release 1.0 passed both items on the same scripts; the tree and the change orders came out differently on the new partition models. The final top passes both of these, and fails two others: the setup of ``fb0_ok`` into ``u_part0``, which the models read 7.5 ps worse than flat timing (the models take the boundary slew at its 60 ps limit, and the port budget counts from the top's own mean, 7.5 ps after the flat mean at SS), and the skew of one port register (``cfg_rdata[128]``, 47.2 ps before the mean at FF, where the top's registers stand 15.5 ps after the flat mean). Each needs a change in the top's flow (a register on an upper clock net moved to a leaf, and a slew repair after the last detailed route) and a new clean run, which did not fit in this session.
+
+The run of 9116912
+------------------
+
+Changes
+~~~~~~~
+
+Commit 9116912 changes the top's tree stage and change orders at the causes above; the partition's scripts and every view are as in 789ffeb.
+
+- Registers on branch nets (``registers_to_leaves`` in ``flow/peniche_llr/clock_balance.tcl``, called by ``cts.tcl`` after the long-wire repair and again after the stage's repair). A register that the tree left on a net that also feeds leaf buffers moves to the nearest leaf buffer of that net, where one stands nearer than the net's driver. On 789ffeb's placed base top the tree stage, run again with the change, moved one register, ``u_rs.u_rebuild.fifo[95]``, from ``net10876`` to ``clkbuf_leaf_41_u_rs.u_rebuild.rebuild_clk``, and none after the repair.
+- Clock balance with resizes (``balance_clocks`` in ``flow/peniche_llr/eco.tcl``). Each candidate may take its Vt twin or, off the trunk, any of twelve buffer sizes in LVT or SLVT; each change is timed once at SS and FF, and the best is taken while it brings the worse corner's error down by more than 0.3 ps. Resized buffers are placed again between locked cells and their nets routed again in the hold round.
+- Input hold for flat timing. From the hold round on, the change orders read the SDC with ``clk``'s minimum input delays lowered by the distance from this level's port reference register to the estimated flat mean at FF; maximum delays are unchanged.
+- Early port registers (``slow_early_leaves``). A leaf buffer above a port register that stands more than the port-skew limit less 6 ps before the mean, at SS or FF, takes the largest smaller size of its Vt that brings its registers within that limit at both corners.
+- Second round. Slew is repaired on the routed extraction of the first round as well as hold, and the round routes when anything changed.
+
+Trials before the run
+~~~~~~~~~~~~~~~~~~~~~
+
+The new change orders ran on copies of 789ffeb's routed tops (``route.odb``), four threads each, and were stopped in the first detailed route of the hold round, since the two sessions and the clean run beside them left under 8 GB of memory free; no routed result of the trials exists. What they printed before the route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - base top
+     - final top
+   * - clock balance, before (error: worse corner or pin spread)
+     - 18.1 ps (top 435.9 / 272.5 ps against flat 417.8 / 258.9 ps at SS / FF)
+     - 14.7 ps (top 441.3 / 287.6 ps against flat 440.4 / 272.9 ps)
+   * - changes taken
+     - ``cts_delay_clk_0`` ``BUFx4`` LVT to ``BUFx4f`` SLVT
+     - ``clk_north_east_root`` ``BUFx12`` LVT to ``BUFx3`` SLVT; ``clk_channel_root`` ``BUFx12`` LVT to ``BUFx6f`` SLVT
+   * - clock balance, after
+     - 7.1 ps (top 421.7 / 265.6 ps against 417.0 / 258.5 ps; the partition pins' 7.2 ps spread at SS now sets the error)
+     - 12.9 ps (top 437.8 / 285.6 ps against 440.2 / 272.8 ps)
+   * - early port-register leaves
+     - none
+     - two of ``clk_north_east`` to ``BUFx4``; one (``clkbuf_leaf_24``) had no size that brought its registers within 38.4 ps
+   * - input hold offset at FF
+     - 11.2 ps
+     - 16.9 ps
+
+The second round's new path was run once on its own on the final top's routed database of 789ffeb (extraction, slew and hold repair, legalisation, unrouting; the detailed route left out), and ran through.
