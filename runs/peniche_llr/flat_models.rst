@@ -320,3 +320,76 @@ The new change orders ran on copies of 789ffeb's routed tops (``route.odb``), fo
      - 16.9 ps
 
 The second round's new path was run once on its own on the final top's routed database of 789ffeb (extraction, slew and hold repair, legalisation, unrouting; the detailed route left out), and ran through.
+
+Results of the run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_THREADS=8`` of 9116912 from an empty ``build/``, started at 14:17 on 2026-12-26; ``signoff run --release`` of three configurations ran beside it once each level stood. The partitions' databases and figures equal those of 789ffeb (same scripts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - ``--record``
+     - ``--release``
+   * - ``llr_part``
+     - SIGNOFF PASS, 28 checks; setup +8.7 ps, hold +3.1 ps, 58.6 mW
+     - SIGNOFF PASS, 29 checks
+   * - ``peniche_llr``
+     - SIGNOFF PASS, 30 checks; setup +2.4 ps (``seq3_valid`` into ``u_part3``), hold +8.5 ps, 278.9 mW; clock-pin slew 28.9 ps at TT; port skew 18.0 / 23.1 / 28.6 ps at SS / TT / FF
+     - SIGNOFF PASS, 31 checks
+   * - ``llr_part_final``
+     - SIGNOFF PASS, 28 checks; setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%
+     - SIGNOFF PASS, 29 checks
+   * - ``peniche_llr_final``
+     - SIGNOFF FAIL (28 passed; failed: slack, electrical): setup -13.0 ps at SS from ``fb0_ok`` into ``u_part0`` and -8.8 ps from ``rb_ready`` into ``u_rs.u_rebuild.fifo[247]`` (4 endpoints); slew at FF 323.7 ps against 320 ps on 8 ``SE`` pins of ``net10966`` (``wire10975``, a ``BUFx24`` with 69 loads); hold +9.2 ps, 281.4 mW; ``clocks`` (port skew, fixed by the early leaf) and ``frozen`` pass
+     - not run
+
+The change orders, as they printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - base top
+     - final top
+   * - clock balance
+     - 12.3 to 7.0 ps off; ``cts_delay_clk_0`` to SLVT; top 430.6 to 423.8 ps at SS, 266.2 to 264.2 ps at FF, flat mean estimated at 417.9 and 259.1 ps
+     - 16.6 to 7.7 ps off; ``cts_delay_clk_0`` ``BUFx4`` LVT to ``BUFx6f`` SLVT and ``clk_channel_root`` ``BUFx12`` LVT to ``BUFx6f`` SLVT; top 450.8 to 430.6 ps at SS, 288.0 to 278.6 ps at FF, flat mean 438.2 and 270.9 ps
+   * - early port-register leaves
+     - none
+     - ``clkbuf_leaf_24_clk_north_east`` ``BUFx12`` to ``BUFx4``
+   * - input hold offset at FF
+     - 7.4 ps
+     - 13.5 ps
+   * - first round
+     - 6 Vt swaps, 13 port-path repeaters, 164 hold buffers; hold +8.5 ps after it
+     - 9 Vt swaps, 28 port-path repeaters, 46 hold buffers; hold +7.6 ps, setup -9.8 ps after it
+   * - second round
+     - nothing to change
+     - 33 Vt swaps; 1 cell and 22 nets routed again; the flow's final report -9.8 ps at SS (2 endpoints), hold +9.2 ps at FF
+
+Flat timing (``scripts/checks/flat_timing.sh``, in ``make own-checks`` and ``make final-own-checks``):
+
+.. code-block:: text
+
+   base:  SS func setup WNS 13.8 ps, worst endpoint u_part3/u_seq_in.u_sideband_gate.u_icg/ENA from seq3_valid: PASS
+          FF func hold WNS 3.2 ps, worst endpoint u_part2/u_lane_path.lane_sum[56]$_DFF_P_/SI: PASS (shift the same)
+          SS mean clock arrival by group: all 414.9 (20944), top 422.4 (1296), u_part0..3 410.9, 410.9, 417.6, 418.1
+          FF mean clock arrival by group: all 257.3, top 261.5, u_part0..3 254.5, 254.5, 259.4, 259.8
+          flat_timing: PASS
+   final: SS func setup WNS -14.2 ps TNS -46.4 ps, worst endpoint u_part0/u_retry_ctl.ready_hold[1]$_SDFFE_PN0P_/D from fb0_ok: FAIL
+          FF func hold WNS 3.7 ps, worst endpoint u_part3/u_lane_path.g_plane[5].u_plane.u_macro/addr_in[2]: PASS (shift the same)
+          SS mean clock arrival by group: all 433.3 (22600), top 433.9 (1296), u_part0..3 430.4, 430.0, 436.2, 436.6
+          FF mean clock arrival by group: all 268.5, top 278.2, u_part0..3 265.9, 265.5, 269.9, 270.3
+          flat_timing: FAIL
+   boundary_slew: base worst u_part3/seq_data[26] 50.2 ps, final 52.9 ps, against 60 ps: PASS
+
+The base meets flat timing at every corner and mode. On the final revision the clock balance put the top's registers at the flat mean at SS (0.6 ps after it) and flat hold at FF is met (+3.7 ps, from -11.5 ps), and the correlation of the 20 worst boundary paths is within 6 ps on 18 of them (``fb0_ok``: -12.2 ps on the models, -14.2 ps flat). On the base, whose top stands 7.5 ps after the flat mean at SS, flat reads those paths 10 to 26 ps better than the models (``scan_in`` +26 ps, since the models time it with ``scan_en`` free).
+
+The final top misses on two input paths:
+
+- ``fb0_ok`` into ``u_part0/fb_ok``: four repeaters along the north strip (``wire10927``, ``wire1502``, ``port_repeater12720``, ``wire8724``) take the signal 202 ps from the port to the pin, against 188 ps at 789ffeb. The change orders' repeater ``port_repeater12720`` took 59.7 ps into 14.3 fF where 789ffeb's took 48.9 ps; every cell on the path is already SLVT, so the swaps had nothing more. The port reference moved 13 ps earlier with the balance, which the slower hop took back.
+- ``rb_ready`` into the rebuild FIFO: two hold buffers (``hold12664``, ``hold12992``, 46 ps together) sit on ``rb_ready``'s shared path ahead of its fan-out to the FIFO's enables. The hold round repaired ``rb_ready``'s hold paths into the ``rb_data`` registers with the 13.5 ps input offset on top of the 10 ps margin, and the buffers went on the shared part, as they did at 20 ps of margin before (``runs/peniche_llr/flat_reference.rst``, section "Change-order trials on the final top").
+
+The FF slew on ``net10966`` was not repaired by either round, which repair slew with a 10% margin on both corners' extraction; its cause was not read in this session. The two setup paths need the change orders to act on the path itself: hold buffers placed after ``rb_ready``'s fan-out, on the ``rb_data`` branches only (``insert_buffer -load_pins``), and a stronger or shorter route for ``fb0_ok``'s last two hops. Neither fit in this session after the run.

@@ -6,14 +6,20 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Released: 1.0 (below). Release 1.1, flat timing met on both revisions, is not reached.** One `make signoff NUM_THREADS=8` of commit 789ffeb, from an empty `build/` at 08:24 on 2026-12-26, built both revisions with the changes for it (partition models written with the boundary slew and the derates, the partition trunk routed on M6 by the global route stage, the top's clocks balanced against the flat mean on routed parasitics; `runs/peniche_llr/flat_models.rst`). The run took 4 h 39 min. It gives:
+**Released: 1.0 (below). Release 1.1, flat timing met on both revisions, is not reached: the final top misses setup by about 12 ps on one port path.** One `make signoff NUM_THREADS=8` of commit 9116912, from an empty `build/` at 14:17 on 2026-12-26, built both revisions with the top's new clock balance (resizes as well as Vt swaps, against the flat mean), the input hold offset for flat timing, registers moved off branch clock nets and a second-round slew repair (`runs/peniche_llr/flat_models.rst`, section "The run of 9116912"). The make ended at 18:59 (4 h 42 min, with the `--release` runs below beside it) with exit code 2, on the final top's sign-off and the two listed own-check rows. Its results:
 
-- `llr_part`: SIGNOFF PASS with `--record` (setup +8.7 ps, hold +3.1 ps, 58.6 mW) and under `--release` (28 checks); `llr_part_final`: SIGNOFF PASS with `--record` (setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97%) and under `--release` (29 checks). The final levels' recipes begin with `signoff run ... --only lock`, which needs the lock folder beside the repository; the working copy stood where there was none, that step failed for the final partition, and make skipped both final sign-offs. The folder was then linked beside the copy and the two recipes were run as written (`make final-signoff-part`'s commands by hand, then `make final-signoff-top`), in the same copy and build, with no stage rebuilt.
-- `peniche_llr`: **SIGNOFF FAIL** with `--record` on two items that release 1.0 passed: the clock-pin slew at TT, 71.8 ps against 60 ps on `u_rs.u_rebuild.fifo[95]`, a register that the tree stage's electrical repair left on an upper net of the rebuild engine's gated tree, 85 um from its driver; and the slew at SS on `u_rs.u_rebuild.u_gate.u_icg/SE`, 321.1 ps against 320 ps, the one far sink of a scan-enable buffer 187 um away. Setup +1.0 ps, hold +5.4 ps, 278.9 mW; the other 27 checks pass.
-- Flat timing of the base (`scripts/checks/flat_timing.sh`): setup at SS is met, +14.7 ps (release 1.0: -5.2 ps), and hold at FF misses, -5.4 ps from `rs_data[41]` into `u_rs.skid_data[41]`: the top's registers stand 10.2 ps after the flat mean at FF. Every partition input pin is within its boundary slew (`scripts/checks/boundary_slew.sh`, worst 49.2 ps against 60 ps).
-- The partitions' clock pins stand 7.2 ps apart at SS and 4.9 ps at FF (release 1.0: 13.1 and 12.2 ps), against a goal of 3 ps.
+| configuration | `signoff run --record` (make signoff) | `signoff run --release` |
+|---|---|---|
+| `llr_part` | SIGNOFF PASS, 28 checks: setup +8.7 ps, hold +3.1 ps, 58.6 mW | SIGNOFF PASS, 29 checks |
+| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +2.4 ps, hold +8.5 ps, 278.9 mW, clock-pin slew 28.9 ps at TT, port skew 28.6 ps at FF | SIGNOFF PASS, 31 checks |
+| `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97% | SIGNOFF PASS, 29 checks |
+| `peniche_llr_final` (patched copy) | **SIGNOFF FAIL**, 28 checks pass (`frozen` and `clocks` among them): slack, setup -13.0 ps at SS from `fb0_ok` into `u_part0` and -8.8 ps from `rb_ready` into the rebuild FIFO (4 endpoints); electrical, slew at FF 323.7 ps against 320 ps on 8 scan-enable pins of one `BUFx24` (`wire10975`, 69 loads); hold +9.2 ps, 281.4 mW | not run, since `--record` failed |
 
-On the final revision: flat timing meets setup at SS, +1.8 ps (release 1.0: -6.8 ps), and misses hold at FF, -11.5 ps from `scan_in[17]` into `u_rs.u_rebuild.s_q[32]`, with the top's registers 15.5 ps after the flat mean at FF; every partition input pin is within its boundary slew (worst 50.9 ps); the reset, scan-shift, merge-latency and target checks pass (final partition utilization 54.97%). The final top's own sign-off (`make final-signoff-top`, run after the make as above) gives **SIGNOFF FAIL** (28 passed; failed: slack, clocks; hold +5.3 ps, 281.5 mW, `frozen` passes): setup at SS, -7.8 ps from `fb0_ok` into `u_part0/fb_ok` on the partition's model (3 endpoints; flat timing reads the same path +1.9 ps), and the port-register skew at FF, `cfg_rdata[128]` 47.2 ps from the mean against 44.4 ps. Its clock-pin slew and electrical items pass. The tops' sign-off failures need a change to the top's flow and a new clean run, which did not fit in this session; the causes and the trials are in `runs/peniche_llr/flat_models.rst`. The pending rows keep release 1.0's names, with this run's figures.
+- Flat timing of the base (`scripts/checks/flat_timing.sh`): **PASS** at SS and FF in `func` and `shift`, every register clocked: setup +13.8 ps at SS (`seq3_valid` into `u_part3`'s sideband clock gate), hold +3.2 ps at FF (inside `u_part2`). Release 1.0 read setup -5.2 ps, and the run of 789ffeb hold -5.4 ps. The top's registers stand 7.5 ps after the flat mean at SS and 4.2 ps at FF (run of 789ffeb: 9.5 and 10.2 ps). Its pending row is removed.
+- Flat timing of the final revision: hold +3.7 ps at FF (**met**; the run of 789ffeb read -11.5 ps), and setup **-14.2 ps at SS** from `fb0_ok` into `u_part0` (3 endpoints, -46.4 ps in all). The top's registers now stand 0.6 ps after the flat mean at SS (433.9 against 433.3 ps) and 9.7 ps after it at FF. `fb0_ok` reaches `u_part0/fb_ok` through four repeaters along the north strip in about 200 ps of its 355 ps budget, and in this run the change orders' repeater on it took 59.7 ps where the run of 789ffeb's took 48.9 ps; the Vt swaps have nothing more on it. The top's own sign-off reads the same path -12.2 ps on the partition's model.
+- Correlation of the 20 worst boundary paths (model slack beside flat slack): on the final revision within 6 ps of each other on 18 of the 20 (fb0_ok -12.2 against -14.2 ps); on the base, where the top's registers stand 7.5 ps after the flat mean at SS, flat reads 10 to 26 ps better than the models (scan inputs +26 ps, the models time `scan_in` with `scan_en` free).
+- Every partition input pin is within its boundary slew (worst 50.2 ps on the base, 52.9 ps on the final revision, against 60 ps). The reset, scan-shift, merge-latency and target checks pass, except the base partition's utilization (46.73%, listed).
+- The partitions' clock pins stand 7.0 ps apart at SS and 5.5 ps at FF on the base's routed trunk (goal 3 ps, not met): the east branch's wire carries more coupling, and the trunk's buffers may only swap Vt, since a resized trunk buffer would be routed again off its M6 row.
 
 **Release 1.0: `signoff run --release` gives SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and `make signoff` records SIGNOFF PASS on all four. Flat timing across both levels, one of the project's own checks, still misses on both revisions (setup -5.2 ps on the base, -6.8 ps on the final revision, at SS), and the base partition's utilization (46.90%) is below its band; both are listed below.** The figures below come from one `make signoff NUM_THREADS=8` in a third working copy whose `build/` began empty (18:56 on 2026-12-25, at commit c735c4b), carried to commit 6df7356: the partition's scripts did not change between the two, and the later commits (d529c8a, b5ea84b, 0958389, 6df7356: the top's tree stage and change orders, the flat-timing check, the pending rows) were checked out into the same copy as they landed, so make redid only the stages whose inputs' content changed. Three recipes were stopped and redone when a script changed under them, and the final top's finishing stage once more after the kernel's out-of-memory killer ended it beside two other runs (`runs/peniche_llr/flat_reference.rst`). `signoff run --release` then ran on all four configurations on those databases: `llr_part`, `peniche_llr` and `llr_part_final` at commit 0958389, `peniche_llr_final` at 6df7356. Between the two commits only rows of `signoff/pending` changed; the final top's two rows were removed for its run.
 
@@ -69,7 +75,7 @@ Every figure comes from the run above: `make signoff NUM_THREADS=8` carried to c
 | power | partition 58.7 mW, top 279.1 mW on the workload at TT | partition 59.2 mW; top 281.1 mW | `signoff run` |
 | scan shift through all 20 chains, four-state reset | pass on the routed netlists of both levels | pass on the routed netlists of both levels (`make final-own-checks`) | `scripts/checks/run_all.sh` |
 
-Records: `runs/peniche_llr/flat_reference.rst` (this run: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
+Records: `runs/peniche_llr/flat_reference.rst` (this run: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 9116912) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
 ## Building and testing
 
