@@ -392,4 +392,4 @@ The final top misses on two input paths:
 - ``fb0_ok`` into ``u_part0/fb_ok``: four repeaters along the north strip (``wire10927``, ``wire1502``, ``port_repeater12720``, ``wire8724``) take the signal 202 ps from the port to the pin, against 188 ps at 789ffeb. The change orders' repeater ``port_repeater12720`` took 59.7 ps into 14.3 fF where 789ffeb's took 48.9 ps; every cell on the path is already SLVT, so the swaps had nothing more. The port reference moved 13 ps earlier with the balance, which the slower hop took back.
 - ``rb_ready`` into the rebuild FIFO: two hold buffers (``hold12664``, ``hold12992``, 46 ps together) sit on ``rb_ready``'s shared path ahead of its fan-out to the FIFO's enables. The hold round repaired ``rb_ready``'s hold paths into the ``rb_data`` registers with the 13.5 ps input offset on top of the 10 ps margin, and the buffers went on the shared part, as they did at 20 ps of margin before (``runs/peniche_llr/flat_reference.rst``, section "Change-order trials on the final top").
 
-The FF slew on ``net10966`` was not repaired by either round, which repair slew with a 10% margin on both corners' extraction; its cause was not read in this session. The two setup paths need the change orders to act on the path itself: hold buffers placed after ``rb_ready``'s fan-out, on the ``rb_data`` branches only (``insert_buffer -load_pins``), and a stronger or shorter route for ``fb0_ok``'s last two hops. Neither fit in this session after the run.
+The FF slew on ``net10966`` was not repaired by either round, which run ``repair_design`` with a 10% slew margin. Read on the final database with sign-off's SPEFs (OpenSTA in OpenROAD): the ``BUFx24`` drives 69 scan-enable pins in a column about 32 um tall in the east channel (12 fF of wire, 67 to 95 fF in all); its output slew is 16 ps at FF and 32 ps at SS, and the far pins see 302 ps at SS and 324 ps at FF, where the pins' capacitance is higher. With 16 to 32 ps at the driver and only 12 fF of wire, the far pins' slew points to a long resistive series path in the routed net (its route's shape was not read), while the resizer estimates each net on a Steiner tree of its own, so a 10% margin on the estimate did not see it: the change orders need a check of every pin's slew on the extraction after the last route, at both corners, and a buffer split where one is near its limit. The two setup paths need the change orders to act on the path itself: hold buffers placed after ``rb_ready``'s fan-out, on the ``rb_data`` branches only (``insert_buffer -load_pins``), and a stronger or shorter route for ``fb0_ok``'s last two hops. Neither fit in this session after the run.
