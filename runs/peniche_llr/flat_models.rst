@@ -393,3 +393,6 @@ The final top misses on two input paths:
 - ``rb_ready`` into the rebuild FIFO: two hold buffers (``hold12664``, ``hold12992``, 46 ps together) sit on ``rb_ready``'s shared path ahead of its fan-out to the FIFO's enables. The hold round repaired ``rb_ready``'s hold paths into the ``rb_data`` registers with the 13.5 ps input offset on top of the 10 ps margin, and the buffers went on the shared part, as they did at 20 ps of margin before (``runs/peniche_llr/flat_reference.rst``, section "Change-order trials on the final top").
 
 The FF slew on ``net10966`` was not repaired by either round, which run ``repair_design`` with a 10% slew margin. Read on the final database with sign-off's SPEFs (OpenSTA in OpenROAD): the ``BUFx24`` drives 69 scan-enable pins in a column about 32 um tall in the east channel (12 fF of wire, 67 to 95 fF in all); its output slew is 16 ps at FF and 32 ps at SS, and the far pins see 302 ps at SS and 324 ps at FF, where the pins' capacitance is higher. With 16 to 32 ps at the driver and only 12 fF of wire, the far pins' slew points to a long resistive series path in the routed net (its route's shape was not read), while the resizer estimates each net on a Steiner tree of its own, so a 10% margin on the estimate did not see it: the change orders need a check of every pin's slew on the extraction after the last route, at both corners, and a buffer split where one is near its limit. The two setup paths need the change orders to act on the path itself: hold buffers placed after ``rb_ready``'s fan-out, on the ``rb_data`` branches only (``insert_buffer -load_pins``), and a stronger or shorter route for ``fb0_ok``'s last two hops. Neither fit in this session after the run.
+
+A trial after the run, on a copy of the final top's ``route.odb`` of 9116912 with the hold round's setup margin raised from 5 to 20 ps (nothing else changed, not committed): the round put 20 hold buffers in (46 in the run) and still read setup -15.0 ps at SS after its detailed route (21 endpoints), now from ``rs_valid`` into the registers ``_22956_`` to ``_22963_``, which are the scan-enable sinks of ``net10966`` above, and -9.7 ps on ``fb0_ok``. The paths from the east edge's inputs into that corner change by 10 ps and more from one routing of the hold round to the next, so a margin on the resizer's estimate does not hold them; the trial was stopped there.
+
