@@ -501,6 +501,7 @@ if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 # result is extracted again, and endpoints under eco_check_margin get hold
 # buffers in a second round with its own detailed route.
 set eco_check_margin 8
+source flow/peniche_llr/eco_paths.tcl
 write_db $out/eco_round1.odb
 read_routed_timing $out/eco_round1.odb $out/eco_round1.spef
 set worst_hold [worst_hold]
@@ -509,8 +510,15 @@ report_timing_now eco_round1
 # Setup lost to the first round's hold buffers is taken back by Vt swaps,
 # which keep each cell's footprint and need no routing.
 set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set detoured [dict create]
 if {$worst_setup < $eco_setup_margin} {
     puts [format "eco: setup after the first round %.1f ps" $worst_setup]
+    # Nets on those paths that the first round's route laid far longer than
+    # their pins' span are routed again in this round (detoured_nets,
+    # flow/peniche_llr/eco_paths.tcl).
+    set detoured [detoured_nets $eco_setup_margin]
+    puts "eco: [dict size $detoured] detoured nets on paths under the setup margin"
+    dict for {name why} $detoured { puts "eco:   $name: $why" }
     set ::swap_hold_floor [expr {min($::hold_margin, $worst_hold)}]
     swap_setup $eco_setup_margin
     swap_port_paths
@@ -529,11 +537,15 @@ if {$worst_hold < $eco_check_margin} {
 set round2 0
 foreach inst [[ord::get_db_block] getInsts] { if {![unchanged $snapshot $inst]} { incr round2 } }
 puts "eco: second round, $round2 cells new or changed"
-if {$round2} {
-    place_changed $snapshot
-    puts "eco: [unroute_changed $snapshot] nets to route again in the second round"
+set rerouted [reroute_nets [dict keys $detoured]]
+if {$rerouted} { puts "eco: $rerouted detoured nets to route again in the second round" }
+if {$round2 || $rerouted} {
+    if {$round2} {
+        place_changed $snapshot
+        puts "eco: [unroute_changed $snapshot] nets to route again in the second round"
+    }
     global_route -end_incremental -congestion_report_file $out/eco_round2.congestion.rpt
-    detailed_route -output_drc $out/eco_round2.drc.rpt -verbose 1
+    route_with_retries $out/eco_round2.drc.rpt
     if {![design_is_routed]} { error "eco: the design has unrouted nets after the second round" }
 } else {
     global_route -end_incremental -congestion_report_file $out/eco_round2.congestion.rpt
@@ -541,5 +553,4 @@ if {$round2} {
 file delete $out/eco_round1.odb
 
 # third round: paths and pins on the routed extraction
-source flow/peniche_llr/eco_paths.tcl
 path_round

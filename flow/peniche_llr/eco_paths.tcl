@@ -20,7 +20,8 @@
 # causes directly. On every path under the setup margin at either corner
 # (port paths with the port-path margins of swap_port_paths), each hold
 # buffer whose removal leaves the hold paths through it at least
-# eco_hold_margin at SS and at FF is removed, and each net with more than
+# eco_hold_margin at SS and at FF is removed (by a database edit, each read
+# again after the removals before it), and each net with more than
 # eco_net_delay_limit of wire delay is routed again on M6 and M7, whose
 # wires have 12 ohm/um against 20 on M4 and M5 and 46 on M2. The global
 # router takes a net to those layers while it is marked as a clock net that
@@ -28,7 +29,8 @@
 # taken off after the detailed route, so the database and the DEF keep the
 # nets as signals. A net with a load pin over eco_slew_fraction of the
 # 320 ps limit is split instead: the half of its loads furthest from the
-# driver get a buffer of their own at their centroid. Promoting net10966 to
+# driver get a buffer of their own at their centroid; a net of under four
+# loads goes to M6 and M7 instead. Promoting net10966 to
 # M4 and above alone took its far pins from 321.3 to 313.8 ps in a trial,
 # since its pins stand in one column and the detailed router joined them on
 # M3 within the pins' guides; the split took them to 118 ps. Only the
@@ -48,6 +50,125 @@ set eco_slew_limit 320.0
 set eco_slew_fraction 0.95
 set eco_split_cell BUFx12f_ASAP7_75t_SL
 set eco_high_layers M6-M7
+
+# A routed net longer than eco_detour_factor times its pins' half-perimeter
+# plus eco_detour_slack counts as detoured. In the run of 5ab1520 the first
+# round's incremental route laid about ten nets beside the rebuild engine's
+# input ports 10 to 12 times longer than before it (8 fF to about 100 fF
+# each; net12806, behind the hold buffer hold12815 on rs_last's path, took
+# 962 ps of wire at SS), and the same nets routed again in the second
+# round came back at 5 fF.
+set eco_detour_factor 2.0
+set eco_detour_slack 20.0
+
+# the detailed route's length of a net (um), -1 without one
+proc routed_length {name} {
+    utl::teeStringBegin
+    catch {report_wire_length -net $name -detailed_route}
+    set text [utl::teeStringEnd]
+    if {[regexp {detailed route wire length: ([0-9.eE+-]+)um} $text -> length]} { return $length }
+    return -1
+}
+
+# half-perimeter of a net's pins (um)
+proc net_hpwl {net} {
+    set box [$net getTermBBox]
+    return [expr {double([$box dx] + [$box dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# {name why}: detoured nets with more than eco_net_delay_limit of wire
+# delay on the paths under the setup margin
+proc detoured_nets {margin} {
+    set block [ord::get_db_block]
+    set wires {}
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 200 -endpoint_path_count 1]
+    foreach path $paths {
+        set before ""
+        set before_direction ""
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            set direction [get_property $pin direction]
+            set arrival [get_property $point arrival]
+            if {$direction eq "input" && $before_direction eq "output"} {
+                set wire [expr {$arrival - $before}]
+                set db_pin [sta::sta_to_db_pin $pin]
+                if {$db_pin ne "NULL" && $wire > $::eco_net_delay_limit} {
+                    set net [$db_pin getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend wires [list [$net getName] $wire] }
+                }
+            }
+            set before $arrival
+            set before_direction $direction
+        }
+    }
+    set found [dict create]
+    set seen [dict create]
+    foreach item $wires {
+        lassign $item name wire
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set net [$block findNet $name]
+        set length [routed_length $name]
+        set hpwl [net_hpwl $net]
+        if {$length > $::eco_detour_factor * $hpwl + $::eco_detour_slack} {
+            dict set found $name [format "%.1f um routed over %.1f um of pins, %.1f ps of wire" $length $hpwl $wire]
+        }
+    }
+    return $found
+}
+
+# Nets lose their wires and are marked for the incremental global route by
+# a reconnection of their driver (the router follows connections, not wires).
+# Call between global_route -start_incremental and -end_incremental.
+proc reroute_nets {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+                break
+            }
+        }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        incr count
+    }
+    return $count
+}
+
+# Remove a hold buffer by editing the database: its loads move to its input
+# net, and it and its output net go. remove_buffers refuses buffers on
+# input port paths (RSZ-0097): in the run of 5ab1520 it kept all 15 that
+# the path round chose there. Returns the input net's name, or "" where the
+# buffer drives a port.
+proc remove_hold_buffer {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { return "" }
+    set in NULL
+    set out NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { set in [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$in eq "NULL" || $out eq "NULL" || [llength [$out getBTerms]]} { return "" }
+    set loads {}
+    foreach iterm [$out getITerms] { if {[[$iterm getInst] getName] ne $name} { lappend loads $iterm } }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} { $iterm disconnect }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    return [$in getName]
+}
 
 # hold slack through a pin less the delay of the cell that drives it,
 # the worse of SS and FF (ps)
@@ -261,37 +382,46 @@ proc path_round {} {
     dict for {buffer why} $buffers { puts "eco:   $buffer: $why" }
     dict for {net why} $splits { puts "eco:   split [$net getName]: $why" }
     if {![dict size $nets] && ![dict size $buffers] && ![dict size $splits]} return
-    # A removed buffer's nets become one, driven by the driver of its input.
-    set drivers {}
-    foreach buffer [dict keys $buffers] {
-        set inst [$block findInst $buffer]
-        foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
-        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { lappend drivers $iterm } }
-        foreach bterm [$net getBTerms] { lappend drivers $bterm }
-    }
+    # A removed buffer's nets become one, its input net, which is routed
+    # again on the high layers. Each buffer's hold is read again after the
+    # ones before it are gone, since two on one path share its slack.
     set high_names [lmap net [dict keys $nets] { $net getName }]
     set split_names [lmap net [dict keys $splits] { $net getName }]
     if {[dict size $buffers]} {
-        # remove_buffers refuses a buffer that it takes for a port buffer
-        # (RSZ-0097): in the run of 5ab1520 it kept all 15 hold buffers
-        # that the round chose on the final top's input paths. Those stay.
-        remove_buffers {*}[dict keys $buffers]
-        set refused 0
+        set removed 0
         foreach buffer [dict keys $buffers] {
-            if {[$block findInst $buffer] ne "NULL"} { incr refused }
+            set left [hold_left_without [get_cells $buffer]]
+            if {$left < $::eco_hold_margin} {
+                puts [format "eco: path round keeps %s, %.1f ps of hold left without it after the removals before it" $buffer $left]
+                continue
+            }
+            set net [remove_hold_buffer $buffer]
+            if {$net eq ""} {
+                puts "eco: path round keeps $buffer, which drives a port"
+                continue
+            }
+            lappend high_names $net
+            incr removed
         }
-        puts "eco: [expr {[dict size $buffers] - $refused}] hold buffers removed, $refused refused by remove_buffers"
+        puts "eco: $removed of [dict size $buffers] hold buffers removed"
     }
-    foreach driver $drivers { lappend high_names [[$driver getNet] getName] }
     set snapshot [placement_snapshot]
     set route_names {}
+    # A net with too few loads to split goes to the high layers instead: in
+    # the run of 5ab1520 the path round chose net10808 to net10816 (two
+    # loads each, 1.1 to 1.9 ns of slew after the first round's detours) for
+    # splits that split_net declines.
     foreach name $split_names {
-        set buffer [split_net [$block findNet $name]]
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set buffer [split_net $net]
+        if {$buffer eq ""} {
+            lappend high_names $name
+            continue
+        }
         lappend route_names $name
-        if {$buffer ne ""} {
-            foreach iterm [[$block findInst $buffer] getITerms] {
-                if {[$iterm isOutputSignal]} { lappend route_names [[$iterm getNet] getName] }
-            }
+        foreach iterm [[$block findInst $buffer] getITerms] {
+            if {[$iterm isOutputSignal]} { lappend route_names [[$iterm getNet] getName] }
         }
     }
     if {[llength $split_names]} {
