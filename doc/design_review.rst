@@ -166,4 +166,4 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - The pin order puts the ``seq3`` pins at the west end of the south edge and ``u_part3`` at the east end, and the ``fb0`` pins east of the middle with ``u_part0`` at the west end: about 300 um of strip wire each. The partition's budgets left the strip 150 ps on every south pin. On the routed base top the wire from the ``seq3`` pins reached ``u_part3`` 201 ps after the port, 51 ps over, and flat timing failed by 19.7 ps at the clock-gate enable behind ``seq_valid`` while both levels passed their own sign-off (the partition's view does not carry the slew that the wire leaves at its pin).
      - serious
      - The sequencer and feedback interfaces leave the strip 200 ps (partition budgets 555 ps in, 680 ps out); the LLR interface keeps 150 ps, since its pins stand under their partitions and ``llr_ready`` feeds a clock-gate enable that does not close at 555 ps. The top's change orders add repeaters to any port-path hop over 150 um (``flow/scripts/eco_ports.tcl``).
-     - the partition's sign-off at the new budgets with the boundary slew (``signoff/llr_part.toml``, SIGNOFF PASS, setup +8.7 ps, in ``make signoff`` at commits 789ffeb and 9116912), ``scripts/checks/boundary_slew.sh`` (every partition input pin within its boundary slew at SS on both revisions; it failed 70 feedback pins on release 1.0), and ``scripts/checks/flat_timing.sh``: in the run of 9116912 the base meets flat timing at every corner and mode (setup +13.8 ps at SS, ``seq3_valid`` into ``u_part3``), and the final revision misses setup by 14.2 ps from ``fb0_ok`` into ``u_part0``, whose path takes about 200 ps of its 355 ps budget along the north strip; the top's own sign-off misses it too (-13.0 ps), so this row stays open on the final revision (``signoff/pending``, ``runs/peniche_llr/flat_models.rst``); the run of 5ab1520 repeated the base's figures and did not complete the final top, whose change orders then took a different course from the tree stage on
+     - the partition's sign-off at the new budgets with the boundary slew (``signoff/llr_part.toml``, SIGNOFF PASS, setup +8.7 ps, in ``make signoff`` at commits 789ffeb and 9116912), ``scripts/checks/boundary_slew.sh`` (every partition input pin within its boundary slew at SS on both revisions; it failed 70 feedback pins on release 1.0), and ``scripts/checks/flat_timing.sh``: in the run of 3ad23d1 (release 1.1) both revisions meet flat timing at every corner and mode, with every register clocked: the base setup +13.8 ps at SS (``seq3_valid`` into ``u_part3``) and hold +3.2 ps at FF, the final revision setup +1.3 ps at SS (``rb_ready`` into the rebuild FIFO; ``fb0_ok``, -14.2 ps in the run of 9116912, is no longer among the 20 worst boundary paths, all of which have 12.6 ps and more on the models, after the top's path round routed its two hops, ``net1502`` and ``port_repeater_net12711``, again on M6 and M7) and hold +3.7 ps at FF; all four configurations give SIGNOFF PASS (``runs/peniche_llr/flat_models.rst``, section "The run of 3ad23d1").

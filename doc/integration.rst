@@ -24,7 +24,7 @@ Clocks
 
 The two clocks are synchronous and the block times every path between them as such. The block allows 20 ps of skew between the rising edges at the ``clk`` and ``aclk`` ports, and the chip's clock tree must keep the two ports within that. The divider must be bypassed in scan shift, where the tester drives both ports with a 10 ns clock.
 
-Inside the block the top's registers and the partitions' registers are balanced toward one mean clock arrival, which the port budgets refer to (``runs/peniche_llr/clock_tree.rst``, ``runs/peniche_llr/flat_models.rst``). The top's own timing counts from the mean of its own registers; flat, the mean of all registers lies among the partitions' registers, and on the release 1.1 base the top's registers stand 9.5 ps after it at SS and 10.2 ps after it at FF. Port timing in ``constraints/peniche_llr.func.sdc`` is given against that mean (``at_mean_arrival``), so the chip sees the block's ports as if clocked by an ideal clock at the mean insertion delay of its registers.
+Inside the block the top's registers and the partitions' registers are balanced toward one mean clock arrival, which the port budgets refer to (``runs/peniche_llr/clock_tree.rst``, ``runs/peniche_llr/flat_models.rst``). The top's own timing counts from the mean of its own registers; flat, the mean of all registers lies among the partitions' registers. In release 1.1 the top's registers stand 7.5 ps after it at SS and 4.2 ps at FF on the base, and 0.4 ps and 9.6 ps on the final revision, and the top's tree is balanced toward it, so flat timing meets the same port budgets. Port timing in ``constraints/peniche_llr.func.sdc`` is given against that mean (``at_mean_arrival``), so the chip sees the block's ports as if clocked by an ideal clock at the mean insertion delay of its registers.
 
 Resets
 ------
@@ -142,4 +142,4 @@ Both revisions keep the outline, the pins, the SRAMs and their places, and the b
 Open items
 ----------
 
-The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. For integration they are, on the levels built by ``make signoff`` at commit 9116912: flat timing of the final revision (setup -14.2 ps at SS from ``fb0_ok`` into ``u_part0``, whose own sign-off misses the same path by 13.0 ps, and -8.8 ps in that sign-off from ``rb_ready`` into the rebuild FIFO; hold at FF is met flat, +3.7 ps), and the base partition's utilization. Flat timing of the base passes at both corners and in both modes (setup +13.8 ps at SS, hold +3.2 ps at FF). The port budgets count from the mean clock arrival at the block's registers. Flat, that mean lies among the partitions' registers; on the base the top's own registers stand 7.5 ps after it at SS and 4.2 ps at FF, and on the final revision 0.6 ps and 9.7 ps, so a chip that times the block flat should take its input budgets from that mean. The top's change orders give its input paths that much more hold margin at FF, so input hold is met flat on both revisions. The partition's south budgets leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back. The make signoff of commit 5ab1520 rebuilt the partitions and the base top with the same figures, and did not complete the final top (``runs/peniche_llr/flat_models.rst``, section "The run of 5ab1520"); the figures of the final revision above are those of 9116912.
+The README's first lines and ``signoff/pending`` list every check that is not yet met, with its figure and the run that measured it. In release 1.1 (``make signoff`` of commit 3ad23d1) that is the base partition's utilization alone. Flat timing across both levels passes on both revisions at SS and FF in ``func`` and ``shift``: setup +13.8 ps and hold +3.2 ps on the base, setup +1.3 ps (``rb_ready`` into the rebuild FIFO) and hold +3.7 ps on the final revision. A chip that times the block flat can take the port budgets of ``constraints/peniche_llr.func.sdc`` as written. The partition's south budgets leave the south strip 200 ps on the sequencer and feedback interfaces and 150 ps on the LLR interface (``doc/spec.rst``, port budgets); a chip that places the pins otherwise can take those budgets back. Each partition input pin of the top must stay within the boundary slew of 60 ps at SS that the partition's views were written with (``scripts/checks/boundary_slew.sh``).

@@ -44,3 +44,5 @@ peniche_llr.flat_balance,9116912,peniche_llr,final,5.1,0.0,8.5,0,0,,,"register o
 peniche_llr_final.flat_balance,9116912,peniche_llr,final,-9.8,-15.4,9.2,0,0,,,"global route -121.8 ps; clock balance 16.6 to 7.7 ps off (cts_delay_clk_0 BUFx4 to BUFx6f SLVT, clk_channel_root BUFx12 to BUFx6f SLVT); one early port-register leaf to BUFx4; input hold offset 13.5 ps; 9+33 Vt swaps, 28 port-path repeaters, 46 hold buffers; make signoff: SIGNOFF FAIL on slack (-13.0 ps fb0_ok into u_part0, -8.8 ps rb_ready into the rebuild FIFO); flat setup -14.2 ps at SS (fb0_ok), hold +3.7 ps at FF"
 peniche_llr_final.path_round_trial,5ab1520,peniche_llr,final,7.7,0.0,9.2,,0,,,"path round alone on the routed final top of 9116912 (fill removed): 12 nets to M6/M7, net10966 split; setup -9.8 to +7.7 ps at SS (rb_ready), fb0 paths +14.2 ps; flow report, no sign-off"
 peniche_llr_final.path_round,5ab1520,peniche_llr,eco_round2,-790.2,-52266.6,9.4,,,,,"make signoff of 5ab1520: tree stage legalisation mirrored 9637 cells (9638 at 9116912); global route -143.5 ps; first-round hold buffer hold12815 (BUFx2) drives 101.6 fF on rs_last's path, -960 ps; stage stopped in the path round (remove_buffers refused 15 hold buffers, RSZ-0097)"
+peniche_llr_final.detour_trial,3ad23d1,peniche_llr,final,-8.4,-16.6,2.5,,0,,,"finishing stage of 3ad23d1 on the final top's route.odb of 5ab1520's run: first round -960 ps as in that run; second round marked net12806 and net13262 as detoured (net13262 kept its detour); path round 22 nets to M6/M7, 12 of 15 hold buffers removed, ten two-load nets to M6/M7; setup -8.4 ps at SS (seq3_data[7] into u_part3), hold +2.5 ps at FF; flow report, no sign-off"
+peniche_llr_final.release_1_1,3ad23d1,peniche_llr,final,5.2,0.0,9.3,,0,8.1,2884.1,"make signoff of 3ad23d1: tree stage mirrored 9638 cells (as 9116912); first round -9.8 ps; second round -9.8 ps (net5053 marked, route unchanged); path round 12 nets to M6/M7, net10966 split; sign-off setup +3.7 ps, hold +9.3 ps, SIGNOFF PASS; flat setup +1.3 ps SS, hold +3.7 ps FF"

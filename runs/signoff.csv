@@ -1,62 +1,62 @@
 name,figure,value
 llr_part,bench_count_lanes,16
 llr_part,bench_retry_cycles,4885
-llr_part,cell_area_um2,4460.9
+llr_part,cell_area_um2,4445.03
 llr_part,core_area_um2,16500.5
 llr_part,die_area_um2,17070.7
 llr_part,excepted_endpoints,0
 llr_part,exceptions,2
-llr_part,hold_slack_ns,0.005035
+llr_part,hold_slack_ns,0.003123
 llr_part,period_ns,0.8888
-llr_part,power_mw,58.7182
-llr_part,setup_slack_ns,0.009897
+llr_part,power_mw,58.6218
+llr_part,setup_slack_ns,0.008721
 llr_part,synth_cells,26628
 llr_part,timed_endpoints,21964
-llr_part,wire_length_um,245530
-llr_part_final,bench_count_lanes,16
-llr_part_final,bench_retry_cycles,4885
-llr_part_final,cell_area_um2,5188.69
-llr_part_final,core_area_um2,16500.5
-llr_part_final,die_area_um2,17070.7
-llr_part_final,excepted_endpoints,0
-llr_part_final,exceptions,2
-llr_part_final,final_utilization_pct,54.416
-llr_part_final,hold_slack_ns,0.004927
-llr_part_final,period_ns,0.8888
-llr_part_final,power_mw,59.1533
-llr_part_final,setup_slack_ns,0.013307
-llr_part_final,synth_cells,32590
-llr_part_final,timed_endpoints,23632
-llr_part_final,wire_length_um,279413
+llr_part,wire_length_um,240815
 peniche_llr,bench_count_lanes,16
 peniche_llr,bench_retry_cycles,4885
-peniche_llr,cell_area_um2,2510.19
+peniche_llr,cell_area_um2,2555.86
 peniche_llr,core_area_um2,106966
 peniche_llr,die_area_um2,108472
 peniche_llr,excepted_endpoints,8
 peniche_llr,exceptions,7
-peniche_llr,hold_slack_ns,0.007152
+peniche_llr,hold_slack_ns,0.008518
 peniche_llr,max_delays_ns,0.5
 peniche_llr,period_ns,0.8888
-peniche_llr,power_mw,279.096
+peniche_llr,power_mw,278.846
 peniche_llr,retry_overhead_cycles,3861
-peniche_llr,setup_slack_ns,0.007257
+peniche_llr,setup_slack_ns,0.002396
 peniche_llr,synth_cells,12470
 peniche_llr,timed_endpoints,10134
-peniche_llr,wire_length_um,386166
+peniche_llr,wire_length_um,382692
+llr_part_final,bench_count_lanes,16
+llr_part_final,bench_retry_cycles,4885
+llr_part_final,cell_area_um2,5242.63
+llr_part_final,core_area_um2,16500.5
+llr_part_final,die_area_um2,17070.7
+llr_part_final,excepted_endpoints,0
+llr_part_final,exceptions,2
+llr_part_final,final_utilization_pct,54.9735
+llr_part_final,hold_slack_ns,0.00368
+llr_part_final,period_ns,0.8888
+llr_part_final,power_mw,59.1952
+llr_part_final,setup_slack_ns,0.002897
+llr_part_final,synth_cells,32590
+llr_part_final,timed_endpoints,23632
+llr_part_final,wire_length_um,280993
 peniche_llr_final,bench_count_lanes,16
 peniche_llr_final,bench_retry_cycles,4885
-peniche_llr_final,cell_area_um2,2520.27
+peniche_llr_final,cell_area_um2,2644.74
 peniche_llr_final,core_area_um2,106966
 peniche_llr_final,die_area_um2,108472
 peniche_llr_final,excepted_endpoints,8
 peniche_llr_final,exceptions,7
-peniche_llr_final,hold_slack_ns,0.00504
+peniche_llr_final,hold_slack_ns,0.009253
 peniche_llr_final,max_delays_ns,0.5
 peniche_llr_final,period_ns,0.8888
-peniche_llr_final,power_mw,281.111
+peniche_llr_final,power_mw,281.417
 peniche_llr_final,retry_overhead_cycles,3861
-peniche_llr_final,setup_slack_ns,0.004413
+peniche_llr_final,setup_slack_ns,0.00368
 peniche_llr_final,synth_cells,12525
 peniche_llr_final,timed_endpoints,10134
-peniche_llr_final,wire_length_um,385389
+peniche_llr_final,wire_length_um,381489

@@ -6,78 +6,66 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Released: 1.0 (below). Release 1.1, flat timing met on both revisions, is not reached: the final top has not closed.** The latest run, one `make signoff NUM_THREADS=8` of commit 5ab1520 from an empty `build/` (21:47 on 2026-12-26 to 02:05 on 2026-12-27, exit code 2), adds a third round to the top's change orders on the routed extraction (`flow/peniche_llr/eco_paths.tcl`: slow nets of failing paths rerouted on M6 and M7, nets near the slew limit split). Its partitions and base top give exactly the figures of the run of 9116912 below (`llr_part`, `peniche_llr` and `llr_part_final` SIGNOFF PASS under `--record` and `--release`; flat timing of the base PASS). The final top did not repeat that run: the tree stage's legalisation mirrored one cell fewer, and from there its first round of hold repair loaded a `BUFx2` with a long net on `rs_last`'s path (setup -960 ps at SS), and the new round stopped the stage when the resizer refused to remove hold buffers on input paths. So the final top has no routed database in that run, and the best figures of the final revision remain those of 9116912 (`runs/peniche_llr/flat_models.rst`, section "The run of 5ab1520"). Trials of the new round on the routed final top of 9116912 brought its setup from -9.8 ps to +7.7 ps in the flow's report (`fb0_ok` and the FF slew on `net10966` mended); no sign-off of that exists.
-
-The run before it, one `make signoff NUM_THREADS=8` of commit 9116912, from an empty `build/` at 14:17 on 2026-12-26, built both revisions with the top's new clock balance (resizes as well as Vt swaps, against the flat mean), the input hold offset for flat timing, registers moved off branch clock nets and a second-round slew repair (`runs/peniche_llr/flat_models.rst`, section "The run of 9116912"). The make ended at 18:59 (4 h 42 min, with the `--release` runs below beside it) with exit code 2, on the final top's sign-off and the two listed own-check rows. Its results:
+**Released: 1.1. `signoff run --release` and `make signoff` (`--record`) give SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and flat timing across both levels (`scripts/checks/flat_timing.sh`) passes on both revisions at SS and FF in `func` and `shift`, with every register clocked. One own-check row stays listed: the base partition's utilization (46.73%, below its band, since the outline is sized for the final revision).** Every figure below comes from one `make signoff NUM_THREADS=8` of commit 3ad23d1 in a new working copy whose `build/` began empty (02:36 to 07:25 on 2026-12-27, 4 h 49 min, exit code 2 on the listed row alone), and `signoff run --release` of each configuration on that run's databases, started as each level's `--record` run passed (`runs/peniche_llr/flat_models.rst`, section "The run of 3ad23d1").
 
 | configuration | `signoff run --record` (make signoff) | `signoff run --release` |
 |---|---|---|
 | `llr_part` | SIGNOFF PASS, 28 checks: setup +8.7 ps, hold +3.1 ps, 58.6 mW | SIGNOFF PASS, 29 checks |
-| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +2.4 ps, hold +8.5 ps, 278.9 mW, clock-pin slew 28.9 ps at TT, port skew 28.6 ps at FF | SIGNOFF PASS, 31 checks |
+| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +2.4 ps, hold +8.5 ps, 278.8 mW | SIGNOFF PASS, 31 checks |
 | `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +2.9 ps, hold +3.7 ps, 59.2 mW, utilization 54.97% | SIGNOFF PASS, 29 checks |
-| `peniche_llr_final` (patched copy) | **SIGNOFF FAIL**, 28 checks pass (`frozen` and `clocks` among them): slack, setup -13.0 ps at SS from `fb0_ok` into `u_part0` and -8.8 ps from `rb_ready` into the rebuild FIFO (4 endpoints); electrical, slew at FF 323.7 ps against 320 ps on 8 scan-enable pins of one `BUFx24` (`wire10975`, 69 loads); hold +9.2 ps, 281.4 mW | not run, since `--record` failed |
+| `peniche_llr_final` (patched copy) | SIGNOFF PASS, 30 checks (`frozen` among them): setup +3.7 ps, hold +9.3 ps, 281.4 mW | SIGNOFF PASS, 31 checks |
 
-- Flat timing of the base (`scripts/checks/flat_timing.sh`): **PASS** at SS and FF in `func` and `shift`, every register clocked: setup +13.8 ps at SS (`seq3_valid` into `u_part3`'s sideband clock gate), hold +3.2 ps at FF (inside `u_part2`). Release 1.0 read setup -5.2 ps, and the run of 789ffeb hold -5.4 ps. The top's registers stand 7.5 ps after the flat mean at SS and 4.2 ps at FF (run of 789ffeb: 9.5 and 10.2 ps). Its pending row is removed.
-- Flat timing of the final revision: hold +3.7 ps at FF (**met**; the run of 789ffeb read -11.5 ps), and setup **-14.2 ps at SS** from `fb0_ok` into `u_part0` (3 endpoints, -46.4 ps in all). The top's registers now stand 0.6 ps after the flat mean at SS (433.9 against 433.3 ps) and 9.7 ps after it at FF. `fb0_ok` reaches `u_part0/fb_ok` through four repeaters along the north strip in about 200 ps of its 355 ps budget, and in this run the change orders' repeater on it took 59.7 ps where the run of 789ffeb's took 48.9 ps; the Vt swaps have nothing more on it. The top's own sign-off reads the same path -12.2 ps on the partition's model.
-- Correlation of the 20 worst boundary paths (model slack beside flat slack): on the final revision within 6 ps of each other on 18 of the 20 (fb0_ok -12.2 against -14.2 ps); on the base, where the top's registers stand 7.5 ps after the flat mean at SS, flat reads 10 to 26 ps better than the models (scan inputs +26 ps, the models time `scan_in` with `scan_en` free).
-- Every partition input pin is within its boundary slew (worst 50.2 ps on the base, 52.9 ps on the final revision, against 60 ps). The reset, scan-shift, merge-latency and target checks pass, except the base partition's utilization (46.73%, listed).
-- The partitions' clock pins stand 7.0 ps apart at SS and 5.5 ps at FF on the base's routed trunk (goal 3 ps, not met): the east branch's wire carries more coupling, and the trunk's buffers may only swap Vt, since a resized trunk buffer would be routed again off its M6 row.
+- Flat timing of the base: setup +13.8 ps at SS (`seq3_valid` into `u_part3`'s sideband clock gate), hold +3.2 ps at FF (inside `u_part2`). Release 1.0 read setup -5.2 ps.
+- Flat timing of the final revision: setup +1.3 ps at SS (`rb_ready` into `u_rs.u_rebuild.fifo[247]`), hold +3.7 ps at FF (inside `u_part3`). Release 1.0 read setup -6.8 ps; the run of 9116912 -14.2 ps.
+- Mean clock arrival by group, flat, at SS (FF): base all 414.9 (257.3) ps, top 422.4 (261.5), partitions 410.9, 410.9, 417.6, 418.1 (254.5, 254.5, 259.4, 259.8); final all 433.3 (268.5), top 433.7 (278.1), partitions 430.4, 430.0, 436.2, 436.6 (265.9, 265.5, 269.9, 270.3).
+- Every partition input pin is within its boundary slew (worst 50.2 ps on the base, 52.9 ps on the final revision, against 60 ps). The reset, scan-shift, merge-latency and target checks pass but for the listed utilization.
 
-**Release 1.0: `signoff run --release` gives SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and `make signoff` records SIGNOFF PASS on all four. Flat timing across both levels, one of the project's own checks, still misses on both revisions (setup -5.2 ps on the base, -6.8 ps on the final revision, at SS), and the base partition's utilization (46.90%) is below its band; both are listed below.** The figures below come from one `make signoff NUM_THREADS=8` in a third working copy whose `build/` began empty (18:56 on 2026-12-25, at commit c735c4b), carried to commit 6df7356: the partition's scripts did not change between the two, and the later commits (d529c8a, b5ea84b, 0958389, 6df7356: the top's tree stage and change orders, the flat-timing check, the pending rows) were checked out into the same copy as they landed, so make redid only the stages whose inputs' content changed. Three recipes were stopped and redone when a script changed under them, and the final top's finishing stage once more after the kernel's out-of-memory killer ended it beside two other runs (`runs/peniche_llr/flat_reference.rst`). `signoff run --release` then ran on all four configurations on those databases: `llr_part`, `peniche_llr` and `llr_part_final` at commit 0958389, `peniche_llr_final` at 6df7356. Between the two commits only rows of `signoff/pending` changed; the final top's two rows were removed for its run.
+What changed since release 1.0, each at a cause read on a routed top (`runs/peniche_llr/flat_models.rst`):
 
-| configuration | `signoff run --release` | `signoff run --record` (make signoff) |
-|---|---|---|
-| `llr_part` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| `peniche_llr` | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
-| `llr_part_final` (patched copy) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 28 checks |
-| `peniche_llr_final` (patched copy) | SIGNOFF PASS, 31 checks | SIGNOFF PASS, 30 checks |
+- Boundary slew as a contract: the partition closes and writes its views with the 60 ps input transition that the specification's port budgets give, and an own check (`scripts/checks/boundary_slew.sh`) holds every partition input pin of the routed top to it.
+- The top's change orders balance its register tree against the flat mean of all register clock pins (resizes and Vt swaps), lower `clk`'s minimum input delays by the distance to that mean for hold repair, and slow leaf buffers over early port registers.
+- A third round on the routed extraction (`flow/peniche_llr/eco_paths.tcl`): on the paths under their margins, nets with over 15 ps of wire go to M6 and M7, hold buffers with hold to spare are removed by a database edit, and nets near the slew limit are split. In this run it took the final top from -9.8 ps to +5.2 ps in the flow's report; the second round's mark of detoured nets changed no route here (listed below).
 
-What changed in this run, each at a cause found on the builds of f1c9e99's scripts (`runs/peniche_llr/flat_reference.rst`):
+Weaknesses, open:
 
-- The top's tree stage splits a clock leaf whose registers span more than 60 um. One leaf of the RS x gate had two registers 110 um from its other eight, and its clock pins reached 96.5 ps of slew at TT. The base top's worst clock-pin slew is now 28.3 ps (from 48.9 ps).
-- The top's change orders read the SDC again on the routed parasitics, so that the port budgets count from a register chosen on wires, as sign-off's does. Every stage reads its SDC before any parasitics are set. They take the hold margin back to 10 ps, check the routed result with a second round, and give the port paths setup swaps for the distance to the flat mean. Paths into partition inputs get 25 ps more, since the partitions' models read those paths about 20 ps better than flat timing does.
-- Flat timing (`scripts/checks/flat_timing.sh`) had two errors, both fixed:
-  - It read the SDC before the SPEFs. Its reference register then stood 50 ps after the mean on the final revision, which made the -28.3 ps that was listed.
-  - In `shift` it left the registers behind clock gates without a clock. OpenSTA passes no rising edge through an ICG whose test enable is held at 1, so 18,215 of the base's 20,944 register clock pins were untimed, without a word.
+- The final top's tree stage is not repeatable in every run: in the run of 5ab1520 it mirrored one cell fewer than in three other runs on the same input, and that course ended at -960 ps after the first round. The change orders of 3ad23d1, run on that course's routed database, reach -8.4 ps in the flow's report, not closure.
+- The second round's mark of detoured nets (driver reconnected inside the incremental global route) did not give the marked nets new routes in the trial or the run.
+- Correlation of the 20 worst boundary paths on the final revision, model against flat: six within 3 ps; the inputs within 6.4 ps, flat the better on all but three (the contract's 60 ps input transition against at most 52.9 ps delivered); the partitions' three `ready` outputs read 11.4 to 11.8 ps better flat, not analysed.
+- The partitions' clock pins stand 7.0 ps apart at SS and 5.5 ps at FF on the base's routed trunk (goal 3 ps, not met).
 
-  The check now holds the ICGs' test enables at 0 in `shift` and fails on any register without a rising clock edge. A broken-input test shows that it fails.
-
-Open rows, each in `signoff/pending` with its figure and cause:
-
-- flat timing of the base: setup -5.2 ps at SS from `rb_ready` into `u_rs.rebuild_busy` (4 endpoints from `rb_ready` and `rs_valid` into the RS engine), while the top's own sign-off passes it. Flat, the port budgets count from the mean of all register clock pins, about 13 ps after the top's own registers at SS, and the change orders' Vt swaps found nothing more on that path. Hold, `shift` and the clock items pass.
-- flat timing of the final revision: setup -6.8 ps at SS from `seq3_data[19]` into `u_part3` (3 endpoints). The `seq3` pins stand about 300 um of strip from `u_part3`, and the top's wire leaves 55 ps of slew at the pin. The partition's model carries no slew from the top and reads such paths about 20 ps better than flat timing does; the change orders' Vt swaps found nothing more on them. Hold and `shift` pass. Before the check was corrected it read -28.3 ps here.
-- the base partition's utilization, 46.90% against about 51%, since the outline is sized for the final revision.
+Earlier runs: the run of 5ab1520 repeated these partitions and base top exactly and did not complete the final top; the run of 9116912 built the final top with SIGNOFF FAIL (setup -13.0 ps, one FF slew); release 1.0 (2dec198) signed off all four configurations with flat timing missing on both revisions. Their records are in `runs/peniche_llr/flat_models.rst` and `runs/peniche_llr/flat_reference.rst`.
 
 The base's RTL is frozen at commit c5aa3fd, with one later change whose reason is given in the specification (`doc/spec.rst`, section RTL freeze). The final revision is the base with the patches of `eco/final/` (the de-randomizer and the top's decode of word 0x00A), built in a copy. Both revisions share one floorplan: `llr_part` has a die of 107.892 x 158.220 um (17,071 um2), and `peniche_llr` a die of 467.694 x 231.930 um (108,472 um2). Each die area is a locked goal.
 
 ## Targets and measured results
 
-Every figure comes from the run above: `make signoff NUM_THREADS=8` carried to commit 6df7356 in a third working copy (`signoff run ... --record` into `runs/signoff.csv`; the final levels in the patched copy; own checks from `scripts/checks/run_all.sh`), and `signoff run --release` at that commit on the same databases. The partitions' databases are those of f1c9e99's run, since their scripts have not changed, and their figures equal it. Flow figures are in `runs/runs.csv`.
+Every figure comes from the run above: `make signoff NUM_THREADS=8` of commit 3ad23d1 from an empty `build/` (`signoff run ... --record` into `runs/signoff.csv`; the final levels in the patched copy; own checks from `make own-checks` and `make final-own-checks`), and `signoff run --release` on the same databases. Flow figures are in `runs/runs.csv`.
 
 | target (specification) | base: measured | final revision: measured | run |
 |---|---|---|---|
-| core clock 1.125 GHz at SS, setup | partition +9.9 ps; top +7.3 ps | partition +13.3 ps; top +4.4 ps | `signoff run` |
-| hold at FF (and SS, TT) | partition +5.0 ps (SS +14.0, TT +10.6); top +7.2 ps (SS +13.6, TT +13.0) | partition +4.9 ps (SS +20.4, TT +11.8); top +5.0 ps (SS +15.0, TT +6.5) | `signoff run` |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 36.9 ps; top 29.8 ps | partition 32.0 ps; top 39.8 ps | `signoff run` |
-| clock-pin slew at TT at most 60 ps | partition 41.2 ps; top 28.3 ps | partition 45.4 ps; top 50.8 ps (96.5 ps before the leaf split) | `signoff run` |
-| AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 3.2 ps of their mean; aclk's mean 23.0 ps after clk's at SS | aclk port registers within 2.2 ps of their mean; aclk's mean 7.6 ps after clk's at SS | `signoff run` |
+| core clock 1.125 GHz at SS, setup | partition +8.7 ps; top +2.4 ps | partition +2.9 ps; top +3.7 ps | `signoff run` |
+| hold at FF (and SS, TT) | partition +3.1 ps (SS +13.6, TT +8.9); top +8.5 ps (SS +23.6, TT +15.2) | partition +3.7 ps (SS +5.7, TT +4.6); top +9.3 ps (SS +27.4, TT +17.0) | `signoff run` |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 38.0 ps; top 28.6 ps | partition 39.4 ps; top 35.8 ps | `signoff run` |
+| clock-pin slew at TT at most 60 ps | partition 35.9 ps; top 28.9 ps | partition 43.5 ps; top 36.0 ps | `signoff run` |
+| AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 2.5 ps of their mean; aclk's mean 15.8 ps after clk's at SS | aclk port registers within 2.1 ps of their mean; aclk's mean 31.3 ps after clk's at SS | `signoff run` |
 | port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; the partition's south budgets add 200 ps (sequencer, feedback) or 150 ps (LLR) for the strip; sign-off's `sdc` check passes | the same SDC; `sdc` passes at both levels | `signoff run` |
-| flat timing across both levels | setup -5.2 ps at SS in `func` from `rb_ready` (miss, listed); hold +5.1 ps at FF; `shift` met with every register clocked | setup -6.8 ps at SS in `func` from `seq3_data[19]` into `u_part3` (miss, listed); hold +2.2 ps at FF; `shift` met with every register clocked | `scripts/checks/flat_timing.sh` |
-| static IR drop within 2% per rail (0.5% partition, 1.5% top) | partition 0.20% VDD, 0.20% VSS; top 0.86% VDD, 1.09% VSS | partition 0.23% VDD, 0.22% VSS; top 0.86% VDD, 1.09% VSS | `signoff run` (`runs/peniche_llr/ir.rst`) |
+| boundary slew at partition inputs at most 60 ps | 50.2 ps | 52.9 ps | `scripts/checks/boundary_slew.sh` |
+| flat timing across both levels | setup +13.8 ps at SS, hold +3.2 ps at FF; `shift` met; every register clocked | setup +1.3 ps at SS, hold +3.7 ps at FF; `shift` met; every register clocked | `scripts/checks/flat_timing.sh` |
+| static IR drop within 2% per rail (0.5% partition, 1.5% top) | partition 0.20% VDD, 0.19% VSS; top 0.86% VDD, 1.09% VSS | partition 0.21% VDD, 0.19% VSS; top 0.86% VDD, 1.09% VSS | `signoff run` (`runs/peniche_llr/ir.rst`) |
 | routing layers M1 to M6 (partition), M1 to M7 (top) | 0 router and 0 DRC violations at both levels | partition 0 and 0; top 0 and 0 | `signoff run` |
-| partition utilization 51% base, 55% final | 46.90% (miss, listed: the outline is sized for the final revision) | 54.42% | `scripts/checks/targets.sh` |
+| partition utilization 51% base, 55% final | 46.73% (miss, listed: the outline is sized for the final revision) | 54.97% | `scripts/checks/targets.sh` |
 | channels between partitions at most 12 um | 8.316 um | the same placements (frozen) | `scripts/checks/targets.sh`, `make final-top-frozen` |
 | outline about 2 : 1 | 2.017 : 1 | the same outline (frozen) | `scripts/checks/targets.sh` |
-| SLVT at most 32% of cells | partition 4.65%, top 9.06%, block 5.37% (partition counted four times) | partition 10.73%, top 10.76%, block 10.73% | `scripts/checks/targets.sh` |
+| SLVT at most 32% of cells | partition 4.61%, top 11.26%, block 5.71% (partition counted four times) | partition 10.06%, top 12.18%, block 10.37% | `scripts/checks/targets.sh` |
 | seven-read retry at most 4,928 cycles, overhead at most 3,904 | 4,885 and 3,861 (16 counting lanes) | 4,885 | `signoff run` |
 | merge latency at most six cycles | 5 cycles | 5 cycles | `scripts/checks/merge_latency.sh` |
 | cells at most 52,000 (partition), 28,000 (top); final partition planned 33,100 | 26,628 synthesized partition cells, 12,470 top | partition 32,590; top 12,525 | `signoff run` |
-| frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition: `frozen` passes (ports, pins, pin order, outline); top `frozen` passes; partitions, SRAMs, 1,924 pins and their order, M8/M9 straps and vias equal the base's (`make final-top-frozen`; the partition's `make final-frozen` passes too) | `signoff` `frozen`, `eco/final` checks |
+| frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition and top: `frozen` passes (4 of 4 at the top) | `signoff` `frozen` |
 | testbench, coverage 90%, mutants 85% and control 70% | partition lines 99.4%, branches 99.3%, mutants 96.7%, control 95%; top lines 99.7%, branches 99.6%, mutants 96.7%, control 95% | partition lines 99.2%, branches 98.9%, mutants 96.7%, control 100%; top lines 99.5%, branches 99.3%, mutants 96.7%, control 95% | `signoff run` |
-| power | partition 58.7 mW, top 279.1 mW on the workload at TT | partition 59.2 mW; top 281.1 mW | `signoff run` |
+| power | partition 58.6 mW, top 278.8 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
 | scan shift through all 20 chains, four-state reset | pass on the routed netlists of both levels | pass on the routed netlists of both levels (`make final-own-checks`) | `scripts/checks/run_all.sh` |
 
-Records: `runs/peniche_llr/flat_reference.rst` (this run: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 9116912) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
+Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
 ## Building and testing
 
