@@ -531,7 +531,7 @@
  ) (
 @@ -29,6 +31,13 @@
    output logic              count_done,
-   output logic [15:0][14:0] category_count,
+   output logic [15:0][23:0] category_count,
  
 +  input  logic [63:0]       key_word,
 +  output logic              merge_pending,
@@ -922,7 +922,7 @@
    input  logic [2:0]  read_count,
    input  logic [2:0]  count_reads,
    output logic        retry_release,
-@@ -104,7 +106,21 @@
+@@ -111,7 +113,21 @@
    end
  
    // Retry state
@@ -942,9 +942,9 @@
 +    end
 +  end
  
-   assign start_pass = state == FEEDBACK && feedback_valid && feedback_ok && count_match;
+   assign start_pass = state == FEEDBACK && feedback_valid && feedback_pass;
  
-@@ -114,7 +130,7 @@
+@@ -121,7 +137,7 @@
      end else begin
        case (state)
          INPUT: begin
@@ -953,7 +953,7 @@
              state <= MERGE;
            end
          end
-@@ -158,7 +174,7 @@
+@@ -165,7 +181,7 @@
      end
    end
  

@@ -24,7 +24,7 @@ module count_store (
   input  logic [4:0]        pass_context,
   input  logic              update_request,
   input  logic              count_done,
-  input  logic [15:0][14:0] category_count,
+  input  logic [15:0][23:0] category_count,
   output logic              update_done,
   output logic              update_cancelled,
 
@@ -62,6 +62,8 @@ module count_store (
   logic       update_pending;
   logic       rows_pending;
   logic       counter_ahead;
+  logic       rows_before_clear;
+  logic       rows_before_update;
   logic       accumulated;
   logic       cancelled;
   logic       committed;
@@ -75,6 +77,9 @@ module count_store (
   assign update_cancelled = cancel_event && !cancelled;
 
   // Port arbitration
+  // Requests are served in arrival order. A waiting rows read goes ahead of a
+  // clear of every row or an update that was requested after it, so that a
+  // RECAL reads the rows as they stood at its command.
   logic start_clear_all;
   logic start_update;
   logic start_clear;
@@ -83,10 +88,11 @@ module count_store (
   logic idle;
 
   assign idle = operation == IDLE;
-  assign start_clear_all = idle && clear_all_pending;
-  assign start_update = idle && !start_clear_all && update_pending && !counter_ahead;
+  assign start_clear_all = idle && clear_all_pending && !rows_before_clear;
+  assign start_update = idle && !start_clear_all && update_pending && !counter_ahead && !rows_before_update;
   assign start_clear = idle && !start_clear_all && !start_update && clear_pending && !update_pending;
-  assign start_rows = idle && !start_clear_all && !start_update && !start_clear && rows_pending && !update_pending;
+  assign start_rows = idle && !start_clear_all && !start_update && !start_clear && rows_pending
+                   && (!update_pending || rows_before_update);
   assign start_counter = idle && !start_clear_all && !start_update && !start_clear && !start_rows
                       && counter_request && !counter_done;
 
@@ -148,6 +154,8 @@ module count_store (
       clear_pending <= 1'b0;
       rows_pending <= 1'b0;
       counter_ahead <= 1'b0;
+      rows_before_clear <= 1'b0;
+      rows_before_update <= 1'b0;
       accumulated <= 1'b0;
       cancelled <= 1'b0;
     end else begin
@@ -176,6 +184,16 @@ module count_store (
         rows_pending <= 1'b1;
       end else if (start_rows) begin
         rows_pending <= 1'b0;
+      end
+      if (clear_all_request && rows_pending && !start_rows && (!clear_all_pending || start_clear_all)) begin
+        rows_before_clear <= 1'b1;
+      end else if (start_rows) begin
+        rows_before_clear <= 1'b0;
+      end
+      if (update_request && rows_pending && !start_rows) begin
+        rows_before_update <= 1'b1;
+      end else if (start_rows) begin
+        rows_before_update <= 1'b0;
       end
       if (update_request) begin
         accumulated <= 1'b0;

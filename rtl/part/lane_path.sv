@@ -27,7 +27,7 @@ module lane_path #(
   input  logic              count_beat_last,
   input  logic [63:0]       feedback_word,
   output logic              count_done,
-  output logic [15:0][14:0] category_count,
+  output logic [15:0][23:0] category_count,
 
   output logic              llr_valid,
   input  logic              llr_ready,
@@ -591,6 +591,8 @@ module lane_path #(
   // The clear follows count_start by a cycle, because count_start comes from
   // the llr_ready port in the same cycle and the accumulators are a wide load.
   // The first word sum of a pass comes at least five cycles after count_start.
+  // At 24 bits a pass of up to 2^18 - 1 beats is counted exactly, and a sum
+  // below 2^24 always fits a row counter once the row has been halved.
   logic accumulator_clock;
   logic accumulator_clear;
 
@@ -614,7 +616,7 @@ module lane_path #(
       if (accumulator_clear) begin
         category_count[c] <= '0;
       end else begin
-        category_count[c] <= category_count[c] + 15'(word_sum[c]);
+        category_count[c] <= category_count[c] + 24'(word_sum[c]);
       end
     end
   end

@@ -61,7 +61,7 @@ module llr_part (
   logic              count_beat_last;
   logic [63:0]       feedback_word;
   logic              count_done;
-  logic [15:0][14:0] category_count;
+  logic [15:0][23:0] category_count;
   logic              update_request;
   logic              update_done;
   logic              update_cancelled;

@@ -83,7 +83,11 @@ module recal (
   logic started;
   logic q_loaded;
 
+  // The entry's read count and shift are those that stand at the command,
+  // because register writes behind it can land while its rows wait.
   logic [4:0] target;
+  logic [2:0] target_reads;
+  logic [1:0] target_shift;
 
   assign rows_request = recal_start;
   assign rows_context = recal_context;
@@ -91,6 +95,8 @@ module recal (
   always_ff @(posedge clk) begin
     if (recal_start) begin
       target <= recal_context;
+      target_reads <= count_reads;
+      target_shift <= recal_shift;
     end
   end
 
@@ -153,7 +159,7 @@ module recal (
       logic [2:0] magnitude;
       difference = {1'b0, q_zero[b]} - {1'b0, q_one[b]};
       magnitude_full = difference[8] ? -difference : difference;
-      shifted = magnitude_full >> recal_shift;
+      shifted = magnitude_full >> target_shift;
       magnitude = shifted > 9'd7 ? 3'd7 : shifted[2:0];
       entry_next[4 * b +: 4] = {difference[8] && magnitude != 3'd0, magnitude};
     end
@@ -163,7 +169,7 @@ module recal (
 
   always_ff @(posedge entry_clock) begin
     table_entry <= entry_next;
-    table_index <= {target, count_reads};
+    table_index <= {target, target_reads};
   end
 
 endmodule

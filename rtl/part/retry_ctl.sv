@@ -60,16 +60,23 @@ module retry_ctl #(
   // Feedback port. During a count pass with fewer than 64 lanes a beat is
   // taken every GROUPS cycles, so ready drops for GROUPS - 1 cycles after each
   // counted beat.
+  // Whether a pass runs is decided once, as the first beat is taken, and the
+  // registered decision starts it. A beat taken with the last LLR beat, while
+  // the state is still MERGE, is the first beat.
   logic       fb_accept;
+  logic       first_beat;
+  logic       pass_at_port;
   logic       counted_at_port;
   logic [1:0] ready_hold;
   logic       feedback_valid;
-  logic       feedback_ok;
+  logic       feedback_pass;
   logic       feedback_last;
   logic       feedback_clock;
 
   assign fb_accept = fb_valid && fb_ready;
-  assign counted_at_port = fb_accept && !fb_last && (state == COUNT || (state == FEEDBACK && fb_ok && count_match));
+  assign first_beat = (state == FEEDBACK && !feedback_valid) || (state == MERGE && merge_done);
+  assign pass_at_port = first_beat && fb_ok && count_match;
+  assign counted_at_port = fb_accept && !fb_last && (state == COUNT || pass_at_port);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,14 +106,14 @@ module retry_ctl #(
 
   always_ff @(posedge feedback_clock) begin
     feedback_word <= fb_data;
-    feedback_ok <= fb_ok;
+    feedback_pass <= pass_at_port;
     feedback_last <= fb_last;
   end
 
   // Retry state
   logic start_pass;
 
-  assign start_pass = state == FEEDBACK && feedback_valid && feedback_ok && count_match;
+  assign start_pass = state == FEEDBACK && feedback_valid && feedback_pass;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

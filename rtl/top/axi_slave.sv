@@ -111,6 +111,12 @@ module axi_slave (
   end
 
   // Handshake
+  logic write_taken;
+  logic read_taken;
+
+  assign write_taken = state == STATE_ACCEPT_WRITE && s_axi_awvalid && s_axi_wvalid;
+  assign read_taken = state == STATE_ACCEPT_READ && s_axi_arvalid;
+
   always_ff @(posedge aclk) begin
     if (!reset_n) begin
       state <= STATE_IDLE;
@@ -133,13 +139,14 @@ module axi_slave (
             s_axi_arready <= 1'b1;
           end
         end
+        // A master in reset drops its valids, and then nothing is taken
         STATE_ACCEPT_WRITE: begin
-          state <= STATE_ISSUE;
+          state <= write_taken ? STATE_ISSUE : STATE_IDLE;
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
         end
         STATE_ACCEPT_READ: begin
-          state <= STATE_ISSUE;
+          state <= read_taken ? STATE_ISSUE : STATE_IDLE;
           s_axi_arready <= 1'b0;
         end
         STATE_ISSUE,
@@ -167,12 +174,12 @@ module axi_slave (
 
   // Captured transaction
   always_ff @(posedge aclk) begin
-    if (state == STATE_ACCEPT_WRITE) begin
+    if (write_taken) begin
       address <= s_axi_awaddr[31:2];
       request_write <= 1'b1;
       request_wdata <= s_axi_wdata;
       strobe_full <= s_axi_wstrb == 4'hF;
-    end else if (state == STATE_ACCEPT_READ) begin
+    end else if (read_taken) begin
       address <= s_axi_araddr[31:2];
       request_write <= 1'b0;
     end
