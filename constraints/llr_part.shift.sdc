@@ -9,6 +9,15 @@ source constraints/margins.sdc
 # The tester holds scan_en high while it shifts the chains.
 set_case_analysis 1 [get_ports scan_en]
 
+# clock gates
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, and
+# every register behind a clock gate would go untimed. With SE at 1 the gate
+# passes its clock whatever ENA does, and its CLK to GCLK arc is the same with
+# SE at 0 and ENA free, so SE is held at 0 on every ICG (OpenSTA warns of the
+# conflict with scan_en on each of these pins).
+set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "direction == input && name == SE"]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 

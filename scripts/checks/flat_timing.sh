@@ -121,8 +121,8 @@ for session in "${sessions[@]}"; do
 
     # Every warning stops the check but three. Taps have no timing view, and
     # aclk is divided from clk outside the block, so no path joins the ports.
-    # The third is the conflict on the ICG test enables that the session
-    # holds at 0 in the shift mode (flat_timing.tcl), on those pins only.
+    # The third is the conflict on the ICG test enables that the shift SDC
+    # holds at 0, on those pins only.
     conflict="^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin "
     held=$work/${corner}_$mode/icg_se.txt
     if [[ ! -f $held ]]; then

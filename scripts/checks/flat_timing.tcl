@@ -67,32 +67,6 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# clock gates in the shift mode
-# OpenSTA passes no rising edge through an ICG whose SE or ENA is held at 1,
-# and the shift mode holds scan_en at 1, which reaches every ICG's SE: the
-# registers behind the clock gates (18,215 of 20,944 in the base) went
-# unclocked and untimed, and the port budgets counted from the mean of the
-# rest. An ICG with SE at 1 passes its clock whatever ENA does; its CLK to
-# GCLK arc is the same with SE at 0 and ENA free, and OpenSTA then passes
-# the edge. So in that mode SE is held at 0 on every ICG before the SDC is
-# read. OpenSTA reports the conflict with the value from scan_en on each of
-# these pins (warning 1521); the script lets that warning stand on the pins
-# listed in icg_se.txt only. FLAT_KEEP_ICG=1 leaves them as the SDC holds
-# them (for the broken-input test).
-set icg_pins {}
-if {$::env(FLAT_MODE) eq "shift" && !([info exists ::env(FLAT_KEEP_ICG)] && $::env(FLAT_KEEP_ICG))} {
-    foreach inst [get_cells -hierarchical *] {
-        if {[string match ICG* [get_property $inst ref_name]]} {
-            lappend icg_pins [get_full_name $inst]/SE
-        }
-    }
-    foreach pin $icg_pins { set_case_analysis 0 [get_pins $pin] }
-}
-set file [open $reports/icg_se.txt w]
-if {[llength $icg_pins]} { puts $file [join $icg_pins \n] }
-close $file
-figure icg_se [llength $icg_pins]
-
 # constraints
 # An SDC name that matches nothing would leave part of the design untimed.
 set ::clock_tree_built 1
@@ -111,6 +85,29 @@ if {[llength $unmatched]} { stop "reading $sdc: [llength $unmatched] warnings, f
 # A load that the SDC sets is timed wrongly until the parasitics are read
 # again.
 read_parasitics
+
+# clock gates in the shift mode
+# The shift SDC holds SE at 0 on every ICG, because OpenSTA passes no rising
+# edge through a gate whose SE is held at 1. OpenSTA reports the conflict with
+# scan_en on each of these pins (warning 1521), and the script lets that
+# warning stand on the pins listed in icg_se.txt only. FLAT_ICG_SE_HIGH=1
+# holds them at 1 again after the SDC, as scan_en alone would (for the
+# broken-input test).
+set icg_pins {}
+if {$::env(FLAT_MODE) eq "shift"} {
+    foreach inst [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $inst ref_name]]} {
+            lappend icg_pins [get_full_name $inst]/SE
+        }
+    }
+    if {[info exists ::env(FLAT_ICG_SE_HIGH)] && $::env(FLAT_ICG_SE_HIGH)} {
+        foreach pin $icg_pins { set_case_analysis 1 [get_pins $pin] }
+    }
+}
+set file [open $reports/icg_se.txt w]
+if {[llength $icg_pins]} { puts $file [join $icg_pins \n] }
+close $file
+figure icg_se [llength $icg_pins]
 
 # Every register must have a rising clock edge at its clock pin (all the
 # block's registers and SRAMs take the rising edge). A clock that reaches the

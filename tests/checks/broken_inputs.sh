@@ -50,10 +50,10 @@ EOF_SPEF
 flat=(scripts/checks/flat_timing.sh --alone --corners SS --modes func --part-netlist $views/llr_part.v)
 expect_failure flat_slow "func setup WNS -" "${flat[@]}" --part-spef $log/slow_net.spef --work $log/flat_slow
 expect_failure flat_lost "parasitics: 1 unannotated drivers with loads" "${flat[@]}" --part-spef $log/lost_net.spef --work $log/flat_lost
-# The shift mode with the ICG test enables left as the SDC holds them: the
-# registers behind the clock gates have no clock.
+# The shift mode with the ICG test enables held at 1, as scan_en alone holds
+# them: the registers behind the clock gates have no clock.
 flat_shift=(scripts/checks/flat_timing.sh --alone --corners FF --modes shift --part-netlist $views/llr_part.v)
-expect_failure flat_unclocked "registers without a clock" env FLAT_KEEP_ICG=1 "${flat_shift[@]}" \
+expect_failure flat_unclocked "registers without a clock" env FLAT_ICG_SE_HIGH=1 "${flat_shift[@]}" \
     --part-spef $views/llr_part.spef --work $log/flat_unclocked
 
 # The boundary slew at a quarter of its value, which the routed top's
