@@ -107,6 +107,8 @@ Views
      - ``NAME_func.sdc``, ``NAME_shift.sdc``
      - ``write_sdc`` after the mode's SDC is read, so the port budgets stand against the chosen reference register
 
+``NAME_shift.sdc`` holds ``scan_en`` at 1 and the SE pin of every ICG clock gate at 0, as the block's shift SDCs do, so that every register behind a clock gate is timed in shift (``doc/spec.rst``, Clocks and resets). A chip-level shift analysis that reads the block's SDC gets the same case analysis. OpenSTA then warns on each of these pins that the value propagated from ``scan_en`` differs (warning 1521), which is expected there.
+
 Corners are SS (0.63 V, 100 C) for setup, FF for hold and TT for power. The partition's views also hold its mean register clock arrival behind the clock pin (``build/llr_part/views/llr_part_CORNER.clock``), which the top's tree is balanced to.
 
 Revisions

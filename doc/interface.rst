@@ -44,15 +44,15 @@ Each reset is synchronized in its own clock domain by two flip-flops and used sy
    * - ``rst_n``
      - 8 cycles of ``clk``
      - partitions, RS engine, core side of the register bridge
-     - every ``clk`` ready and valid output is low from the sixth ``clk`` edge after ``rst_n`` falls (two synchronizer stages, two reset pipeline stages and the output register) until the reset has ended and its work is done (below). Stream state, retries, RS contexts and every register of the partitions and the RS engine return to their reset values. An AXI transaction that is in flight when ``rst_n`` falls is completed with SLVERR.
+     - every ``clk`` ready and valid output is low from the sixth ``clk`` edge after ``rst_n`` falls (two synchronizer stages, two reset pipeline stages and the output register) until the reset has ended and its work is done (below). Stream state, retries, RS contexts and every register of the partitions and the RS engine return to their reset values. An AXI transaction still without its response when ``core_ready`` falls, at the fourth ``clk`` edge after ``rst_n`` falls, is completed with SLVERR.
    * - ``aresetn``
      - 8 cycles of ``aclk``
      - AXI slave, AXI side of the register bridge, ``irq``
-     - the AXI ready and valid outputs and ``irq`` are low from the fourth ``aclk`` edge after ``aresetn`` falls. The core side is not reset: a configuration access already started in a partition or the RS engine finishes there, and its response is dropped. A new AXI transaction is accepted only once that access has finished.
+     - the AXI ready and valid outputs and ``irq`` are low from the fourth ``aclk`` edge after ``aresetn`` falls. The core side is not reset: a configuration access already started in a partition or the RS engine finishes there, and its response is dropped. Whether a transaction taken but not answered when ``aresetn`` falls is performed is free. A new AXI transaction can be taken at once, and it is served once that access has finished.
 
 The lengths cover the two synchronizer stages and the two reset pipeline stages with margin. Each reset may start at any cycle and may overlap the other in any way.
 
-After ``rst_n`` rises, each partition clears its count SRAM, which takes 64 cycles, and only then raises ``seqN_ready``. The first cycle in which ``seqN_ready`` is high is therefore at least 68 cycles after the synchronized reset ends. ``fbN_ready`` and ``rs_ready`` rise within 8 cycles of the end of ``rst_n``. The AXI slave accepts a transaction only when ``aresetn`` is released and ``core_ready`` is high, so an access in the first cycle after either reset ends is held (its ready stays low) until both domains are out of reset, and is then served normally.
+After ``rst_n`` rises, each partition clears its count SRAM, which takes 64 cycles, and only then raises ``seqN_ready``. ``seqN_ready`` therefore rises first at the 70th ``clk`` edge after ``rst_n`` rises (the 71st when the release meets an edge). ``fbN_ready`` and ``rs_ready`` rise within 8 cycles of the end of ``rst_n``. The AXI slave accepts a transaction only when ``aresetn`` is released and ``core_ready`` is high, so an access in the first cycle after either reset ends is held (its ready stays low) until both domains are out of reset, and is then served normally.
 
 Block ports
 -----------
@@ -309,18 +309,18 @@ Cycle 0 is the cycle in which the first read address of the merge stands at the 
 Feedback
 ~~~~~~~~
 
-The decoder returns the corrected codeword as 256 beats of 64 bits, with ``fbN_ok`` giving its result and ``fbN_last`` on the last beat. A count pass runs when ``fbN_ok`` is high on the first beat and ``N`` equals ``COUNT_READS``. Otherwise the beats are accepted one per cycle, dropped, and the retry is released at ``fbN_last``, with ``seqN_ready`` high again within 4 cycles. The beat with ``fbN_last`` ends the codeword whatever the number of beats before it; a count pass counts the beats it received.
+The decoder returns the corrected codeword as 256 beats of 64 bits, with ``fbN_ok`` giving its result and ``fbN_last`` on the last beat. A count pass runs when ``fbN_ok`` is high on the first beat and ``N`` equals ``COUNT_READS`` as it stands in the cycle that beat is taken. The decision is taken once, from the first beat. Otherwise the beats are accepted one per cycle, dropped, and the retry is released at ``fbN_last``, with ``seqN_ready`` high again within 4 cycles. The beat with ``fbN_last`` ends the codeword whatever the number of beats before it; a count pass counts the beats it received. A count pass is counted exactly up to 262,143 beats (2^18 - 1); the counts of a longer pass are not defined.
 
-Feedback beats are always accepted. Beats that arrive while no merged retry is waiting for feedback (during input, during the merge, or after an input error) are dropped and set ``STRAY_FEEDBACK`` in ``STATUS``.
+Feedback beats are always accepted. Beats that arrive while no merged retry is waiting for feedback (during input, during the merge, or after an input error) are dropped and set ``STRAY_FEEDBACK`` in ``STATUS``. A beat taken in the same cycle as the LLR beat with ``llrN_last`` is the first beat of the feedback.
 
 Count
 ~~~~~
 
-During a count pass, each beat is taken in ``64 / COUNT_LANES`` cycles, so ``fbN_ready`` is high in one cycle out of that number. The partition reads the planes again for the beat's word and puts each cell into one of 16 categories, (true bit ``t``, bin ``b``), where ``t`` is the corrected bit. It counts the cells of each category over the codeword.
+During a count pass, ``fbN_ready`` is low for the ``64 / COUNT_LANES - 1`` cycles after every counted beat that is not the last, the first beat of the pass included, so a pass takes one beat in ``64 / COUNT_LANES`` cycles from its first beat on (one in four at 16 lanes). Beat ``k`` of a pass is counted against word ``k mod 256`` of the planes. The partition reads the planes again for the beat's word and puts each cell into one of 16 categories, (true bit ``t``, bin ``b``), where ``t`` is the corrected bit. It counts the cells of each category over the codeword.
 
 After ``fbN_last`` the count store adds the 16 counts into the context's two count rows (below). When the old value plus the new count of any of the context's 16 counters would reach 2^31 or more, all 16 counters of the context are first halved once (shifted right by one, rounding down), and the new counts are then added. The retry is released when the update is written, and ``seqN_ready`` is high again at most 16 cycles after ``fbN_last``. When a clear of the count rows is still running at ``fbN_last`` (a ``COUNT_READS`` write made before the pass began), the update waits for the clear, and the 16 cycles count from the end of the clear. Register accesses to the count rows are served in the order they reach the partition, so a counter write made before the update is added to.
 
-A write of ``COUNT_READS``, or a clear command for the same context, while a count pass is running cancels that pass's update: the pass runs on to ``fbN_last``, the count rows are not changed by it, and ``UPDATE_CANCELLED`` is set in ``STATUS``. The bit is set only by the access that cancels the update. A later access of either kind in the same pass finds the update already cancelled and leaves the bit as it is, so a bit cleared by software in the meantime stays clear.
+A write of ``COUNT_READS``, or a clear command for the same context, while a count pass is running cancels that pass's update: the pass runs on to ``fbN_last``, the count rows are not changed by it, and ``UPDATE_CANCELLED`` is set in ``STATUS``. The bit is set only by the access that cancels the update. A later access of either kind in the same pass finds the update already cancelled and leaves the bit as it is, so a bit cleared by software in the meantime stays clear. An access of either kind that arrives after ``fbN_last``, before the update is written, either cancels the update or is served after it; the rows end cleared either way. A cancelled pass keeps its rate of one beat in ``64 / COUNT_LANES`` cycles.
 
 Timing of a seven-read retry with no stalls: 3,584 input cycles, 256 merge cycles plus pipeline, 16,384 / ``COUNT_LANES`` count cycles (1,024 at the 16 lanes of this build) plus the count store update.
 
@@ -329,18 +329,18 @@ Count rows
 
 The count SRAM has 64 rows of eight 32-bit counters. Row ``r = {die, page_type, t}`` (6 bits, ``t`` the least significant) holds in counter ``b`` the number of cells of bin ``b`` whose true bit was ``t``. A context is one (die, page type) pair and owns rows ``2k`` and ``2k+1``, where ``k = {die, page_type}``.
 
-Every row is cleared to zero by hardware after a core reset (before ``seqN_ready`` first rises), after every write of ``COUNT_READS`` (64 cycles, during which ``STATUS`` bit 13 reads 1), and for one context by the ``CLEAR`` command.
+Every row is cleared to zero by hardware after a core reset (before ``seqN_ready`` first rises), after every write of ``COUNT_READS`` (64 cycles, during which ``STATUS`` bit 13 reads 1), and for one context by the ``CLEAR`` command. ``STATUS`` bit 13 also reads 1 during the clear after a core reset. A ``COUNT_READS`` write during a clear makes a second 64-cycle clear after it.
 
 Recalibration
 ~~~~~~~~~~~~~
 
-The ``RECAL`` command reads the two rows of a context and writes the table entry for (die, page type, ``COUNT_READS``). For each bin ``b``, with ``n0`` and ``n1`` the counters of rows ``t = 0`` and ``t = 1``:
+The ``RECAL`` command reads the two rows of a context and writes the table entry for (die, page type, ``COUNT_READS``). A ``RECAL`` uses the ``COUNT_READS`` and ``RECAL_SHIFT`` that stand when its ``COMMAND`` write is taken, and reads the two rows before any access that reaches the partition after it (a ``COUNT_READS`` write's clear, a ``COUNT`` write, or the update of a count pass that ends later) changes them. For each bin ``b``, with ``n0`` and ``n1`` the counters of rows ``t = 0`` and ``t = 1``:
 
 1. ``q(n)`` is a log2 estimate of ``n + 1`` in quarter steps: with ``m = n + 1`` taken on 33 bits (a counter written as 0xFFFFFFFF gives ``p = 32``), ``p`` the position of the leading one of ``m`` and ``f`` the two bits of ``m`` just below it (zero where ``p < 2``, and ``m`` shifted left for ``p = 1``, so ``f = {m[0], 0}``), ``q = 4p + f``.
 2. ``d = q(n0) - q(n1)``.
 3. The magnitude is ``min(7, |d| >> RECAL_SHIFT)``. The sign is 1 when ``d < 0`` and the magnitude is not zero, otherwise 0.
 
-For example, ``n0 = 1000`` and ``n1 = 30`` give ``m0 = 1001`` (``p = 9``, ``f = 3``, ``q = 39``) and ``m1 = 31`` (``p = 4``, ``f = 3``, ``q = 19``), so ``d = 20``; with ``RECAL_SHIFT = 1`` the LLR is +7 (``4'b0111``). Bins above ``COUNT_READS`` have zero counts and get LLR 0.
+For example, ``n0 = 1000`` and ``n1 = 30`` give ``m0 = 1001`` (``p = 9``, ``f = 3``, ``q = 39``) and ``m1 = 31`` (``p = 4``, ``f = 3``, ``q = 19``), so ``d = 20``; with ``RECAL_SHIFT = 1`` the LLR is +7 (``4'b0111``). The formula applies to every bin; a count pass leaves the bins above ``COUNT_READS`` at zero counts, which give LLR 0.
 
 RS engine (top)
 ---------------
@@ -353,7 +353,7 @@ Bytes are elements of GF(2^8) with the field polynomial x^8 + x^4 + x^3 + x^2 + 
 * P = sum of d_i over the data dies,
 * Q = sum of g^i d_i over the data dies,
 
-where i is the data die's index and the sums are XOR. Byte ``j`` of a word is bits ``8j+7:8j``.
+where i is the data die's index and the sums are XOR. Byte ``j`` of a word is bits ``8j+7:8j``. ``RS_PQ_DIE`` may be changed only while no stripe is accumulating and no rebuild is locked.
 
 Accumulation
 ~~~~~~~~~~~~
@@ -401,7 +401,7 @@ The ``RS_CMD`` register starts a rebuild of one stripe context with one or two l
 
 The table names each pair in one order. A command may name its two dies in either order, and ``rb_index`` 0 is always die ``a`` of the command.
 
-One rebuild runs at a time. A command written while a rebuild runs waits, with its context already locked, and starts when the running one ends. A one-die rebuild gives one beat per cycle while ``rb_ready`` is high. A two-die rebuild gives about five beats in six cycles.
+One rebuild runs at a time. A command written while a rebuild runs waits, with its context already locked, and starts when the running one ends. A one-die rebuild gives one beat per cycle while ``rb_ready`` is high. A two-die rebuild gives four beats in every five cycles (512 beats in 639 cycles). The first beat of a rebuild is valid within 16 cycles of the ``RS_CMD`` write's response, or of the last beat of the rebuild ahead of it.
 
 A context is locked from the rebuild command until its last ``rb`` beat. RS beats for a locked context are held in the two-entry input buffer with ``rs_ready`` low, so beats of the other context behind it also wait. The rebuild starts only after the context's last write-back. A command for a context that is already locked, or a two-die command with ``a`` equal to ``b``, is ignored and sets ``CMD_ERROR``. A beat with ``rs_first`` in the middle of a die is a restart, not an order error.
 
@@ -420,7 +420,9 @@ The AXI4-Lite slave decodes byte addresses. Every register is 32 bits at a word-
    * - 0x1000 + 0x1000 N to 0x1FFF + 0x1000 N
      - registers of partition ``N``, at word address ``(addr >> 2) & 0x3FF`` of its configuration bus
 
-AXI responses: OKAY for a served access. Address bits 1:0 are ignored. A write to a read-only register answers OKAY and changes nothing, and a write-only register reads 0. A write with ``s_axi_wstrb`` other than 4'b1111 is not performed and answers SLVERR. An address at or above 0x5000, or an unlisted register address, answers DECERR (reads return 0). An access that meets a core reset answers SLVERR. The slave serves one transaction at a time; when a read and a write are both waiting, the write is served first.
+AXI responses: OKAY for a served access. Address bits 1:0 are ignored. A write to a read-only register answers OKAY and changes nothing, and a write-only register reads 0. A write with ``s_axi_wstrb`` other than 4'b1111 is not performed and answers SLVERR. An address at or above 0x5000, or an unlisted register address, answers DECERR (reads return 0). An unlisted address answers DECERR whatever its strobes. An access cut short by a core reset answers SLVERR (reset table under Clocks and resets).
+
+The slave serves one transaction at a time and takes no new address until the current response has been transferred. When a read and a write are both waiting, the write is served first. The slave raises ``s_axi_awready`` and ``s_axi_wready`` together (``s_axi_arready`` alone for a read) and takes the transaction at the next edge only if the valids are still high there. A transaction whose valids have fallen by then, as a master in reset drops them, is not taken.
 
 Block registers
 ~~~~~~~~~~~~~~~
@@ -535,7 +537,7 @@ Word addresses on the configuration bus (byte offset in the window is four times
      - 0 after reset
      - counter ``b`` of count row ``r`` at word 0x200 + 8r + b
 
-``RETRY_DONE`` is set when a retry is released. ``COMMAND_DONE`` is set when a ``RECAL`` or ``CLEAR`` command has finished. A ``COMMAND`` write with both or neither of bits 8 and 9 does nothing.
+``RETRY_DONE`` is set when a retry is released. ``COMMAND_DONE`` is set when a ``RECAL`` or ``CLEAR`` command has finished, within 16 cycles of the ``COMMAND`` write's response, after any clear or update that the command waits for. ``STATUS`` bit 9 is set from the start of the merge until the beat with ``llrN_last`` is transferred, bit 10 from then until the first feedback beat, and bit 11 from the first beat of a count pass until the release; while feedback is dropped only bit 8 is set. A ``COMMAND`` write with both or neither of bits 8 and 9 does nothing.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -46,10 +46,10 @@ Units
    Pairs the 32-bit read beats into 64-bit words and writes each read to its plane. It keeps a written flag and a beat count per plane, decides the read count when ``seq_last`` arrives, and detects the input errors.
 
 ``count_store``
-   Adds the 16 accumulators into the context's two count rows at the end of a count pass, halving the context first when a counter would overflow. It also runs the clears after reset, after a ``COUNT_READS`` write and on command.
+   Adds the 16 accumulators into the context's two count rows at the end of a count pass, halving the context first when a counter would overflow. It also runs the clears after reset, after a ``COUNT_READS`` write and on command. A rows read of ``recal`` that is waiting is served ahead of a clear of every row or an update requested after it.
 
 ``recal``
-   Turns a context's two count rows into one table entry on a ``RECAL`` command.
+   Turns a context's two count rows into one table entry on a ``RECAL`` command, with the ``COUNT_READS`` and ``RECAL_SHIFT`` captured at the command.
 
 ``part_regs``
    The partition's registers, reached over the configuration bus, and the interrupt.
@@ -97,7 +97,7 @@ The SRAM read data cannot be held, because a plane's output is only valid in the
 Count pass
 ~~~~~~~~~~
 
-The count pass starts with the first feedback beat of a successful decode whose read count equals ``COUNT_READS``. The partition counts with 16 lanes (``COUNT_LANES`` in ``llr_part.sv``). Each accepted beat issues four reads of the same word of the planes, one for each group of 16 lanes, and the matching 16 corrected bits travel with each read to meet the plane data at the lanes. A feedback beat is therefore taken every 4 cycles (``fb_ready`` is high one cycle in four), and a pass of 256 beats takes 1,024 cycles. The category counts are split over two pipeline stages, first within groups of eight lanes and then over the two groups.
+The count pass starts with the first feedback beat of a successful decode whose read count equals ``COUNT_READS``. The partition counts with 16 lanes (``COUNT_LANES`` in ``llr_part.sv``). Each accepted beat issues four reads of the same word of the planes, one for each group of 16 lanes, and the matching 16 corrected bits travel with each read to meet the plane data at the lanes. A feedback beat is therefore taken every 4 cycles (``fb_ready`` is high one cycle in four), and a pass of 256 beats takes 1,024 cycles. The category counts are split over two pipeline stages, first within groups of eight lanes and then over the two groups. The 16 pass accumulators are 24 bits wide, which counts a pass of up to 2^18 - 1 beats of 64 cells exactly. A row counter stays below 2^31 and the update halves it at most once, so a pass count below 2^24 always fits.
 
 ``COUNT_LANES`` is the main sizing parameter of the partition. It sets the width of the population counts and the feedback rate, and ``CAPABILITY`` reports it, so that software and the testbench know the pass length. We chose it from a synthesis of the three lane counts that divide 64 (``runs/llr_part/synth_count_lanes.rst``, commit 5fa1996 and build copies of it).
 
@@ -176,7 +176,7 @@ A rebuild reads S_P and S_Q word by word and forms one or two lost codewords. Th
 Configuration path and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``axi_slave`` runs on ``aclk`` and serves one transaction at a time. ``reg_bridge`` carries each access to the ``clk`` side, decodes the block registers and drives the configuration bus of each partition (``cfg_req`` to ``cfg_ack``). The two clocks are synchronous, so the bridge needs no synchronizer, only paths timed between the two clocks.
+``axi_slave`` runs on ``aclk`` and serves one transaction at a time. It raises its ready outputs for one cycle when a write's address and data (or a read's address) are waiting, and takes the transaction only if the valids are still high at the next edge, because a master in reset drops them in between. ``reg_bridge`` carries each access to the ``clk`` side, decodes the block registers and drives the configuration bus of each partition (``cfg_req`` to ``cfg_ack``). The two clocks are synchronous, so the bridge needs no synchronizer, only paths timed between the two clocks.
 
 Each reset has a ``reset_sync`` wrapper of two flops in its own domain. The core reset then passes two register stages on its way to the partitions' ``rst_n`` pins, and the top keeps a copy of the last stage (``core_ready``), which the AXI slave waits for. SRAMs, clock gates and synchronizers are all used through wrappers (``rtl/mem/`` for the SRAMs). Clock gates are ASAP7 ``ICG`` cells with their test enable on ``scan_en``.
 
@@ -237,7 +237,7 @@ Clocks and resets
 
 ``aclk`` rises with every other rising edge of ``clk``. The functional SDC declares it as a generated clock of the ``clk`` port (divide by 2), so transfers between the two are timed as synchronous. The two edges still reach our ports through different chip wiring, so we allow 20 ps of skew between the ``clk`` and ``aclk`` ports. Chip integration must keep the port-to-port skew within that allowance, and the SDC adds the 20 ps to the uncertainty of every path between the two clocks, for setup and for hold. The partitions see only ``clk``.
 
-In scan shift the external divider is bypassed and the tester drives both ports at 100 MHz, so the shift SDC declares ``clk`` and ``aclk`` as two 10 ns clocks. The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high). Scan is full, with 20 chains (four per partition and four for the top's own logic).
+In scan shift the external divider is bypassed and the tester drives both ports at 100 MHz, so the shift SDC declares ``clk`` and ``aclk`` as two 10 ns clocks. The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high). The shift SDCs (``constraints/llr_part.shift.sdc``, ``constraints/peniche_llr.shift.sdc``) hold ``scan_en`` at 1 and the SE pin of every ICG clock gate at 0. OpenSTA passes no rising clock edge through an ICG whose SE is held at 1, and every register behind a clock gate would then go untimed in shift. With SE at 0 and ENA free the CLK to GCLK arc is the same as with SE at 1, and every register is timed in shift. Scan is full, with 20 chains (four per partition and four for the top's own logic).
 
 Resets are active low and asynchronous at the port. No ASAP7 scan flop has an asynchronous reset, so each reset is synchronized in its domain and used synchronously. We size each reset's minimum length so that the whole domain is in reset before the port reset ends. An access in the first cycle after the reset then always meets a domain that has been fully reset, whatever the phase at which the reset started.
 
@@ -257,7 +257,7 @@ Resets are active low and asynchronous at the port. No ASAP7 scan flop has an as
      - 4 of ``aclk``
      - 8 of ``aclk``
 
-A core reset alone returns the partitions, the RS engine and the core side of the bridge to their reset state. The ``clk`` ready and valid outputs go low, an AXI transaction in flight ends with SLVERR, and the AXI slave takes no new transaction until ``core_ready`` is high again. After the reset each partition clears its count SRAM (64 cycles) before it raises ``seq_ready``. An AXI reset alone resets the slave, the AXI side of the bridge and ``irq``. The core side runs on, so the streams are not disturbed, and a configuration access that has already started in a partition or in the RS engine finishes there while its response is dropped. The exact port behaviour for each case is given in the reset table of ``interface.rst``.
+A core reset alone returns the partitions, the RS engine and the core side of the bridge to their reset state. The ``clk`` ready and valid outputs go low, and the AXI slave takes no new transaction until ``core_ready`` is high again. An AXI transaction still without its response when ``core_ready`` falls, at the fourth ``clk`` edge after ``rst_n`` falls, ends with SLVERR. After the reset each partition clears its count SRAM (64 cycles) before it raises ``seq_ready``. An AXI reset alone resets the slave, the AXI side of the bridge and ``irq``. The core side runs on, so the streams are not disturbed, and a configuration access that has already started in a partition or in the RS engine finishes there while its response is dropped. The exact port behaviour for each case is given in the reset table of ``interface.rst``.
 
 Floorplan
 ---------
@@ -708,7 +708,7 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ea
      - measures the merge latency in Icarus, from the first read at the plane pins to the first ``llr_valid``
      - 5 cycles against the limit of 6 (commit 4e25cb9)
    * - ``scripts/checks/flat_timing.sh``
-     - times both levels' netlists with their SPEFs in OpenSTA, one session per corner (SS, FF) and mode (``func``, ``shift``), and fails on negative setup or hold slack, on a register without a rising clock edge, on a driver with loads and no parasitics, on an unexpected warning, on a missing file and on a time-out. The SPEFs are read before the SDC, as sign-off reads them, so that the port budgets count from the register nearest the mean clock arrival on the wires, and again after it. In ``shift`` the ICGs' test enables are held at 0 in the session, since OpenSTA passes no rising edge through an ICG whose test enable is held at 1 and would leave the registers behind the clock gates untimed; an ICG with its test enable at 1 passes its clock whatever its enable does, and its clock arc is the same
+     - times both levels' netlists with their SPEFs in OpenSTA, one session per corner (SS, FF) and mode (``func``, ``shift``), and fails on negative setup or hold slack, on a register without a rising clock edge, on a driver with loads and no parasitics, on an unexpected warning, on a missing file and on a time-out. The SPEFs are read before the SDC, as sign-off reads them, so that the port budgets count from the register nearest the mean clock arrival on the wires, and again after it. In ``shift`` the ICGs' test enables stand at 0, as the shift SDC holds them (under Clocks and resets)
      - on the levels built by ``make signoff`` carried to commit 6df7356: the base fails setup by 5.2 ps at SS from ``rb_ready`` into ``u_rs.rebuild_busy`` and passes hold (+5.1 ps at FF), ``shift`` and the clock and parasitics items; the final revision fails setup by 6.8 ps at SS from ``seq3_data[19]`` into ``u_part3`` and passes hold (+2.2 ps at FF), ``shift`` and the clock and parasitics items (``runs/peniche_llr/flat_reference.rst``)
    * - ``scripts/checks/targets.sh``
      - measures the routed databases: partition utilization by the definition under Partition area (49 to 53% for the base, 53 to 57% for the final revision), every channel between partitions at most 12 um, the top's outline aspect within the floorplan's band of 1.8 to 2.2, and the SLVT share of each level and of the block at most 32%. A database that is not routed fails.
@@ -717,6 +717,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ea
      - holds a placed database of either level to the floorplan: macros, orientations, halos, pin edges, order and count, channel widths, the top's outline aspect, utilization band, scan chains, the supply grid and unconstrained endpoints
      - the top's placement passes 102 items and fails ``unconstrained`` on 18 endpoints (``runs/peniche_llr/place.rst``)
 
-``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), the partition timed alone at FF in ``shift`` with its ICG test enables left as the SDC holds them (4,388 registers without a clock), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
+``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), the partition timed alone at FF in ``shift`` with its ICG test enables held at 1, as ``scan_en`` alone would hold them (4,388 registers without a clock), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
 
 The SDC sets no limit on clock-path slew, so no clock-slew check exists.

@@ -63,7 +63,7 @@ Every figure comes from the run above: `make signoff NUM_THREADS=8` of commit 3a
 | frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition and top: `frozen` passes (4 of 4 at the top) | `signoff` `frozen` |
 | testbench, coverage 90%, mutants 85% and control 70% | partition lines 99.4%, branches 99.3%, mutants 96.7%, control 95%; top lines 99.7%, branches 99.6%, mutants 96.7%, control 95% | partition lines 99.2%, branches 98.9%, mutants 96.7%, control 100%; top lines 99.5%, branches 99.3%, mutants 96.7%, control 95% | `signoff run` |
 | power | partition 58.6 mW, top 278.8 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
-| scan shift through all 20 chains, four-state reset | pass on the routed netlists of both levels | pass on the routed netlists of both levels (`make final-own-checks`) | `scripts/checks/run_all.sh` |
+| scan shift through all 20 chains, four-state reset | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) in `make final-own-checks` | `scripts/checks/run_all.sh` |
 
 Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
