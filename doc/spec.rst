@@ -26,10 +26,10 @@ The block has two levels. The top ``peniche_llr`` holds the RS engine, the AXI4-
    * - partition
      - ``llr_part``
      - ``u_part0`` to ``u_part3``
-     - 26,921 (synthesized) / 33,100 (planned)
+     - 27,981 (synthesized) / 34,100 (planned)
      - 9 each
 
-The partition was first estimated at 24,000 cells. The synthesis at 16 counting lanes gave 26,921 cells (21,963 logic, 4,958 flops and clock gates), 12% over the estimate, so the planned base size is now the measured one. The final revision was first planned 8% above it (29,100 cells). Its trial synthesis came to 32,434 cells (under Final revision below), so the plan was corrected to that figure with 2% for the changes up to the freeze: 33,100 cells, the maximum of the ``synth_cells`` goal in ``signoff/llr_part_final.toml``. The placed top holds 13,627 logic cells and 1,291 flops besides its taps (``runs/peniche_llr/place.rst``).
+The partition was first estimated at 24,000 cells. The synthesis at 16 counting lanes gave 26,921 cells (21,963 logic, 4,958 flops and clock gates), 12% over the estimate, so the planned base size is now the measured one. The final revision was first planned 8% above it (29,100 cells). Its trial synthesis came to 32,434 cells (under Final revision below), so the plan was corrected to that figure with 2% for the changes up to the freeze (33,100 cells). The repairs after the freeze (under RTL freeze) added 151 flops, mostly the 24-bit pass accumulators, and wider adders in ``count_store``, and brought the synthesized partition to 27,981 cells in the base and 33,541 in the final revision. The plan is therefore 34,100 cells, the maximum of the ``synth_cells`` goal in ``signoff/llr_part_final.toml``. The placed top holds 13,627 logic cells and 1,291 flops besides its taps (``runs/peniche_llr/place.rst``).
 
 Two revisions are delivered. The base revision is built and signed off first. The final revision adds a de-randomizer to each partition for the next NAND generation. It changes no pin, no SRAM and no outline, so both revisions share one floorplan. It also keeps the design names and sign-off configurations of the base, because it is held as patches on the base and built from a patched copy (under Final revision below).
 
@@ -381,6 +381,10 @@ The base RTL is frozen at commit c5aa3fd, the last change to ``rtl/``. Every lat
 Changes after the freeze:
 
 - ``rtl/part/lane_path.sv``: the merge-latency check waits until ``rst_n`` has been low once. Reason: sign-off's ``gatesim`` runs on the top's synthesized netlist (run of commit 3446743) stopped at cycle 0 on this check, since a gate-level run starts the reset pipeline at random values and ``rst_n`` reached the partition high with ``latency_cycles`` undefined. The check is simulation-only (outside ``SYNTHESIS``); the synthesized netlist does not change.
+- ``rtl/top/axi_slave.sv``: a transaction is taken only if its valids are still high at the edge where the readies stand. Reason: a write whose valids the master dropped in an AXI reset, before the readies rose, was issued to the core and made.
+- ``rtl/part/retry_ctl.sv``: the count pass and the port's rate come from one decision at the first beat. Reason: with the first beat taken together with the last LLR beat, or in the cycle of a ``COUNT_READS`` write, a pass ran with ``fb_ready`` held high and lost 64 cells.
+- ``rtl/part/lane_path.sv``, ``rtl/part/llr_part.sv``, ``rtl/part/count_store.sv``: the pass accumulators are 24 bits (under Count pass). Reason: at 15 bits a pass of 512 beats of one category read 0.
+- ``rtl/part/recal.sv``, ``rtl/part/count_store.sv``: a ``RECAL`` takes ``COUNT_READS`` and ``RECAL_SHIFT`` at its command, and its rows read goes ahead of a later clear or update. Reason: a ``RECAL`` that waited behind a clear or an update wrote an entry from a later ``COUNT_READS``, ``RECAL_SHIFT`` or clear.
 
 Each die area stands as a goal (``die_area_um2``) in the level's sign-off configuration. The base fills the partition's core to 46.8% (commit e61d717), below its band of 49 to 53%, because the outline is sized for the final revision, whose de-randomizer is 19% of the base rather than the planned 8%.
 

@@ -102,11 +102,12 @@ min = 53
 max = 57
 
 # Planned size of the final partition (doc/spec.rst): the trial synthesis,
-# 32,434 cells, with 2% for the changes up to the freeze, 33,100 cells. The
-# first plan, 8% above the base (29,100), was corrected after the trial.
+# 32,434 cells, with 2% for the changes up to the freeze, 33,100 cells, and
+# the repairs after the freeze, which synthesize to 33,541 cells, with 1.7%.
+# The first plan, 8% above the base (29,100), was corrected after the trial.
 [[goal]]
 figure = "synth_cells"
-max = 33100
+max = 34100
 
 [[goal]]
 figure = "cells_added"
