@@ -1,4 +1,4 @@
-# llr_part floorplan: outline from the netlist's area, macros by the data flow, pins by interface.
+# llr_part floorplan: the frozen outline, macros by the data flow, pins by interface.
 
 set block [ord::get_db_block]
 set site_width 0.054
@@ -40,23 +40,27 @@ set macro_area [expr {7 * $plane_w * $plane_h + $count_w * $count_h + $table_w *
 set stack_pitch [snap_up [expr {$plane_h + 0.001}] [expr {8 * $row_height}]]
 set core_h [snap_up [expr {3 * $stack_pitch + $column_clearance}] $row_height]
 
-# Width: from the area at the target utilization, taps included (a tap every
-# 25 um of each row plus two end caps for each of about three row segments).
+# Width: the outline is frozen (frozen_core_width). The width that the area
+# at the target utilization would give, taps included (a tap every 25 um of
+# each row plus two end caps for each of about three row segments), is
+# reported beside it.
 set tap_area [master_area $tap_cell]
-set core_w 100.0
+set area_w 100.0
 foreach pass {1 2 3} {
-    set taps [expr {($core_h / $row_height) * ($core_w / 25.0 + 6) * $tap_area}]
+    set taps [expr {($core_h / $row_height) * ($area_w / 25.0 + 6) * $tap_area}]
     set free [expr {($cell_area + $taps) / $target_utilization}]
-    set core_w [expr {($free + $macro_area) / $core_h}]
+    set area_w [expr {($free + $macro_area) / $core_h}]
 }
 set channel [expr {$macro_halo + $pin_channel + $macro_halo}]
 set min_w [expr {max(2 * ($plane_w + $channel) + $plane_w + $table_w + $channel + $min_logic_width,
                       $plane_w + $channel + $min_logic_width + $channel + $count_w + $channel + $plane_w)}]
-if {$core_w < $min_w} {
-    puts "floorplan: area gives a core $core_w um wide, below the macros' $min_w um; using that"
-    set core_w $min_w
+if {$frozen_core_width < $min_w} {
+    error "floorplan: the frozen core width of $frozen_core_width um is below the macros' $min_w um"
 }
-set core_w [snap_up $core_w $site_width]
+set core_w $frozen_core_width
+set taps [expr {($core_h / $row_height) * ($core_w / 25.0 + 6) * $tap_area}]
+puts [format "floorplan: the area at %.0f%% gives a core %.3f um wide; the frozen outline's is %.3f um" \
+    [expr {100 * $target_utilization}] $area_w $core_w]
 
 puts [format "floorplan: cells %.0f um2 (logic %.0f, flops %.0f, repair %.0f, hold %.0f for %d SRAM inputs), taps %.0f um2" \
     $cell_area $area(logic) $area(flops) $repair_area $hold_area $sram_inputs $taps]

@@ -20,6 +20,10 @@ set pin_layer_horizontal M4
 # utilization (standard cells over core less macros, on the routed database)
 set target_utilization 0.51
 
+# Core width of the outline frozen at RTL freeze (doc/spec.rst), which the
+# final revision keeps. The area at the target utilization set it then.
+set frozen_core_width 105.732
+
 # Planned growth from the synthesized netlist to routing, on top of the scan
 # swap and taps that the floorplan computes exactly. Repair and the clock tree
 # add 8 to 24% of the logic area on ASAP7, and we plan for 15%.
