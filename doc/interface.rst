@@ -334,7 +334,7 @@ Every row is cleared to zero by hardware after a core reset (before ``seqN_ready
 Recalibration
 ~~~~~~~~~~~~~
 
-The ``RECAL`` command reads the two rows of a context and writes the table entry for (die, page type, ``COUNT_READS``). A ``RECAL`` uses the ``COUNT_READS`` and ``RECAL_SHIFT`` that stand when its ``COMMAND`` write is taken, and reads the two rows before any access that reaches the partition after it (a ``COUNT_READS`` write's clear, a ``COUNT`` write, or the update of a count pass that ends later) changes them. For each bin ``b``, with ``n0`` and ``n1`` the counters of rows ``t = 0`` and ``t = 1``:
+The ``RECAL`` command reads the two rows of a context and writes the table entry for (die, page type, ``COUNT_READS``). A ``RECAL`` uses the ``COUNT_READS`` and ``RECAL_SHIFT`` that stand when its ``COMMAND`` write is taken, and reads the two rows before any access that reaches the partition after it (a ``COUNT_READS`` write's clear, a ``COUNT`` write, or the update of a count pass that ends later) changes them. A ``COUNT_READS`` write behind a ``RECAL`` that waits for an update can still cancel that update (under Count), and the ``RECAL`` then reads the rows without it. For each bin ``b``, with ``n0`` and ``n1`` the counters of rows ``t = 0`` and ``t = 1``:
 
 1. ``q(n)`` is a log2 estimate of ``n + 1`` in quarter steps: with ``m = n + 1`` taken on 33 bits (a counter written as 0xFFFFFFFF gives ``p = 32``), ``p`` the position of the leading one of ``m`` and ``f`` the two bits of ``m`` just below it (zero where ``p < 2``, and ``m`` shifted left for ``p = 1``, so ``f = {m[0], 0}``), ``q = 4p + f``.
 2. ``d = q(n0) - q(n1)``.

@@ -106,6 +106,7 @@ package llr_tb_state_pkg;
   longint fb_previous_cycle [4];
   longint fb_shown_cycle [4];
   bit fb_ready_reported [4];
+  bit fb_pass_open [4];
 
   rs_beat_t rs_queue [$];
   bit rs_hold = 0;
@@ -209,6 +210,7 @@ package llr_tb_state_pkg;
       fb_sent[n] = 0;
       fb_index[n] = 0;
       fb_ready_reported[n] = 0;
+      fb_pass_open[n] = 0;
     end
     rs_queue.delete();
     rs_hold = 0;

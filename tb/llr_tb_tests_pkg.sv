@@ -782,7 +782,54 @@ package llr_tb_tests_pkg;
       reg_check_model(IRQ_STATUS);
       for (int n = 0; n < 4; n++) check_partition_registers(n);
       check_block_registers();
+
+      reset_before_handshake(1);
+      reset_before_handshake(0);
+      for (int n = 0; n < 4; n++) check_partition_registers(n);
       check_idle("reset_axi");
+    endtask
+
+    // aresetn falls while a counter write or read waits for its readies, after 1 to 4 aclk edges with
+    // the valids high. The slave sees the reset two or three edges late and may raise its readies in
+    // that time, when the valids are already low: no transfer happens then, so nothing may be served.
+    static task automatic reset_before_handshake(bit write);
+      AxiRequest request;
+      logic [31:0] address;
+      logic [31:0] old_value;
+      logic [31:0] data;
+      string outcomes;
+      address = part_addr(0, COUNT + 5);
+      outcomes = "";
+      for (int edges = 1; edges <= 4; edges++) begin
+        old_value = 32'h40 * (edges - 1);
+        reg_write(address, old_value);
+        tick_to_aclk();
+        request = write ? axi_write_start(address, 32'h100) : axi_read_start(address);
+        tick(2 * edges);
+        axi_reset_begin();
+        tick(16);
+        axi_reset_end();
+
+        // an answer to the cut access would show here with none outstanding
+        tick(40);
+        reg_check_model(BLOCK_ID);
+        reg_read(address, data);
+        if (request.address_done && request.data_done) begin
+          outcomes = {outcomes, " taken"};
+          check(data == old_value || (write && data == 32'h100),
+                $sformatf("counter %s taken before aresetn: counter reads %h, expected %h", access_name(request), data,
+                          old_value));
+        end else begin
+          if (request.address_done || request.data_done) outcomes = {outcomes, " half"};
+          else outcomes = {outcomes, " none"};
+          check(data == old_value,
+                $sformatf("counter %s cut by aresetn %0d aclk edges after its valids rose, never taken: reads %h, expected %h",
+                          access_name(request), edges, data, old_value));
+        end
+        model_count[0][0][5] = data;
+      end
+      $display("aresetn 1 to 4 aclk edges into a counter %s that waits for its readies, handshakes:%s", access_name(request),
+               outcomes);
     endtask
 
     // Both resets together from a random state, then each reset swept over a register transfer
@@ -963,7 +1010,116 @@ package llr_tb_tests_pkg;
         check_partition_registers(n);
         reg_check_model(part_addr(n, PAGE_ADDR));
       end
+
+      feedback_with_last_llr(0);
+      count_reads_at_first_beat(0, 4, 12);
+      for (int n = 1; n < 4; n++) count_reads_at_first_beat(n, 7, 9);
       check_idle("backpressure");
+    endtask
+
+    // llr_ready holds the LLR beat of word 255 back, and a feedback beat is taken at the same edge as
+    // it. That beat is the codeword's first, so the count pass counts it as word 0 and takes the
+    // next beat 64 / COUNT_LANES cycles later.
+    static task automatic feedback_with_last_llr(int n);
+      Retry retry;
+      fb_beat_t beat;
+      set_count_reads(n, 1);
+      retry = new_retry(n, 4, 1, 1);
+      retry.fb_beats = 0;
+      ensure_table(retry);
+      queue_retry(retry);
+      wait_llr_beats(n, 255);
+      llr_hold[n] = 1;
+      tick(8);
+
+      // the decoder model sends nothing for this retry; its 17 beats are queued here
+      for (int k = 0; k < 17; k++) begin
+        beat.data = retry.truth[k % 256];
+        beat.ok = 1;
+        beat.last = k == 16;
+        beat.stray = 0;
+        fb_queue[n].push_back(beat);
+      end
+      llr_hold[n] = 0;
+      tick();
+      check(state[n] == CH_COUNT && fb_index[n] == 1 && llr_expect[n].size() == 0,
+            "bench: the first feedback beat and the last LLR beat were not taken at one edge");
+      wait_retry(retry);
+      check(retry.count_pass, "one-read retry whose feedback began beside llr_last ran no count pass");
+      check_counts(n, context_of(4, 1), "17 feedback beats, the first taken with llr_last");
+      reg_check_model(part_addr(n, STATUS));
+      reg_write(part_addr(n, STATUS), 32'h1F);
+    endtask
+
+    // COUNT_READS goes from 2 to 1 around the edge that takes the first feedback beat of a one-read
+    // retry, one release cycle per round; the write reaches the partition about nine cycles after it
+    // is issued. Each round must either count the whole codeword at the count rate or drop it at one
+    // beat per cycle. A write that the pass decision has seen came before the pass, so it cancels nothing.
+    static task automatic count_reads_at_first_beat(int n, int first_delay, int last_delay);
+      Retry retry;
+      AxiRequest write;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [31:0] rows [2][8];
+      bit whole;
+      bit cleared;
+      int ctx;
+      string outcome;
+      string outcomes;
+      outcomes = "";
+      ctx = context_of(5, 0);
+      for (int delay = first_delay; delay <= last_delay; delay++) begin
+        set_count_reads(n, 2);
+        retry = new_retry(n, 5, 0, 1);
+        retry.fb_beats = 16;
+        retry.fb_hold_at = 0;
+        ensure_table(retry);
+        queue_retry(retry);
+        wait_fb_hold(n, 5000, "one-read retry waiting for feedback");
+        tick_to_aclk();
+        write = axi_write_start(part_addr(n, COUNT_READS), 1);
+        tick(delay);
+        fb_pass_open[n] = 1;
+        fb_hold[n] = 0;
+        axi_wait(write);
+        wait_retry(retry);
+        fb_pass_open[n] = 0;
+        wait_clear_done(n);
+
+        reg_read(part_addr(n, STATUS), status);
+        whole = 1;
+        cleared = 1;
+        for (int t = 0; t < 2; t++)
+          for (int b = 0; b < 8; b++) begin
+            reg_read(part_addr(n, COUNT + 8 * (2 * ctx + t) + b), data);
+            rows[t][b] = data;
+            if (data != retry.counts[t][b]) whole = 0;
+            if (data != 0) cleared = 0;
+          end
+        if (cleared) outcome = "clear";
+        else if (whole) outcome = "whole";
+        else outcome = "partial";
+        if (!retry.count_pass) begin
+          if (!cleared || status[4])
+            error($sformatf("codeword dropped, COUNT_READS written %0d cycles before its first beat: rows %s, UPDATE_CANCELLED %b",
+                            delay + 1, outcome, status[4]));
+          outcome = {"dropped, rows ", outcome};
+        end else begin
+          if (!whole || status[4])
+            error($sformatf("count pass, COUNT_READS written %0d cycles before its first beat: rows %s, UPDATE_CANCELLED %b",
+                            delay + 1, outcome, status[4]));
+          outcome = {"counted, rows ", outcome};
+        end
+        for (int t = 0; t < 2; t++)
+          for (int b = 0; b < 8; b++) model_count[n][2 * ctx + t][b] = rows[t][b];
+        model_status[n][4] = status[4];
+        reg_write(part_addr(n, STATUS), 32'h1F);
+
+        // Appended last: a loop body that ends in a timing call loses earlier updates under Verilator 5.046
+        outcomes = {outcomes, "; ", outcome};
+      end
+      $display("partition %0d, COUNT_READS 2 to 1 written %0d to %0d cycles before the first feedback beat is taken%s", n,
+               first_delay + 1, last_delay + 1, outcomes);
     endtask
 
     // Count pass rules: release without a pass, clearing, halving and cancelled updates, on every partition at once
@@ -976,7 +1132,42 @@ package llr_tb_tests_pkg;
         count_rules_partition(3);
       join
       update_meets_held_clear(0);
+      fork
+        long_count_passes(0, 0, '{1024, 1});
+        long_count_passes(1, 0, '{512, 513});
+        long_count_passes(2, 0, '{511, 600});
+        long_count_passes(3, 32'h7FFF, '{513});
+      join
       check_idle("count_rules");
+    endtask
+
+    // Count passes of hundreds of beats on planes and feedback of zeros, so that every cell lands in
+    // (t 0, bin 0) and that counter grows by 64 per beat, well past 2^15; each pass adds onto the last
+    static task automatic long_count_passes(int n, logic [31:0] start, int beats [$]);
+      Retry retry;
+      logic [31:0] preload [2][8];
+      logic [31:0] expected;
+      int ctx;
+      set_count_reads(n, 1);
+      ctx = context_of(3, 1);
+      expected = start;
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) preload[t][b] = 0;
+      preload[0][0] = start;
+      preload_counts(n, ctx, preload);
+      foreach (beats[i]) begin
+        retry = new_retry(n, 3, 1, 1);
+        for (int w = 0; w < 256; w++) begin
+          retry.truth[w] = 64'h0;
+          retry.plane[0][w] = 64'h0;
+        end
+        retry.fb_beats = beats[i];
+        run_retry(retry);
+        expected += 64 * beats[i];
+        check(retry.count_pass, $sformatf("partition %0d: one-read retry with %0d feedback beats ran no count pass", n, beats[i]));
+        check(model_count[n][2 * ctx][0] == expected, "bench: counter (t 0, bin 0) of the long passes is not 64 per beat");
+        check_counts(n, ctx, $sformatf("%0d-beat count pass of zeros", beats[i]));
+      end
     endtask
 
     // Recalibration against the reference cases and every step of q(n), and table access beside merges
@@ -989,7 +1180,155 @@ package llr_tb_tests_pkg;
         recal_partition(3);
       join
       commands_behind_clear(0);
+      held_recal_cases(0);
+      for (int n = 1; n < 4; n++) begin
+        held_recal(n, HELD_BY_UPDATE_AFTER_CLEAR, 1, THEN_RECAL_SHIFT, 0);
+        held_recal(n, HELD_BY_CLEAR, 1, THEN_PASS_END, 0);
+      end
       check_idle("recal");
+    endtask
+
+    // A RECAL that waits behind the clear of every row or a count store update, with a COUNT_READS,
+    // RECAL_SHIFT or counter write right behind it, or a count pass that ends behind it. Each write is
+    // answered before the next is issued, so the RECAL was taken first: it must use the COUNT_READS and
+    // RECAL_SHIFT of that time and read the rows before the later access changes them.
+    typedef enum int { HELD_BY_CLEAR, HELD_BY_UPDATE, HELD_BY_UPDATE_AFTER_CLEAR } recal_hold_e;
+    typedef enum int { THEN_COUNT_READS, THEN_RECAL_SHIFT, THEN_COUNTER, THEN_PASS_END } recal_next_e;
+
+    // Cases where the later access shows in the table entry: RECAL_SHIFT only where the rows are not all
+    // zero. A RECAL issued after fb_last reaches the partition about nine cycles later and near the end
+    // of a plain update, so only an update that waits for a clear holds it for long.
+    static task automatic held_recal_cases(int n);
+      for (int k = 0; k < 6; k++)
+        held_recal(n, HELD_BY_CLEAR, 1, (k < 4) ? ((k % 2 == 0) ? THEN_COUNT_READS : THEN_COUNTER) : THEN_PASS_END,
+                   (k < 4) ? 24 * (k / 2) : 16 * (k - 4));
+      for (int k = 0; k < 6; k++) held_recal(n, HELD_BY_UPDATE, k < 3, recal_next_e'(k % 3), 0);
+      for (int delay = 0; delay <= 16; delay += 16)
+        for (int k = 0; k < 5; k++)
+          held_recal(n, HELD_BY_UPDATE_AFTER_CLEAR, k < 3, (k == 4) ? THEN_COUNTER : recal_next_e'(k % 3), delay);
+    endtask
+
+    // Counts of the pass: per word 25 cells (t 0, bin 0), 7 (t 0, bin 1), 7 (t 1, bin 0), 25 (t 1, bin 1)
+    static function automatic void fixed_count_codeword(Retry retry);
+      for (int w = 0; w < 256; w++) begin
+        retry.truth[w] = 64'hFFFF_FFFF_0000_0000;
+        for (int k = 0; k < 8; k++) retry.plane[k][w] = retry.truth[w] ^ 64'h0000_007F_0000_007F;
+      end
+    endfunction
+
+    static function automatic string hold_text(recal_hold_e hold);
+      case (hold)
+        HELD_BY_CLEAR: return "behind the clear of every row";
+        HELD_BY_UPDATE: return "after fb_last";
+        default: return "after fb_last, with the update held by a clear";
+      endcase
+    endfunction
+
+    static function automatic string next_text(recal_next_e next);
+      case (next)
+        THEN_COUNT_READS: return "a COUNT_READS write";
+        THEN_RECAL_SHIFT: return "a RECAL_SHIFT write";
+        THEN_COUNTER: return "a counter write";
+        default: return "the end of a count pass";
+      endcase
+    endfunction
+
+    static task automatic held_recal(int n, recal_hold_e hold, bit own, recal_next_e next, int delay);
+      Retry retry;
+      AxiRequest recal;
+      logic [31:0] preload [2][8];
+      logic [31:0] old_rows [2][8];
+      logic [31:0] data;
+      bit pass;
+      int reads;
+      int next_reads;
+      int target;
+      string whose;
+      string what;
+      string summary;
+      int errors_before;
+      errors_before = errors;
+      if (own) whose = "counting";
+      else whose = "other";
+      what = $sformatf("RECAL of the %s context %s, issued %0d cycles late, then %s", whose, hold_text(hold), delay,
+                       next_text(next));
+      pass = hold != HELD_BY_CLEAR || next == THEN_PASS_END;
+      reads = pass ? 1 : 4;
+      next_reads = pass ? 5 : 3;
+      target = own ? context_of(6, 2) : context_of(6, 3);
+      preload = '{'{0, 0, 60, 1000, 300, 5, 28, 100}, '{0, 0, 20, 400, 290, 9, 100, 28}};
+      reg_write(part_addr(n, RECAL_SHIFT), 0);
+      set_count_reads(n, reads);
+      preload_counts(n, target, preload);
+      reg_write(part_addr(n, TABLE + 8 * target + reads), 32'h8888_8888);
+      reg_write(part_addr(n, TABLE + 8 * target + next_reads), 32'h8888_8888);
+
+      // the retry waits for feedback, then the clear of every row starts
+      if (pass) begin
+        retry = new_retry(n, 6, 2, 1);
+        fixed_count_codeword(retry);
+        retry.fb_beats = 4;
+        retry.fb_hold_at = 0;
+        ensure_table(retry);
+        queue_retry(retry);
+        wait_fb_hold(n, 5000, "one-read retry waiting for feedback");
+      end
+      if (hold != HELD_BY_UPDATE) reg_write(part_addr(n, COUNT_READS), reads);
+      for (int t = 0; t < 2; t++)
+        for (int b = 0; b < 8; b++) old_rows[t][b] = model_count[n][2 * target + t][b];
+      if (hold != HELD_BY_CLEAR) begin
+        fb_hold[n] = 0;
+        while (retry.fb_last_cycle < 0) tick();
+      end
+      tick(delay);
+
+      recal = axi_write_start(part_addr(n, COMMAND), 32'h100 | target);
+      axi_wait(recal);
+      case (next)
+        THEN_COUNT_READS: reg_write(part_addr(n, COUNT_READS), next_reads);
+        THEN_RECAL_SHIFT: reg_write(part_addr(n, RECAL_SHIFT), 2);
+        THEN_COUNTER: reg_write(part_addr(n, COUNT + 16 * target + 8 + 4), 32'hFFFF_FFFF);
+        default: fb_hold[n] = 0;
+      endcase
+      summary = "";
+      if (pass) begin
+        wait_retry(retry);
+        if (recal.response_cycle > retry.fb_last_cycle)
+          summary = $sformatf(": RECAL answered %0d cycles after fb_last", recal.response_cycle - retry.fb_last_cycle);
+        else summary = $sformatf(": fb_last %0d cycles after the RECAL was answered", retry.fb_last_cycle - recal.response_cycle);
+        summary = {summary, $sformatf(", retry released %0d cycles after fb_last", retry.release_cycle - retry.fb_last_cycle)};
+      end
+      wait_command_done(n);
+      wait_clear_done(n);
+
+      // A COUNT_READS write between fb_last and the update may cancel the update or follow it. A
+      // cancelled update never reaches the rows, so the RECAL waiting for it reads them without it.
+      if (hold != HELD_BY_CLEAR && next == THEN_COUNT_READS) begin
+        reg_read(part_addr(n, STATUS), data);
+        model_status[n][4] = data[4];
+        if (data[4] && own) model_table[n][8 * target + reads] = entry_of(old_rows, 0);
+        if (data[4]) summary = {summary, ", update cancelled"};
+      end
+      reg_check_model(part_addr(n, STATUS));
+      reg_write(part_addr(n, STATUS), 32'h1F);
+      check_entry(n, 8 * target + reads, what);
+      check_entry(n, 8 * target + next_reads, what);
+      if (next == THEN_COUNTER || next == THEN_PASS_END) check_counts(n, target, what);
+      if (errors > errors_before) summary = {summary, ", failed"};
+      $display("partition %0d, %s%s", n, what, summary);
+    endtask
+
+    static function automatic logic [31:0] entry_of(logic [31:0] rows [2][8], int shift);
+      logic [31:0] entry;
+      for (int b = 0; b < 8; b++) entry[4*b +: 4] = recal_llr(rows[0][b], rows[1][b], shift);
+      return entry;
+    endfunction
+
+    static task automatic check_entry(int n, int index, string what);
+      logic [31:0] data;
+      reg_read(part_addr(n, TABLE + index), data);
+      if (data !== model_table[n][index])
+        error($sformatf("%s: partition %0d table entry %h reads %h, expected %h", what, n, index, data, model_table[n][index]));
     endtask
 
     // A command held by the clear of every row keeps later table accesses and COMMAND writes waiting, and

@@ -548,6 +548,17 @@ module peniche_llr_tb;
   function automatic void sample_fb(int n);
     fb_beat_t beat;
     Retry retry;
+    // With fb_pass_open the first beat opens a count pass on trial; fb_ready high in the next cycle
+    // shows that the design dropped the codeword instead, and the bench follows it.
+    if (fb_pass_open[n] && state[n] == CH_COUNT && fb_index[n] == 1 && cycle == fb_previous_cycle[n] + 1) begin
+      fb_pass_open[n] = 0;
+      if (fb_ready[n]) begin
+        current[n].count_pass = 0;
+        for (int t = 0; t < 2; t++)
+          for (int b = 0; b < 8; b++) current[n].counts[t][b] = 0;
+        state[n] = CH_DROP;
+      end
+    end
     if (!fb_ready[n] && cycle >= core_rise + 8 && !(state[n] == CH_COUNT && count_lanes < 64) && !fb_ready_reported[n]) begin
       error($sformatf("fb%0d_ready low in %s", n, state[n].name()));
       fb_ready_reported[n] = 1;
@@ -566,7 +577,7 @@ module peniche_llr_tb;
 
     retry = current[n];
     if (state[n] == CH_FEEDBACK) begin
-      retry.count_pass = beat.ok && retry.reads == model_count_reads[n];
+      retry.count_pass = beat.ok && (retry.reads == model_count_reads[n] || fb_pass_open[n]);
       state[n] = retry.count_pass ? CH_COUNT : CH_DROP;
     end else if (state[n] != CH_COUNT && state[n] != CH_DROP) begin
       error($sformatf("bench: feedback beat of a retry accepted on channel %0d in %s", n, state[n].name()));
