@@ -670,15 +670,15 @@ The reference model in ``model/`` is written from ``interface.rst`` and covers t
    * - ``reset_core``
      - ``rst_n`` alone at its minimum length, mid-traffic and from a random state, and an access in the first cycle after it
    * - ``reset_axi``
-     - ``aresetn`` alone in the same cases
+     - ``aresetn`` alone in the same cases, and cutting a counter write or read 1 to 4 ``aclk`` edges after its valids rose, before or after its handshake
    * - ``reset_both``
      - both resets together and overlapping, in each cycle of a transfer between the clocks
    * - ``backpressure``
-     - ``llr_ready`` and ``rb_ready`` stalls and gaps in every valid input
+     - ``llr_ready`` and ``rb_ready`` stalls and gaps in every valid input, a first feedback beat taken with the last LLR beat, and ``COUNT_READS`` changing in the cycles around a first feedback beat
    * - ``count_rules``
-     - when a count pass runs, clears, ``COUNT_READS`` writes during a pass, halving near 2^31, counter accesses around a count store update, on every partition at once
+     - when a count pass runs, clears, ``COUNT_READS`` writes during a pass, halving near 2^31, counter accesses around a count store update, passes of 511 to 1,024 beats, on every partition at once
    * - ``recal``
-     - recalibration against the reference cases and every step of ``q(n)``, and table access beside merges
+     - recalibration against the reference cases and every step of ``q(n)``, table access beside merges, and 28 cases of a ``RECAL`` held behind a clear or an update with a ``COUNT_READS``, ``RECAL_SHIFT`` or counter write or the end of a pass behind it
    * - ``input_errors``
      - short, missing, repeated and out-of-order reads, read index 7, release without feedback
    * - ``rs_rebuild``
@@ -690,7 +690,7 @@ The reference model in ``model/`` is written from ``interface.rst`` and covers t
 
 The final revision adds a twelfth run, ``derandomizer``, which covers the keystream, the key registers and their writes in every phase, held merges, resets and a keyed workload (``runs/llr_part/final_tests.rst``).
 
-The sign-off's bench, coverage and mutant checks passed at the top at commit 6607cfb with all 11 runs, 99.04% line and 98.34% branch coverage and 29 of 30 mutants caught (``runs/peniche_llr/mutants.rst``). Every run used seed 1 only.
+Every run uses seed 1 only. The figures of the bench, coverage and mutant checks are in the README. Three mutants of the top's draw survive, and no short test reaches them. Bit 22 of a pass accumulator inverted at its adder's input flips that bit of the sum at every word sum, so it is undone at every second one, and with 16 lanes every beat gives four word sums, so every pass ends with the true count. The ``CLEAR`` case of ``count_store``'s read enable stuck at 1 adds count SRAM reads in idle and waiting cycles, whose data no later operation uses before it is read again. The condition of ``reg_bridge``'s address register inverted reloads the address while an access runs, from the AXI slave's address register, which holds the same address until the response.
 
 The RTL carries two assertions. One in ``lane_path`` fires when no LLR beat follows six cycles after the first plane read, and one in ``rs_bank`` fires when a bank is read and written back in one cycle.
 
