@@ -6,6 +6,12 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
+**Not signed off at this commit.** The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on this commit's, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
+
+The layout of the repaired RTL has begun (`make signoff NUM_THREADS=8` in a new working copy, `runs/llr_part/repairs.rst`). The base partition routes inside the frozen outline at 48.9% utilization. Its sign-off on the second run passed 26 of 28 checks, among them the bench with the new cases and setup at +7.3 ps, and failed hold by 0.58 ps at FF on one scan hop and slew by 0.8 ps at FF on one net, which the partition's round on the routed wires (commit c8842cd) repairs. The base top, the final partition and the final top of this RTL have no routed database yet, so no level of this commit is signed off, and neither are flat timing and the own checks.
+
+Release 1.1 (commit 9a8d67f) remains the released state, and every figure below is that release's, measured on its RTL.
+
 **Released: 1.1. `signoff run --release` and `make signoff` (`--record`) give SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and flat timing across both levels (`scripts/checks/flat_timing.sh`) passes on both revisions at SS and FF in `func` and `shift`, with every register clocked. One own-check row stays listed: the base partition's utilization (46.73%, below its band, since the outline is sized for the final revision).** Every figure below comes from one `make signoff NUM_THREADS=8` of commit 3ad23d1 in a new working copy whose `build/` began empty (02:36 to 07:25 on 2026-12-27, 4 h 49 min, exit code 2 on the listed row alone), and `signoff run --release` of each configuration on that run's databases, started as each level's `--record` run passed (`runs/peniche_llr/flat_models.rst`, section "The run of 3ad23d1").
 
 | configuration | `signoff run --record` (make signoff) | `signoff run --release` |
@@ -59,7 +65,7 @@ Every figure comes from the run above: `make signoff NUM_THREADS=8` of commit 3a
 | SLVT at most 32% of cells | partition 4.61%, top 11.26%, block 5.71% (partition counted four times) | partition 10.06%, top 12.18%, block 10.37% | `scripts/checks/targets.sh` |
 | seven-read retry at most 4,928 cycles, overhead at most 3,904 | 4,885 and 3,861 (16 counting lanes) | 4,885 | `signoff run` |
 | merge latency at most six cycles | 5 cycles | 5 cycles | `scripts/checks/merge_latency.sh` |
-| cells at most 52,000 (partition), 28,000 (top); final partition planned 33,100 | 26,628 synthesized partition cells, 12,470 top | partition 32,590; top 12,525 | `signoff run` |
+| cells at most 52,000 (partition), 28,000 (top); final partition planned 34,100 (33,100 at release 1.1) | 26,628 synthesized partition cells, 12,470 top | partition 32,590; top 12,525 | `signoff run` |
 | frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition and top: `frozen` passes (4 of 4 at the top) | `signoff` `frozen` |
 | testbench, coverage 90%, mutants 85% and control 70% | partition lines 99.4%, branches 99.3%, mutants 96.7%, control 95%; top lines 99.7%, branches 99.6%, mutants 96.7%, control 95% | partition lines 99.2%, branches 98.9%, mutants 96.7%, control 100%; top lines 99.5%, branches 99.3%, mutants 96.7%, control 95% | `signoff run` |
 | power | partition 58.6 mW, top 278.8 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
