@@ -67,15 +67,25 @@ puts [format "eco: hold on the routed wires %.1f ps" $worst_hold]
 if {$worst_hold < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 1 -verbose
 }
+# A detailed route of the changed nets alone stopped with DRT-1231 and then
+# kept 394 spacing violations over 64 iterations on the base partition of
+# c8842cd, so every signal net is routed again on its global route.
 set changed 0
 foreach inst [[ord::get_db_block] getInsts] { if {![unchanged $snapshot $inst]} { incr changed } }
 puts "eco: $changed cells new or changed in the slew and hold round"
 if {$changed} {
     place_changed $snapshot
-    puts "eco: [unroute_changed $snapshot] nets to route again"
+    unroute_changed $snapshot
 }
 global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
 if {$changed} {
+    set unrouted 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+    }
+    puts "eco: $unrouted signal nets to route again"
     route_with_retries $out/eco.drc.rpt
     if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 }

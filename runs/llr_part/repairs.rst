@@ -53,7 +53,9 @@ Commit c8842cd ends the partition's change orders (``flow/llr_part/eco.tcl``) wi
    [ERROR DRT-1231] Pin u_lane_path.fifo_bins\[756\]$_DFF_P_/SI does not have access point
    eco: detailed route stopped with DRT-1231 on u_lane_path.fifo_bins\[756\]$_DFF_P_/SI (try 1); 44 nets around it lose their wires
 
-The first detailed route of the round took about 35 minutes to its stop on eight threads, against about 60 minutes for the partition's whole route.
+The first detailed route of the round stopped after about 30 minutes on eight threads, against about 60 minutes for the partition's whole route. The retry, with the wires of the 44 nets around that pin taken off, ran all 64 iterations and ended with 394 violations left from its third iteration on (metal spacing on M1 to M3, 114, 235 and 25, and five shorts), spread over the whole partition and many of them between a clock net and a supply rail. Timing after the round was met (setup +1.1 ps at SS, hold +3.9 ps at FF, flow report), but the database is not clean.
+
+Commit 3f3c7c8 therefore takes every signal wire off after the round's cells are placed, and the whole partition is routed again on its global routes (the changed nets' routes from the incremental global route). A trial of it on the second run's ``route.odb``, beside the run, started at 03:46.
 
 .. list-table:: base partition, second run
    :header-rows: 1
@@ -72,7 +74,10 @@ The first detailed route of the round took about 35 minutes to its stop on eight
      - not yet measured
    * - utilization
      - 48.9% (flow), 27,981 synthesized cells
-     - not yet measured
+     - 48.9% (flow)
+   * - router violations
+     - 0
+     - 394 (incremental route of the changed nets, c8842cd)
    * - other checks
      - 26 pass (bench with the new cases, coverage 99.43% / 99.28%, mutants 28 of 30 and 19 of 20, gatesim, equiv, DRC, LVS, IR 0.18%, 58.7 mW)
      -
