@@ -55,7 +55,7 @@ Commit c8842cd ends the partition's change orders (``flow/llr_part/eco.tcl``) wi
 
 The first detailed route of the round stopped after about 30 minutes on eight threads, against about 60 minutes for the partition's whole route. The retry, with the wires of the 44 nets around that pin taken off, ran all 64 iterations and ended with 394 violations left from its third iteration on (metal spacing on M1 to M3, 114, 235 and 25, and five shorts), spread over the whole partition and many of them between a clock net and a supply rail. Timing after the round was met (setup +1.1 ps at SS, hold +3.9 ps at FF, flow report), but the database is not clean.
 
-Commit 3f3c7c8 therefore takes every signal wire off after the round's cells are placed, and the whole partition is routed again on its global routes (the changed nets' routes from the incremental global route). A trial of it on the second run's ``route.odb``, beside the run, started at 03:46.
+Commit d785469 therefore takes every signal wire off after the round's cells are placed, and the whole partition is routed again on its global routes (the changed nets' routes from the incremental global route). A trial of it on the second run's ``route.odb``, beside the run, started at 03:46.
 
 .. list-table:: base partition, second run
    :header-rows: 1
