@@ -721,6 +721,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ea
      - holds a placed database of either level to the floorplan: macros, orientations, halos, pin edges, order and count, channel widths, the top's outline aspect, utilization band, scan chains, the supply grid and unconstrained endpoints
      - the top's placement passes 102 items and fails ``unconstrained`` on 18 endpoints (``runs/peniche_llr/place.rst``)
 
-``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), the partition timed alone at FF in ``shift`` with its ICG test enables held at 1, as ``scan_en`` alone would hold them (4,388 registers without a clock), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
+``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), the partition timed alone at FF in ``shift`` with its ICG test enables held at 1, as ``scan_en`` alone would hold them (4,532 registers without a clock on the routed base partition of the repaired RTL, finished by commit c8842cd), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
 
 The SDC sets no limit on clock-path slew, so no clock-slew check exists.

@@ -163,7 +163,7 @@ for session in "${sessions[@]}"; do
     fi
     verdict=PASS
     ((unclocked)) && verdict=FAIL
-    echo "flat_timing: $label clocks: $unclocked registers without a clock${unclocked_names:+ ($unclocked_names)}, $icg_se ICG test enables held at 0: $verdict"
+    echo "flat_timing: $label clocks: $unclocked registers without a clock${unclocked_names:+ ($unclocked_names)}, $icg_se ICG cells: $verdict"
     [[ $verdict == PASS ]] || status=1
     read unannotated names <<<"$(value unannotated)"
     read partial <<<"$(value partial)"
