@@ -48,3 +48,4 @@ peniche_llr_final.detour_trial,3ad23d1,peniche_llr,final,-8.4,-16.6,2.5,,0,,,"fi
 peniche_llr_final.release_1_1,3ad23d1,peniche_llr,final,5.2,0.0,9.3,,0,8.1,2884.1,"make signoff of 3ad23d1: tree stage mirrored 9638 cells (as 9116912); first round -9.8 ps; second round -9.8 ps (net5053 marked, route unchanged); path round 12 nets to M6/M7, net10966 split; sign-off setup +3.7 ps, hold +9.3 ps, SIGNOFF PASS; flat setup +1.3 ps SS, hold +3.7 ps FF"
 llr_part.repairs_width,5ecf2b1,llr_part,final,-14.0,-14.0,1.9,,0,46.6,4671.3,"repaired RTL, 27,981 cells; core width from the netlist's area, 107.892 um (die 17,412 um2); flow report setup -14.0 ps (fb_valid into the feedback gate), sign-off setup +1.8 ps, hold +1.9 ps; SIGNOFF FAIL on goals (die area) alone; shift timed on every endpoint; run stopped"
 llr_part.repairs_frozen,b256f38,llr_part,final,0.7,0.0,-0.6,,0,48.9,4734.3,"frozen core width 105.732 um; global route -8.3 ps; sign-off setup +7.3 ps, hold -0.58 ps at FF (count_store pin-data scan hop), slew 320.8 ps at FF on net1216; SIGNOFF FAIL on slack and electrical, 26 checks pass"
+llr_part.repairs_round,c8842cd,llr_part,final,1.1,0.0,3.9,,394,48.9,,"slew and hold round on the routed wires of b256f38's route: net1216's driver to SLVT and split, 3 hold buffers; detailed route of 199 changed nets stopped with DRT-1231 (fifo_bins[756]/SI), its retry ended with 394 spacing violations after 64 iterations; flow report only"
