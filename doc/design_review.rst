@@ -66,7 +66,7 @@ The plan of Peniche-LLR was reviewed against the specification by working concre
      - ``aclk`` derived from the 10 ns shift clock is a 20 ns clock, which breaks the locked 10 ns shift period.
      - minor
      - The shift SDC declares ``aclk`` as a 10 ns clock of its own, and the integration notes state that the tester drives both ports with the divider bypassed.
-     - ``signoff run signoff/peniche_llr.toml`` times the ``shift`` mode with ``aclk`` at 10 ns at SS, TT and FF on the routed top (``runs/signoff.csv``, ``slack`` and ``clocks`` items ``*/shift/*``).
+     - ``signoff run signoff/peniche_llr.toml`` times the ``shift`` mode with ``aclk`` at 10 ns at SS, TT and FF on the routed top (``runs/signoff.csv``, ``slack`` and ``clocks`` items ``*/shift/*``). The shift SDCs hold the ICG test enables at 0, so these items time every register behind a clock gate too. The routed partition of the repaired RTL times all 22,568 endpoints in ``shift`` (``runs/llr_part/repairs.rst``); the top's ``shift`` items of the repaired RTL are not yet measured.
    * - R12
      - About five hold buffers on each of 824 SRAM inputs (some 4,000 cells a partition) were missing from the area budget, and plane 6 and the count SRAM shared one 8.6 um pin channel with 657 pins.
      - minor
