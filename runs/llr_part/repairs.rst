@@ -55,7 +55,7 @@ Commit c8842cd ends the partition's change orders (``flow/llr_part/eco.tcl``) wi
 
 The first detailed route of the round stopped after about 30 minutes on eight threads, against about 60 minutes for the partition's whole route. The retry, with the wires of the 44 nets around that pin taken off, ran all 64 iterations and ended with 394 violations left from its third iteration on (metal spacing on M1 to M3, 114, 235 and 25, and five shorts), spread over the whole partition and many of them between a clock net and a supply rail. Timing after the round was met (setup +1.1 ps at SS, hold +3.9 ps at FF, flow report), but the database is not clean.
 
-Commit d785469 therefore takes every signal wire off after the round's cells are placed, and the whole partition is routed again on its global routes (the changed nets' routes from the incremental global route). A trial of it on the second run's ``route.odb``, beside the run, started at 03:46.
+Commit d785469 therefore takes every signal wire off after the round's cells are placed, and the whole partition is routed again on its global routes (the changed nets' routes from the incremental global route). A trial of it on the second run's ``route.odb`` started at 03:46 (the run was stopped at 04:20 to give it the machine). It made the same changes and took the wires off 35,291 signal nets; its full detailed route was 60% through its first iteration (7,465 violations) at 04:47, and the trial did not complete, so no result of commit d785469 is recorded.
 
 .. list-table:: base partition, second run
    :header-rows: 1
@@ -85,4 +85,4 @@ Commit d785469 therefore takes every signal wire off after the round's cells are
 Not run yet
 -----------
 
-The base top, the final partition and the final top of the repaired RTL have no routed database yet, and neither revision has flat timing or the own checks on it.
+The base top, the final partition and the final top of the repaired RTL have no routed database yet, and neither revision has flat timing or the own checks on it. The second run's base top had reached its global route on the partition of b256f38's finishing stage, and its final partition its placement, when they were stopped. The next run is a ``make signoff NUM_THREADS=8`` of the last commit from an empty ``build/``, in which each partition is routed twice (the route stage and the round's full route, about an hour each on eight threads).
