@@ -85,4 +85,4 @@ Commit d785469 therefore takes every signal wire off after the round's cells are
 Not run yet
 -----------
 
-The base top, the final partition and the final top of the repaired RTL have no routed database yet, and neither revision has flat timing or the own checks on it. The second run's base top had reached its global route on the partition of b256f38's finishing stage, and its final partition its placement, when they were stopped. The next run is a ``make signoff NUM_THREADS=8`` of the last commit from an empty ``build/``, in which each partition is routed twice (the route stage and the round's full route, about an hour each on eight threads).
+The base top, the final partition and the final top of the repaired RTL have no routed database yet, and neither revision has flat timing or the own checks on it. In the second run the base top reached its global route twice, on the partition views of each finishing stage, and the final partition its global route, before they were stopped. On the views of c8842cd the base top's global route read setup -130.1 ps at SS on 426 endpoints (``fb0_data[47]`` into ``u_part0``, then ``u_rs.u_rebuild.capture_index`` into ``rb_data[42]``) and hold +6.3 ps at FF, before its change orders; the run of 9116912 read -92.2 ps there. The next run is a ``make signoff NUM_THREADS=8`` of the last commit from an empty ``build/``, in which each partition is routed twice (the route stage and the round's full route, about an hour each on eight threads).
