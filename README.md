@@ -8,7 +8,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 **Not signed off at this commit.** The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on this commit's, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
 
-The layout of the repaired RTL has begun (`make signoff NUM_THREADS=8` in a new working copy, `runs/llr_part/repairs.rst`). The base partition routes inside the frozen outline at 48.9% utilization. Its sign-off on the second run passed 26 of 28 checks, among them the bench with the new cases and setup at +7.3 ps, and failed hold by 0.58 ps at FF on one scan hop and slew by 0.8 ps at FF on one net. The partition's change orders now end with a round on the routed wires that repairs both. Routing only its changed nets left 394 spacing violations (commit c8842cd), so the round routes the whole partition again (commit d785469). The base top, the final partition and the final top of this RTL have no routed database yet, so no level of this commit is signed off, and neither are flat timing and the own checks.
+The layout of the repaired RTL has begun (`make signoff NUM_THREADS=8` in a new working copy, `runs/llr_part/repairs.rst`). The base partition routes inside the frozen outline at 48.9% utilization. Its sign-off on the second run passed 26 of 28 checks, among them the bench with the new cases and setup at +7.3 ps, and failed hold by 0.58 ps at FF on one scan hop and slew by 0.8 ps at FF on one net. The partition's change orders now end with a round on the routed wires that repairs both. Routing only its changed nets left 394 spacing violations (commit c8842cd), so the round routes the whole partition again (commit d785469), which has not completed a run yet. The base top, the final partition and the final top of this RTL have no routed database yet, so no level of this commit is signed off, and neither are flat timing and the own checks.
 
 Release 1.1 (commit 9a8d67f) remains the released state, and every figure below is that release's, measured on its RTL.
 
