@@ -141,12 +141,12 @@ module axi_slave (
         end
         // A master in reset drops its valids, and then nothing is taken
         STATE_ACCEPT_WRITE: begin
-          state <= write_taken ? STATE_ISSUE : STATE_IDLE;
+          state <= state_t'(write_taken ? STATE_ISSUE : STATE_IDLE);
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
         end
         STATE_ACCEPT_READ: begin
-          state <= read_taken ? STATE_ISSUE : STATE_IDLE;
+          state <= state_t'(read_taken ? STATE_ISSUE : STATE_IDLE);
           s_axi_arready <= 1'b0;
         end
         STATE_ISSUE,
