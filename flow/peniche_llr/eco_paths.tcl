@@ -214,6 +214,8 @@ proc path_changes {margin} {
     puts [format "eco: path round margins: %.1f ps, inputs %.1f ps, outputs %.1f ps" $margin $input_margin $output_margin]
     set points {}
     set count 0
+    set repeaters [dict create]
+    set endpoints [dict create]
     set paths [find_timing_paths -path_delay max -slack_max [expr {max($input_margin, $output_margin)}] \
         -group_path_count 200 -endpoint_path_count 1]
     foreach path $paths {
@@ -222,6 +224,12 @@ proc path_changes {margin} {
         if {[get_property [get_property $path endpoint] is_port]} { set limit [expr {max($limit, $output_margin)}] }
         if {[get_property $path slack] >= $limit} continue
         incr count
+        set end_pin [get_property $path endpoint]
+        set end_cell [get_cells -quiet -of_objects $end_pin]
+        if {$end_cell ne ""} {
+            set end_inst [$block findInst [get_full_name $end_cell]]
+            if {$end_inst ne "NULL" && [[$end_inst getMaster] isSequential]} { dict set endpoints [get_full_name $end_cell] 1 }
+        }
         set list {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -247,6 +255,9 @@ proc path_changes {margin} {
                         dict set nets $net [format "%.1f ps of wire to %s" $wire [get_full_name $pin]]
                     }
                 }
+            }
+            if {$direction eq "output" && ![string match hold* $name] && [string match BUF* $master]} {
+                dict set repeaters $name 1
             }
             if {$direction eq "output" && [string match hold* $name] && [string match BUF* $master]
                 && ![dict exists $buffers $name] && ![dict exists $kept $name]} {
@@ -279,7 +290,100 @@ proc path_changes {margin} {
         }
     }
     foreach net [dict keys $splits] { dict unset nets $net }
-    return [list $nets $buffers $splits $count]
+    set relocations [dict create]
+    foreach name [dict keys $repeaters] {
+        set move [repeater_move $name]
+        if {[llength $move]} { dict set relocations $name $move }
+    }
+    return [list $nets $buffers $splits $count $relocations [dict keys $endpoints]]
+}
+
+# Repeaters off their nets' span
+# A buffer with one input and one output lengthens its two nets least when
+# it stands inside the box of its input's driver and its output's loads. In
+# the run of b26e5f9 the base top's rb_ready path to u_rs.rebuild_busy ran
+# from the north strip down the channel between u_part2 and u_part3 to the
+# repeater wire8048 at y 128.8 um and back up to its load at y 154.7 um
+# (52 um more than the box), and missed setup by 10.2 ps at SS. A repeater
+# on a path under its margin that stands more than eco_repeater_off outside
+# that box is moved to the box's nearest point, placed among the cells that
+# stand, and its two nets are routed again.
+set eco_repeater_off 10.0
+
+proc pin_location {object} {
+    if {[string match *dbBTerm* $object]} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lassign [$object getAvgXY] ok x y
+    if {!$ok} {
+        set box [[$object getInst] getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return [list $x $y]
+}
+
+# {x y distance} in um: where the repeater goes and how far outside the box
+# it stands, or {} where it stays
+proc repeater_move {name} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { return {} }
+    set in NULL
+    set out NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { set in [$iterm getNet] }
+        if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+    }
+    if {$in eq "NULL" || $out eq "NULL"} { return {} }
+    set points {}
+    foreach iterm [$in getITerms] { if {[$iterm isOutputSignal]} { lappend points [pin_location $iterm] } }
+    foreach bterm [$in getBTerms] { lappend points [pin_location $bterm] }
+    foreach iterm [$out getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} { lappend points [pin_location $iterm] }
+    }
+    foreach bterm [$out getBTerms] { lappend points [pin_location $bterm] }
+    if {[llength $points] < 2} { return {} }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nx [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set ny [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    set off [expr {double(abs($nx - $x) + abs($ny - $y)) / $unit}]
+    if {$off <= $::eco_repeater_off} { return {} }
+    # The box can reach over a partition or an SRAM (wire12252 of the same
+    # path, whose box lies over u_part3): such a repeater stays.
+    set reach [expr {$unit}]
+    foreach other [$block getInsts] {
+        if {![[$other getMaster] isBlock]} continue
+        set mbox [$other getBBox]
+        if {$nx >= [$mbox xMin] - $reach && $nx <= [$mbox xMax] + $reach && $ny >= [$mbox yMin] - $reach && $ny <= [$mbox yMax] + $reach} {
+            puts [format "eco: %s stays: the nearest point of its nets' box lies over %s" $name [$other getName]]
+            return {}
+        }
+    }
+    return [list [expr {double($nx) / $unit}] [expr {double($ny) / $unit}] $off]
+}
+
+proc move_repeater {name x y} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set dx [expr {round($x * $unit) - ([$box xMin] + [$box xMax]) / 2}]
+    set dy [expr {round($y * $unit) - ([$box yMin] + [$box yMax]) / 2}]
+    lassign [$inst getLocation] lx ly
+    $inst setLocation [expr {$lx + $dx}] [expr {$ly + $dy}]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+    return $nets
 }
 
 # the round, on the routed extraction of the second
@@ -290,13 +394,23 @@ proc path_round {} {
     read_routed_timing $out/eco_round2.odb $out/eco_round2.spef
     report_timing_now eco_round2
     file delete $out/eco_round2.odb
-    lassign [path_changes $eco_setup_margin] nets buffers splits count
-    puts [format "eco: path round: %d paths under their margins, %d nets to route on %s, %d hold buffers to remove, %d nets to split" \
-        $count [dict size $nets] $::eco_high_layers [dict size $buffers] [dict size $splits]]
+    lassign [path_changes $eco_setup_margin] nets buffers splits count relocations endpoints
+    puts [format "eco: path round: %d paths under their margins, %d nets to route on %s, %d hold buffers to remove, %d nets to split, %d repeaters to move" \
+        $count [dict size $nets] $::eco_high_layers [dict size $buffers] [dict size $splits] [dict size $relocations]]
     dict for {net why} $nets { puts "eco:   [$net getName]: $why" }
     dict for {buffer why} $buffers { puts "eco:   $buffer: $why" }
     dict for {net why} $splits { puts "eco:   split [$net getName]: $why" }
-    if {![dict size $nets] && ![dict size $buffers] && ![dict size $splits]} return
+    dict for {name move} $relocations {
+        puts [format "eco:   move %s to (%.1f, %.1f), %.1f um outside its nets' box" $name {*}$move]
+    }
+    # The registers that end those paths take their SLVT twins, whose setup
+    # time is shorter; the swap keeps the footprint, and one that takes hold
+    # below its floor is taken back (flow/scripts/eco_swap.tcl). The swaps
+    # come before the snapshot below, so their nets keep their wires.
+    set swapped_ends 0
+    foreach name $endpoints { incr swapped_ends [try_swap $name] }
+    puts "eco: $swapped_ends of [llength $endpoints] path end registers swapped to SLVT"
+    if {![dict size $nets] && ![dict size $buffers] && ![dict size $splits] && ![dict size $relocations]} return
     # A removed buffer's nets become one, its input net, which is routed
     # again on the high layers. Each buffer's hold is read again after the
     # ones before it are gone, since two on one path share its slack.
@@ -339,9 +453,20 @@ proc path_round {} {
             if {[$iterm isOutputSignal]} { lappend route_names [[$iterm getNet] getName] }
         }
     }
-    if {[llength $split_names]} {
+    set moved_names {}
+    dict for {name move} $relocations {
+        lassign $move x y
+        lappend moved_names {*}[move_repeater $name $x $y]
+    }
+    if {[llength $split_names] || [llength $moved_names]} {
         place_changed $snapshot
-        puts "eco: [unroute_changed $snapshot] nets around the split buffers lose their wires"
+        puts "eco: [unroute_changed $snapshot] nets around the split and moved buffers lose their wires"
+        dict for {name move} $relocations {
+            set box [[$block findInst $name] getBBox]
+            set unit [$block getDbUnitsPerMicron]
+            puts [format "eco: %s placed at (%.1f, %.1f)" $name [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}] \
+                [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]]
+        }
     }
     set high {}
     foreach name [lsort -unique $high_names] {
@@ -351,6 +476,7 @@ proc path_round {} {
         lappend high $net
         lappend route_names $name
     }
+    lappend route_names {*}$moved_names
     set route_names [lsort -unique $route_names]
     foreach name $route_names {
         set net [$block findNet $name]
