@@ -12,6 +12,10 @@ The final revision adds the de-randomizer of ``doc/derandomizer.rst`` to every p
      - the RTL: ``keystream``, ``keystream_array`` and ``keystream_jump`` as new units of ``llr_part``, their wiring in ``llr_part``, the sign flip and the corrected-bit XOR in ``lane_path``, the held merge in ``retry_ctl``, the three registers and ``CAPABILITY`` bit 8 in ``part_regs``, and the decode of partition words up to 0x00A in the top's ``axi_slave``
    * - ``tb.patch``
      - the testbench and model changes, when present
+   * - ``flow.patch``
+     - one change to the partition's change-order script, ``flow/llr_part/eco.tcl``, in the copy: it sources ``part_eco.tcl`` once the slew and hold round's incremental global route has started, and counts the cells that it removes as changed, so that the round routes the partition again
+   * - ``part_eco.tcl``
+     - the final partition's own change orders on the routed database (below)
    * - ``rules.mk``
      - the make targets below, included by the ``Makefile``
    * - ``synth_timing.tcl``
@@ -23,7 +27,7 @@ The final revision adds the de-randomizer of ``doc/derandomizer.rst`` to every p
    * - ``formal/``
      - the proof of the keystream array against the plain sum of products, and its failure on a broken copy
 
-Both patches are unified diffs with paths from the repository's root (``patch -p1``). The file lists in ``designs/`` take ``rtl/part/*.sv``, so the new units need no change there.
+The patches are unified diffs with paths from the repository's root (``patch -p1``). The file lists in ``designs/`` take ``rtl/part/*.sv``, so the new units need no change there.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,7 @@ Both patches are unified diffs with paths from the repository's root (``patch -p
    * - target
      - what it does
    * - ``make final-src``
-     - copies the committed base (``git archive HEAD``) into ``build/final/src`` and applies ``rtl.patch`` and then ``tb.patch``. It runs again when a patch or the committed base changes.
+     - copies the committed base (``git archive HEAD``) into ``build/final/src`` and applies ``rtl.patch``, ``tb.patch`` and ``flow.patch``. It runs again when a patch or the committed base changes.
    * - ``make final-synth``
      - synthesizes the final ``llr_part`` from the copy with ``flow/scripts/synth.tcl`` into ``build/final/llr_part`` and prints its ``synth_summary.txt``
    * - ``make final-units``
@@ -55,6 +59,8 @@ Back end
 ``make final-floorplan`` to ``make final-part`` build the final partition with the base's stage scripts from the copy, inside the base's floorplan, and add two steps of their own. The floorplan stage sources ``llr_ready.tcl`` on the linked netlist. It takes out the buffer that synthesis put on ``llr_ready``, so that ``place.tcl`` buffers the port at its pin, moves the keystream window's selects behind a buffer of their own, and gives the enable of ``u_lane_path.u_llr_gate`` its own copy of the three gates from the port. The clock of that gate arrives about 200 ps before the registers that the port budget refers to, so its enable path must stay as short as in the base.
 
 The global route rule runs ``input_hold.tcl`` after the stage script. It repairs the hold of the input ports' paths alone, with 20 ps more than the stage's margin. These paths share no clock wire with their registers, and in the trial route they lost up to 20.7 ps at FF between global route and extraction. The figures are in ``runs/llr_part/final_route.rst``.
+
+The finishing stage runs the base's change orders with ``part_eco.tcl`` inside their slew and hold round (``flow.patch``). In the run of b26e5f9 the routed final partition read +3.9 ps of setup in the flow and -15.5 ps in sign-off, on the input paths of ``seq_valid`` and ``llr_ready``, and its cells took 57.32% of the free core against a limit of 57%. The port budgets count from the register nearest the mean clock arrival: sign-off reads each corner in a session of its own and takes the register nearest that corner's mean, while the stage holds SS and FF and took one register for both, 21.1 ps before the SS mean and 13.1 ps before the FF mean on that database. ``part_eco.tcl`` reads the SDC again with each ``clk`` port delay moved by that distance (maximum delays by SS's, minimum delays by FF's), so that the port paths are timed as sign-off times them. It then removes, by a database edit, each hold buffer whose removal leaves every hold path through it at least 10 ps at SS and at FF, those on paths under the setup margin first. Off those paths, a buffer whose input net carries a setup path under 30 ps of slack stays, since its loads would join that net. Vt swaps and SLVT twins for the registers that end the paths still under the margin follow. The round's own hold repair (3 ps margin) and the route of every signal net come after it.
 
 Final top
 ---------

@@ -4,7 +4,7 @@ FINAL := $(BUILD)/final
 FINAL_SRC := $(FINAL)/src
 FINAL_PART := $(FINAL)/llr_part
 FINAL_TREE := Makefile constraints designs doc flow model rtl scripts signoff tb tests runs/signoff.csv
-FINAL_PATCHES := eco/final/rtl.patch $(wildcard eco/final/tb.patch)
+FINAL_PATCHES := eco/final/rtl.patch $(wildcard eco/final/tb.patch) eco/final/flow.patch
 
 # copy of the base, patched
 $(FINAL)/src.stamp: FORCE
@@ -16,6 +16,7 @@ $(FINAL_SRC)/patched: $(FINAL)/src.stamp
 	git archive HEAD $(FINAL_TREE) | tar -x -C $(FINAL_SRC)
 	patch -d $(FINAL_SRC) -p1 --batch --no-backup-if-mismatch < eco/final/rtl.patch
 	if [ -f eco/final/tb.patch ]; then patch -d $(FINAL_SRC) -p1 --batch --no-backup-if-mismatch < eco/final/tb.patch; fi
+	patch -d $(FINAL_SRC) -p1 --batch --no-backup-if-mismatch < eco/final/flow.patch
 	touch $@
 
 # synthesis of the final partition from the copy
@@ -133,11 +134,11 @@ $(eval $(call final_stage,route,route,global_route,$(FINAL_BACKEND)))
 # reached the margins, in one rule so that final.odb is written by both.
 $(FINAL_PART)/final.stamp: FORCE | $(FINAL_PART)/route.odb $(PART)/views/llr_part.lef
 	@$(STAMP) $@ $(FINAL_PART)/route.odb $(FINAL_COMMON) $(FINAL_SDC) $(FINAL_SRC)/flow/scripts/finish.tcl $(FINAL_BACKEND) \
-	    $(addprefix $(FINAL_SRC)/,flow/scripts/eco_swap.tcl flow/llr_part/eco.tcl) eco/final/edge_keepout.tcl \
+	    $(addprefix $(FINAL_SRC)/,flow/scripts/eco_swap.tcl flow/llr_part/eco.tcl) eco/final/part_eco.tcl eco/final/edge_keepout.tcl \
 	    $(PART)/views/llr_part.lef -- $(TOOLS)
 
 $(FINAL_PART)/final.odb: $(FINAL_PART)/final.stamp
-	cd $(FINAL_SRC) && $(FINAL_RUN) -log $(abspath $(FINAL_PART))/final.log flow/scripts/finish.tcl
+	cd $(FINAL_SRC) && PART_ECO=$(abspath eco/final/part_eco.tcl) $(FINAL_RUN) -log $(abspath $(FINAL_PART))/final.log flow/scripts/finish.tcl
 	cd $(FINAL_SRC) && EDGE=clear BASE_LEF=$(abspath $(PART)/views/llr_part.lef) $(FINAL_RUN) \
 	    -log $(abspath $(FINAL_PART))/edge_clear.log $(abspath eco/final/edge_keepout.tcl) || { rm -f $@; exit 1; }
 
