@@ -49,3 +49,10 @@ peniche_llr_final.release_1_1,3ad23d1,peniche_llr,final,5.2,0.0,9.3,,0,8.1,2884.
 llr_part.repairs_width,5ecf2b1,llr_part,final,-14.0,-14.0,1.9,,0,46.6,4671.3,"repaired RTL, 27,981 cells; core width from the netlist's area, 107.892 um (die 17,412 um2); flow report setup -14.0 ps (fb_valid into the feedback gate), sign-off setup +1.8 ps, hold +1.9 ps; SIGNOFF FAIL on goals (die area) alone; shift timed on every endpoint; run stopped"
 llr_part.repairs_frozen,b256f38,llr_part,final,0.7,0.0,-0.6,,0,48.9,4734.3,"frozen core width 105.732 um; global route -8.3 ps; sign-off setup +7.3 ps, hold -0.58 ps at FF (count_store pin-data scan hop), slew 320.8 ps at FF on net1216; SIGNOFF FAIL on slack and electrical, 26 checks pass"
 llr_part.repairs_round,c8842cd,llr_part,final,1.1,0.0,3.9,,394,48.9,,"slew and hold round on the routed wires of b256f38's route: net1216's driver to SLVT and split, 3 hold buffers; detailed route of 199 changed nets stopped with DRT-1231 (fifo_bins[756]/SI), its retry ended with 394 spacing violations after 64 iterations; flow report only"
+llr_part.repairs_run3,b26e5f9,llr_part,final,8.9,0.0,6.0,,0,49.0,4737.3,"make signoff NUM_THREADS=8 of b26e5f9 from an empty build/: round on the routed wires (net1216's driver to SLVT and split, 1 hold buffer), then every signal net routed again (35,392 nets, 0 violations, 47 min); sign-off setup +6.52 ps (fb_ready), hold +6.0 ps FF, SIGNOFF PASS (--record and --release); own-check utilization 48.95%"
+peniche_llr.repairs_run3,b26e5f9,peniche_llr,final,-10.2,-10.2,8.9,,0,7.8,2788.0,"same run: global route -76.9 ps; path round moved 4 nets to M6/M7; sign-off SIGNOFF FAIL on slack alone, setup -11.4 ps at SS (rb_ready to u_rs.rebuild_busy, repeater wire8048 26 um below its load), hold +8.9 ps; flat setup -9.7 ps; reset_x failed (Icarus rejected the AXI slave's next-state assignment without a cast)"
+llr_part_final.repairs_run3,b26e5f9,llr_part,final,3.9,0.0,6.3,,0,57.3,5547.6,"same run: input_hold 339 buffers at global route; change orders routed all 41,784 nets again; sign-off SIGNOFF FAIL on slack (-15.5 ps at SS, seq_valid through three hold buffers to u_seq_in.u_beat_gate.u_icg; 17 endpoints) and goals (utilization 57.324% against 57%); the stage's port reference register, taken before parasitics, stood 21.1 ps before the SS mean"
+peniche_llr_final.repairs_run3,b26e5f9,peniche_llr,final,-88.6,-8338.0,7.0,,0,8.2,2925.2,"same run: placement -100.0 ps (base -28.0), global route -166.0 ps; u_rs.u_rebuild.capture_index into the rebuild FIFO and rb_data, 329 endpoints, capture clock 78 ps before launch; no sign-off run (the partition failed); flat setup -88.6 ps"
+peniche_llr.path_move,d634ff0,peniche_llr,final,10.8,0.0,8.9,,0,7.8,2788.0,"finishing stage again on the route of b26e5f9: path round moved repeater wire8048 26.2 um into its nets' box and swapped u_rs.rebuild_busy to SLVT; sign-off setup +9.6 ps, hold +8.9 ps, SIGNOFF FAIL on levels alone (the partition's report predates the AXI cast, ca69af1); flat setup +11.2 ps SS, hold +6.1 ps FF"
+llr_part_final.hold_recovery,9a6170b,llr_part,final,5.7,0.0,4.8,,0,56.4,5460.5,"finishing stage again on the route of b26e5f9: SDC read again on the routed parasitics (reference within 0.2 ps of both means), 1,196 of 6,425 hold buffers removed (87.2 um2), 2 hold buffers added, 39,543 nets routed again (53 min); flow report timed from sign-off's registers"
+peniche_llr_final.rebuild_late_trial,417cc79,peniche_llr,global_route,-134.1,-20529.3,-0.7,,,,,"trial: tree and global route stages on the final top's placement of b26e5f9 with the rebuild gated group 50 ps late; capture_index paths -84.1 to -53.4 ps at global route (224 endpoints against 282), worst path now scan_in[0] into u_part0; flow report only"

@@ -57,32 +57,51 @@ The first detailed route of the round stopped after about 30 minutes on eight th
 
 Commit d785469 therefore takes every signal wire off after the round's cells are placed, and the whole partition is routed again on its global routes (the changed nets' routes from the incremental global route). A trial of it on the second run's ``route.odb`` started at 03:46 (the run was stopped at 04:20 to give it the machine). It made the same changes and took the wires off 35,291 signal nets; its full detailed route was 60% through its first iteration (7,465 violations) at 04:47, and the trial did not complete, so no result of commit d785469 is recorded.
 
-.. list-table:: base partition, second run
+.. list-table:: base partition, second and third runs
    :header-rows: 1
 
    * - item
      - before the round (sign-off of the second run)
-     - after the round
+     - after the round and the full route (sign-off of the third run, b26e5f9)
    * - setup at SS
      - +7.3 ps
-     - not yet measured
+     - +6.52 ps (output ``fb_ready``; registers +17.3 ps)
    * - hold at FF
      - -0.58 ps
-     - not yet measured
+     - +6.0 ps (SS +15.0 ps, TT +12.3 ps)
    * - worst slew at FF
      - 320.8 ps
-     - not yet measured
+     - 301.9 ps (``_46172_/B``)
    * - utilization
      - 48.9% (flow), 27,981 synthesized cells
-     - 48.9% (flow)
+     - 48.95% (``scripts/checks/targets.sh``, below the 49% floor: the listed row)
    * - router violations
      - 0
-     - 394 (incremental route of the changed nets, c8842cd)
+     - 0 (35,392 signal nets routed again in 47 minutes)
    * - other checks
      - 26 pass (bench with the new cases, coverage 99.43% / 99.28%, mutants 28 of 30 and 19 of 20, gatesim, equiv, DRC, LVS, IR 0.18%, 58.7 mW)
-     -
+     - all 28 pass, ``--release`` 29; IR 0.182% / 0.176%, 58.68 mW, port skew 29.7 ps at SS, shift setup +5.60 ns on all 22,568 endpoints
 
-Not run yet
------------
+The third run
+-------------
 
-The base top, the final partition and the final top of the repaired RTL have no routed database yet, and neither revision has flat timing or the own checks on it. In the second run the base top reached its global route twice, on the partition views of each finishing stage, and the final partition its global route, before they were stopped. On the views of c8842cd the base top's global route read setup -130.1 ps at SS on 426 endpoints (``fb0_data[47]`` into ``u_part0``, then ``u_rs.u_rebuild.capture_index`` into ``rb_data[42]``) and hold +6.3 ps at FF, before its change orders; the run of 9116912 read -92.2 ps there. The next run is a ``make signoff NUM_THREADS=8`` of the last commit from an empty ``build/``, in which each partition is routed twice (the route stage and the round's full route, about an hour each on eight threads).
+The third run, ``make signoff NUM_THREADS=8`` of commit b26e5f9 from an empty ``build/`` (05:11 to 12:11 on 2026-12-28, exit code 2), built all four levels. Its round on the routed base partition split ``net1216`` behind a new ``BUFx12f`` with its driver on SLVT, added one hold buffer (hold -0.2 ps on the routed wires), and routed every signal net again without violations. The base partition then passed sign-off (above). The other levels failed:
+
+.. code-block:: text
+
+   peniche_llr       FAIL slack   setup/func/SS: -0.011362 ns, rb_ready to u_rs.rebuild_busy$_SDFFE_PN0P_/D
+   llr_part_final    FAIL slack   setup/func/SS: -0.015503 ns, seq_valid to u_seq_in.u_beat_gate.u_icg/ENA; 17 of 11822 endpoints
+                     FAIL goals   final_utilization_pct/max: 57.324 (at most 57)
+   own checks        reset_x: peniche_llr does not compile in Icarus (axi_slave.sv: "assignment requires an explicit cast")
+                     flat_timing: base SS setup -9.7 ps (rb_ready); final SS setup -88.6 ps (u_rs.u_rebuild.capture_index)
+
+The final top was routed on the failing final partition's views and not signed off. Its finishing stage ended at -88.6 ps at SS on 329 endpoints, all from ``u_rs.u_rebuild.capture_index`` into the rebuild FIFO and ``rb_data``: the rebuild sums are formed in the north strip and travel about 200 um down the east channel to the registers held beside the ``rb_*`` ports, and the capture clock (rebuild gated group) stood 78 ps before the launch clock. Its placement read -100.0 ps on those paths against the base top's -28.0 ps on the same RTL.
+
+Each failure was traced to its cause and repaired by a change that reruns only the stages it touches, so the next run resumed on the third run's databases (content stamps, ``build/`` kept):
+
+- The AXI slave's next state after an accept is cast to its state type (ca69af1). Icarus then compiles the top, and the four-state reset check passes (28 control outputs known in 1,033 sampled cycles). The synthesized top netlist is byte-identical, so no layout stage reran.
+- The top's path round (d634ff0, ``flow/peniche_llr/eco_paths.tcl``) moves a repeater on a path under its margin that stands over 10 um outside the box of its input's driver and its output's loads to the box's nearest point (unless that lies over a macro), and swaps the registers that end those paths to SLVT. On ``rb_ready`` to ``u_rs.rebuild_busy`` it moved ``wire8048`` 26.2 um up the channel between ``u_part2`` and ``u_part3`` to its load and swapped the register: the base top's finishing stage read +10.8 ps at SS and hold +8.9 ps at FF.
+- The final partition's change orders (9a6170b, ``eco/final/part_eco.tcl``, ``eco/final/flow.patch``): the finishing stage reads the SDC before the parasitics, so ``at_mean_arrival`` took its port reference register on unrouted clocks, 21.1 ps before the SS mean and 13.1 ps before the FF mean of the routed tree; sign-off takes the register nearest each corner's mean. The SDC is read again on the routed parasitics (the reference then stood within 0.2 ps of both means), and hold buffers that leave every hold path through them at least 10 ps at SS and FF are removed: 1,196 of 6,425 (87.2 um2). The partition was routed again (39,543 nets, 53 minutes): setup +5.7 ps at SS, hold +4.8 ps at FF, 56.4% of the free core, in the flow's report.
+- The final top's tree stage sets the rebuild gated group 50 ps after the others (417cc79). In a trial of the tree and global route stages on the third run's final placement, the ``capture_index`` paths went from -84.1 to -53.4 ps at global route. This does not close them.
+
+The sign-off and own-check results of these stages are in the README and in ``runs/runs.csv``.

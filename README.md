@@ -94,7 +94,7 @@ The test command is `make ci`. It runs the reference model's tests, the testbenc
 
 The SDC sets no limit on clock-path slew beyond the Liberty's, so there is no own check for it; `signoff` judges clock slew.
 
-Stages rerun when the content of their inputs changes. Results go to `build/`, which may be a link to a cache folder.
+Stages rerun when the content of their inputs changes. Each stage's stamp also holds the thread count it ran on, so a make with another `NUM_THREADS` than the 8 of `make signoff` builds every stage again. Results go to `build/`, which may be a link to a cache folder.
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
@@ -110,5 +110,5 @@ Tools: the installed `signoff` command (the project's sign-off), Yosys with `rea
 | `signoff/` | sign-off configurations and the locked limits |
 | `scripts/` | the floorplan check and the project's own checks |
 | `doc/` | specification, interface and design review |
-| `eco/` | the final revision's RTL and test patches, applied by make to a copy |
+| `eco/` | the final revision's RTL, test and flow patches, applied by make to a copy, and its own stage scripts and change orders |
 | `runs/` | run table, run records, sign-off figures (`signoff.csv`) and layout and congestion pictures |
