@@ -56,3 +56,7 @@ peniche_llr_final.repairs_run3,b26e5f9,peniche_llr,final,-88.6,-8338.0,7.0,,0,8.
 peniche_llr.path_move,d634ff0,peniche_llr,final,10.8,0.0,8.9,,0,7.8,2788.0,"finishing stage again on the route of b26e5f9: path round moved repeater wire8048 26.2 um into its nets' box and swapped u_rs.rebuild_busy to SLVT; sign-off setup +9.6 ps, hold +8.9 ps, SIGNOFF FAIL on levels alone (the partition's report predates the AXI cast, ca69af1); flat setup +11.2 ps SS, hold +6.1 ps FF"
 llr_part_final.hold_recovery,9a6170b,llr_part,final,5.7,0.0,4.8,,0,56.4,5460.5,"finishing stage again on the route of b26e5f9: SDC read again on the routed parasitics (reference within 0.2 ps of both means), 1,196 of 6,425 hold buffers removed (87.2 um2), 2 hold buffers added, 39,543 nets routed again (53 min); flow report timed from sign-off's registers"
 peniche_llr_final.rebuild_late_trial,417cc79,peniche_llr,global_route,-134.1,-20529.3,-0.7,,,,,"trial: tree and global route stages on the final top's placement of b26e5f9 with the rebuild gated group 50 ps late; capture_index paths -84.1 to -53.4 ps at global route (224 endpoints against 282), worst path now scan_in[0] into u_part0; flow report only"
+peniche_llr_final.rebuild_late,417cc79,peniche_llr,final,7.5,0.0,7.6,,0,,,"final top built again on the final partition of 9a6170b with the rebuild gated group 50 ps late: placement -38.5 ps, global route -158.5 ps (port paths into the partitions, rb_ready into the rebuild state), first round -60.6 ps, path round moved wire8140 and wire8068 into their nets' boxes and routed 16 nets on M6/M7; flow report +7.5 ps SS, hold +7.6 ps FF; sign-off at 9b5e580: SIGNOFF FAIL on clocks alone, port-register skew 45.5/48.9/52.1 ps at SS/TT/FF (u_rs.u_rebuild.fifo[226]), setup +7.5 ps, hold +7.6 ps; flat setup +7.5 ps SS, hold +6.1 ps FF"
+llr_part.repairs_signoff,417cc79,llr_part,final,8.9,0.0,6.0,,0,49.0,4737.3,"sign-off again on the route of b26e5f9 after the AXI cast (ca69af1): SIGNOFF PASS --record (setup +6.52 ps, hold +6.01 ps) and --release"
+peniche_llr.repairs_signoff,417cc79,peniche_llr,final,10.8,0.0,8.9,,0,7.8,2788.0,"sign-off of the finishing stage of d634ff0 after the partition's: SIGNOFF PASS --record (setup +9.59 ps, hold +8.90 ps) and --release; own checks pass but the listed utilization"
+llr_part_final.repairs_signoff,417cc79,llr_part,final,5.7,0.0,4.8,,0,56.4,5460.5,"sign-off of the finishing stage of 9a6170b: SIGNOFF PASS --record (setup +5.39 ps, hold +4.84 ps, utilization 56.424%) and --release"

@@ -104,4 +104,22 @@ Each failure was traced to its cause and repaired by a change that reruns only t
 - The final partition's change orders (9a6170b, ``eco/final/part_eco.tcl``, ``eco/final/flow.patch``): the finishing stage reads the SDC before the parasitics, so ``at_mean_arrival`` took its port reference register on unrouted clocks, 21.1 ps before the SS mean and 13.1 ps before the FF mean of the routed tree; sign-off takes the register nearest each corner's mean. The SDC is read again on the routed parasitics (the reference then stood within 0.2 ps of both means), and hold buffers that leave every hold path through them at least 10 ps at SS and FF are removed: 1,196 of 6,425 (87.2 um2). The partition was routed again (39,543 nets, 53 minutes): setup +5.7 ps at SS, hold +4.8 ps at FF, 56.4% of the free core, in the flow's report.
 - The final top's tree stage sets the rebuild gated group 50 ps after the others (417cc79). In a trial of the tree and global route stages on the third run's final placement, the ``capture_index`` paths went from -84.1 to -53.4 ps at global route. This does not close them.
 
-The sign-off and own-check results of these stages are in the README and in ``runs/runs.csv``.
+Sign-off of the repaired stages
+-------------------------------
+
+All four levels were signed off again at commit 417cc79 on those databases (the base partition and the final partition unchanged from their stages above):
+
+.. code-block:: text
+
+   llr_part           --record SIGNOFF PASS, 28 checks: setup +6.52 ps, hold +6.01 ps   --release PASS, 29 checks
+   peniche_llr        --record SIGNOFF PASS, 30 checks: setup +9.59 ps, hold +8.90 ps   --release PASS, 31 checks
+   llr_part_final     --record SIGNOFF PASS, 28 checks: setup +5.39 ps, hold +4.84 ps,
+                      utilization 56.424%                                               --release PASS, 29 checks
+   peniche_llr_final  --record SIGNOFF FAIL, 29 checks pass, clocks fails (listed): setup +7.50 ps, hold +7.62 ps,
+                      port skew 45.5 / 48.9 / 52.1 ps at SS / TT / FF at u_rs.u_rebuild.fifo[226]
+
+The base top's first sign-off of commit d634ff0 passed every check but ``levels``, which found the partition's release report older than the AXI slave's cast (``changed since: rtl/top/axi_slave.sv``); the partition was signed off again and the top after it. The own checks pass on both revisions but for the listed base utilization (48.95%).
+
+The final top was built again on the final partition of 9a6170b with the rebuild gated group 50 ps late (417cc79). Its placement read -38.5 ps and its global route -158.5 ps at SS (port paths into the partitions and ``rb_ready`` into the rebuild state), its first round of change orders -60.6 ps, and its path round moved ``wire8140`` and ``wire8068`` 24.0 and 23.1 um into their nets' boxes and routed 16 nets on M6 and M7: the finishing stage read setup +7.5 ps at SS and hold +7.6 ps at FF, and flat timing +7.5 ps and +6.1 ps. The offset puts the rebuild FIFO's registers, which lie on ``rb_ready``'s port paths, outside the port-register skew limit (the flow's reading: 45.5 ps at SS, 52.1 ps at FF, at ``u_rs.u_rebuild.fifo[226]``, against 44.4 ps).
+
+A mistake in running these steps: two makes (``final-own-checks`` and ``final-signoff-top``) were started side by side after a commit that changed ``runs/signoff.csv``, which the patched copy holds. Both rebuilt the copy at once, so ``rtl.patch`` was applied twice (the second time reversed), and both went on to synthesize and lay out the final partition again from the base RTL in the same folder. They were stopped at its global route stage. The final partition's ``route.odb``, ``final.odb``, GDS and views, and the final top's databases, were not reached; the final partition's synthesis, floorplan, placement and tree databases in ``build/final/llr_part`` were overwritten, and the final top's ``synth.v`` with the base's netlist. A first sign-off of the final top, started on the overwritten ``synth.v``, failed ``gatesim`` and ``equiv`` against it and was stopped. The copy and both netlists were made again (each netlist byte-identical to the one its layout was built from), and the final top's sign-off and own checks were run by their make recipes' commands. A later ``make`` redoes the final partition from its floorplan, since those stamps no longer match.

@@ -6,11 +6,29 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Not signed off at this commit.** The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on this commit's, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
+**Not released: the base revision (both levels) and the final partition give SIGNOFF PASS on the repaired RTL; the final top closes timing and fails one sign-off check, the port-register clock skew, which stays listed.** The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
 
-The layout of the repaired RTL has begun (`make signoff NUM_THREADS=8` in a new working copy, `runs/llr_part/repairs.rst`). The base partition routes inside the frozen outline at 48.9% utilization. Its sign-off on the second run passed 26 of 28 checks, among them the bench with the new cases and setup at +7.3 ps, and failed hold by 0.58 ps at FF on one scan hop and slew by 0.8 ps at FF on one net. The partition's change orders now end with a round on the routed wires that repairs both. Routing only its changed nets left 394 spacing violations (commit c8842cd), so the round routes the whole partition again (commit d785469), which has not completed a run yet. The base top, the final partition and the final top of this RTL have no routed database yet, so no level of this commit is signed off, and neither are flat timing and the own checks.
+The layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 from an empty `build/` (05:11 to 12:11 on 2026-12-28), whose failures were each repaired at their cause by commits ca69af1 to 417cc79; the stages that those commits change were then built again on the same `build/` (content stamps), and every level was signed off again: the base levels and the final partition at commit 417cc79, the final top at commit 9b5e580 (with the pending list as committed after it), which differs from 417cc79 in records and the pending list alone (`runs/llr_part/repairs.rst`, sections "The third run" and after). These figures are therefore not from one clean `make signoff` of one commit, and the final revision's own checks and the final top's sign-off were started by hand with their make recipes' commands, after a mistaken run overwrote part of the final partition's build folder (described in the record).
 
-Release 1.1 (commit 9a8d67f) remains the released state, and every figure below is that release's, measured on its RTL.
+| configuration | `signoff run --record` | `signoff run --release` |
+|---|---|---|
+| `llr_part` | SIGNOFF PASS, 28 checks: setup +6.5 ps, hold +6.0 ps, 58.7 mW | SIGNOFF PASS, 29 checks |
+| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +9.6 ps, hold +8.9 ps, 279.0 mW | SIGNOFF PASS, 31 checks |
+| `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.4 ps, hold +4.8 ps, 59.2 mW, utilization 56.42% | SIGNOFF PASS, 29 checks |
+| `peniche_llr_final` (patched copy) | SIGNOFF FAIL on `clocks` alone (listed): 29 checks pass; setup +7.5 ps, hold +7.6 ps, 281.4 mW; port-register skew 45.5 / 48.9 / 52.1 ps at SS / TT / FF against 44.4 ps | not run |
+
+- Own checks of the base (`make own-checks`): four-state reset, scan shift through all 20 chains, merge latency (5 cycles), boundary slew (49.0 ps against 60 ps) and flat timing (setup +11.2 ps at SS, `rb_ready` into `u_rs.rebuild_busy`; hold +6.1 ps at FF; `shift` met; every register clocked) pass; the targets check fails on the listed row alone (utilization 48.95%, below 49%).
+- Own checks of the final revision (`make final-own-checks`): all pass: four-state reset, scan shift, merge latency (5 cycles), boundary slew (46.5 ps), targets (partition utilization 56.42% in its band of 53 to 57%), and flat timing (setup +7.5 ps at SS, `u_rs.u_rebuild.capture_index` into the rebuild FIFO; hold +6.1 ps at FF; `shift` met; every register clocked). They ran with the commands of `make final-own-checks`, started by hand on the databases described above (see the run record).
+- The final top closes timing in the flow: its finishing stage reads setup +7.5 ps at SS and hold +7.6 ps at FF, after the path round moved two repeaters into their nets' boxes and routed 16 nets on M6 and M7. The rebuild engine forms its sums in the north strip, and the FIFO and `rb_data` registers stand by their ports at the south edge; the final top's synthesized netlist reaches them about 70 ps later than the base's (placement stage, -100.0 against -28.0 ps in the run of b26e5f9, where the final top ended at -88.6 ps). The final revision's tree stage now sets the rebuild gated group 50 ps late (`eco/final/README.rst`). That offset also puts the FIFO registers, which lie on `rb_ready`'s port paths, outside the port-register skew limit: sign-off reads 45.5, 48.9 and 52.1 ps at SS, TT and FF against 44.4 ps (listed row `peniche_llr_final:clocks`). Its sign-off passes every other check, `slack` among them, so the earlier listed rows for its setup and for the final revision's flat timing are dropped.
+
+Open in this state:
+
+- The final top's port-register skew (listed row `peniche_llr_final:clocks`): the 50 ps offset of the rebuild gated group, which closed the rebuild paths' setup, takes the FIFO registers on `rb_ready`'s port paths 45.5 ps (SS) to 52.1 ps (FF) from the mean, against 44.4 ps. A smaller offset, or a tree that delays only the FIFO's capture of the rebuild sums, has not been tried.
+- No clean `make signoff` of one commit has produced these figures; release 1.2 needs one. In the build folder the final partition's stages before its route were overwritten by the mistaken run, so the next `make` builds the final partition again from its floorplan.
+- The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
+- The rebuild group's offset and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
+
+Release 1.1 (commit 9a8d67f) remains the released state. Its figures follow; the targets table after them gives the figures of the state above.
 
 **Released: 1.1. `signoff run --release` and `make signoff` (`--record`) give SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and flat timing across both levels (`scripts/checks/flat_timing.sh`) passes on both revisions at SS and FF in `func` and `shift`, with every register clocked. One own-check row stays listed: the base partition's utilization (46.73%, below its band, since the outline is sized for the final revision).** Every figure below comes from one `make signoff NUM_THREADS=8` of commit 3ad23d1 in a new working copy whose `build/` began empty (02:36 to 07:25 on 2026-12-27, 4 h 49 min, exit code 2 on the listed row alone), and `signoff run --release` of each configuration on that run's databases, started as each level's `--record` run passed (`runs/peniche_llr/flat_models.rst`, section "The run of 3ad23d1").
 
@@ -41,35 +59,35 @@ Weaknesses, open:
 
 Earlier runs: the run of 5ab1520 repeated these partitions and base top exactly and did not complete the final top; the run of 9116912 built the final top with SIGNOFF FAIL (setup -13.0 ps, one FF slew); release 1.0 (2dec198) signed off all four configurations with flat timing missing on both revisions. Their records are in `runs/peniche_llr/flat_models.rst` and `runs/peniche_llr/flat_reference.rst`.
 
-The base's RTL is frozen at commit c5aa3fd, with one later change whose reason is given in the specification (`doc/spec.rst`, section RTL freeze). The final revision is the base with the patches of `eco/final/` (the de-randomizer and the top's decode of word 0x00A), built in a copy. Both revisions share one floorplan: `llr_part` has a die of 107.892 x 158.220 um (17,071 um2), and `peniche_llr` a die of 467.694 x 231.930 um (108,472 um2). Each die area is a locked goal.
+The base's RTL was frozen at commit c5aa3fd. The later changes, one before release 1.1, the four repairs after it (482e37c) and the AXI slave's state cast for Icarus (ca69af1, no netlist change), each have their reason in the specification (`doc/spec.rst`, section RTL freeze) or in their commit. The final revision is the base with the patches of `eco/final/` (the de-randomizer, the top's decode of word 0x00A, and its own change orders and tree setting), built in a copy. Both revisions share one floorplan: `llr_part` has a die of 107.892 x 158.220 um (17,071 um2), and `peniche_llr` a die of 467.694 x 231.930 um (108,472 um2). Each die area is a locked goal.
 
 ## Targets and measured results
 
-Every figure comes from the run above: `make signoff NUM_THREADS=8` of commit 3ad23d1 from an empty `build/` (`signoff run ... --record` into `runs/signoff.csv`; the final levels in the patched copy; own checks from `make own-checks` and `make final-own-checks`), and `signoff run --release` on the same databases. Flow figures are in `runs/runs.csv`.
+The base revision's and the final partition's figures come from `signoff run --record` of each level at commit 417cc79 on the databases described under Status (`runs/signoff.csv`), and from `make own-checks` and `make final-own-checks` on them; the final top's column gives its `signoff run --record` at commit 9b5e580 on the final top built at 417cc79 (the FIFO's port-register skew fails). Flow figures are in `runs/runs.csv`.
 
 | target (specification) | base: measured | final revision: measured | run |
 |---|---|---|---|
-| core clock 1.125 GHz at SS, setup | partition +8.7 ps; top +2.4 ps | partition +2.9 ps; top +3.7 ps | `signoff run` |
-| hold at FF (and SS, TT) | partition +3.1 ps (SS +13.6, TT +8.9); top +8.5 ps (SS +23.6, TT +15.2) | partition +3.7 ps (SS +5.7, TT +4.6); top +9.3 ps (SS +27.4, TT +17.0) | `signoff run` |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 38.0 ps; top 28.6 ps | partition 39.4 ps; top 35.8 ps | `signoff run` |
-| clock-pin slew at TT at most 60 ps | partition 35.9 ps; top 28.9 ps | partition 43.5 ps; top 36.0 ps | `signoff run` |
-| AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 2.5 ps of their mean; aclk's mean 15.8 ps after clk's at SS | aclk port registers within 2.1 ps of their mean; aclk's mean 31.3 ps after clk's at SS | `signoff run` |
-| port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; the partition's south budgets add 200 ps (sequencer, feedback) or 150 ps (LLR) for the strip; sign-off's `sdc` check passes | the same SDC; `sdc` passes at both levels | `signoff run` |
-| boundary slew at partition inputs at most 60 ps | 50.2 ps | 52.9 ps | `scripts/checks/boundary_slew.sh` |
-| flat timing across both levels | setup +13.8 ps at SS, hold +3.2 ps at FF; `shift` met; every register clocked | setup +1.3 ps at SS, hold +3.7 ps at FF; `shift` met; every register clocked | `scripts/checks/flat_timing.sh` |
-| static IR drop within 2% per rail (0.5% partition, 1.5% top) | partition 0.20% VDD, 0.19% VSS; top 0.86% VDD, 1.09% VSS | partition 0.21% VDD, 0.19% VSS; top 0.86% VDD, 1.09% VSS | `signoff run` (`runs/peniche_llr/ir.rst`) |
+| core clock 1.125 GHz at SS, setup | partition +6.5 ps; top +9.6 ps | partition +5.4 ps; top +7.5 ps | `signoff run` |
+| hold at FF (and SS, TT) | partition +6.0 ps (SS +15.0, TT +12.3); top +8.9 ps (SS +25.9, TT +17.3) | partition +4.8 ps (SS +13.3, TT +11.9); top +7.6 ps (SS +18.5, TT +14.3) | `signoff run` |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 29.7 ps; top 16.0 ps | partition 34.3 ps; top 45.5 ps at SS, 48.9 ps at TT, 52.1 ps at FF (miss, listed: the rebuild FIFO, 50 ps late) | `signoff run` |
+| clock-pin slew at TT at most 60 ps | partition 36.3 ps; top 24.1 ps | partition 32.8 ps; top 26.5 ps | `signoff run` |
+| AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 2.2 ps of their mean; aclk's mean 36.8 ps after clk's at SS | aclk port registers within 3.8 ps of their mean; aclk's mean 15.7 ps after clk's at SS | `signoff run` |
+| port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; the partition's south budgets add 200 ps (sequencer, feedback) or 150 ps (LLR) for the strip; sign-off's `sdc` check passes | the same SDC; `sdc` passes at the partition, passes at the top | `signoff run` |
+| boundary slew at partition inputs at most 60 ps | 49.0 ps | 46.5 ps | `scripts/checks/boundary_slew.sh` |
+| flat timing across both levels | setup +11.2 ps at SS, hold +6.1 ps at FF; `shift` met; every register clocked | setup +7.5 ps at SS (`u_rs.u_rebuild.capture_index` into the rebuild FIFO), hold +6.1 ps at FF; `shift` met; every register clocked | `scripts/checks/flat_timing.sh` |
+| static IR drop within 2% per rail (0.5% partition, 1.5% top) | partition 0.18% VDD, 0.18% VSS; top 0.86% VDD, 1.08% VSS | partition 0.22% VDD, 0.21% VSS; top 0.86% VDD, 1.09% VSS | `signoff run` (`runs/peniche_llr/ir.rst`) |
 | routing layers M1 to M6 (partition), M1 to M7 (top) | 0 router and 0 DRC violations at both levels | partition 0 and 0; top 0 and 0 | `signoff run` |
-| partition utilization 51% base, 55% final | 46.73% (miss, listed: the outline is sized for the final revision) | 54.97% | `scripts/checks/targets.sh` |
+| partition utilization 51% base, 55% final (at most 57%) | 48.95% (miss, listed: the outline is sized for the final revision) | 56.42% | `scripts/checks/targets.sh` |
 | channels between partitions at most 12 um | 8.316 um | the same placements (frozen) | `scripts/checks/targets.sh`, `make final-top-frozen` |
 | outline about 2 : 1 | 2.017 : 1 | the same outline (frozen) | `scripts/checks/targets.sh` |
-| SLVT at most 32% of cells | partition 4.61%, top 11.26%, block 5.71% (partition counted four times) | partition 10.06%, top 12.18%, block 10.37% | `scripts/checks/targets.sh` |
+| SLVT at most 32% of cells | partition 4.68%, top 11.14%, block 5.72% (partition counted four times) | partition 9.05%, top 10.78%, block 9.30% | `scripts/checks/targets.sh` |
 | seven-read retry at most 4,928 cycles, overhead at most 3,904 | 4,885 and 3,861 (16 counting lanes) | 4,885 | `signoff run` |
 | merge latency at most six cycles | 5 cycles | 5 cycles | `scripts/checks/merge_latency.sh` |
-| cells at most 52,000 (partition), 28,000 (top); final partition planned 34,100 (33,100 at release 1.1) | 26,628 synthesized partition cells, 12,470 top | partition 32,590; top 12,525 | `signoff run` |
-| frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition and top: `frozen` passes (4 of 4 at the top) | `signoff` `frozen` |
-| testbench, coverage 90%, mutants 85% and control 70% | partition lines 99.4%, branches 99.3%, mutants 96.7%, control 95%; top lines 99.7%, branches 99.6%, mutants 96.7%, control 95% | partition lines 99.2%, branches 98.9%, mutants 96.7%, control 100%; top lines 99.5%, branches 99.3%, mutants 96.7%, control 95% | `signoff run` |
-| power | partition 58.6 mW, top 278.8 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
-| scan shift through all 20 chains, four-state reset | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) in `make final-own-checks` | `scripts/checks/run_all.sh` |
+| cells at most 52,000 (partition), 28,000 (top); final partition planned 34,100 | 27,981 synthesized partition cells, 12,528 top | partition 33,541; top 12,611 | `signoff run` |
+| frozen floorplan: outline, pins, SRAMs (and partitions and bumps at the top) as the base | | partition: `frozen` passes (4 of 4); top `frozen` passes (4 of 4) | `signoff` `frozen` |
+| testbench, coverage 90%, mutants 85% and control 70% | partition lines 99.4%, branches 99.3%, mutants 93.3%, control 95%; top lines 99.7%, branches 99.6%, mutants 93.3%, control 95% | partition lines 99.2%, branches 98.9%, mutants 96.7%, control 100%; top lines 99.5%, branches 99.3%, mutants 93.3%, control 95% | `signoff run` |
+| power | partition 58.7 mW, top 279.0 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
+| scan shift through all 20 chains, four-state reset | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) | pass (`make final-own-checks` on the routed netlists and the patched RTL) | `scripts/checks/run_all.sh` |
 
 Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
