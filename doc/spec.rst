@@ -360,7 +360,7 @@ Each partition has 397 bus pins on M5 on its south edge (70 ``seq``, 259 ``llr``
 RTL freeze
 ~~~~~~~~~~
 
-The base RTL is frozen at commit c5aa3fd, the last change to ``rtl/``. Every later change to it needs a reason from a report, a review or a failing test. The outlines follow from the utilization rule of the final revision (55%), whose trial synthesis fills the partition's core to an estimated 55.1% (``runs/llr_part/final_trial.rst``), and from the 2 : 1 outline of the top derived above.
+The base RTL is frozen at commit c5aa3fd. Every later change to it needs a reason from a report, a review or a failing test. The outlines follow from the utilization rule of the final revision (55%), whose trial synthesis fills the partition's core to an estimated 55.1% (``runs/llr_part/final_trial.rst``), and from the 2 : 1 outline of the top derived above.
 
 .. list-table::
    :header-rows: 1
@@ -382,11 +382,12 @@ Changes after the freeze:
 
 - ``rtl/part/lane_path.sv``: the merge-latency check waits until ``rst_n`` has been low once. Reason: sign-off's ``gatesim`` runs on the top's synthesized netlist (run of commit 3446743) stopped at cycle 0 on this check, since a gate-level run starts the reset pipeline at random values and ``rst_n`` reached the partition high with ``latency_cycles`` undefined. The check is simulation-only (outside ``SYNTHESIS``); the synthesized netlist does not change.
 - ``rtl/top/axi_slave.sv``: a transaction is taken only if its valids are still high at the edge where the readies stand. Reason: a write whose valids the master dropped in an AXI reset, before the readies rose, was issued to the core and made.
+- ``rtl/top/axi_slave.sv``: the next-state assignment is cast to the state type. Reason: Icarus Verilog did not compile the top without it, which stopped the four-state reset simulation. The synthesized netlist does not change.
 - ``rtl/part/retry_ctl.sv``: the count pass and the port's rate come from one decision at the first beat. Reason: with the first beat taken together with the last LLR beat, or in the cycle of a ``COUNT_READS`` write, a pass ran with ``fb_ready`` held high and lost 64 cells.
 - ``rtl/part/lane_path.sv``, ``rtl/part/llr_part.sv``, ``rtl/part/count_store.sv``: the pass accumulators are 24 bits (under Count pass). Reason: at 15 bits a pass of 512 beats of one category read 0.
 - ``rtl/part/recal.sv``, ``rtl/part/count_store.sv``: a ``RECAL`` takes ``COUNT_READS`` and ``RECAL_SHIFT`` at its command, and its rows read goes ahead of a later clear or update. Reason: a ``RECAL`` that waited behind a clear or an update wrote an entry from a later ``COUNT_READS``, ``RECAL_SHIFT`` or clear.
 
-Each die area stands as a goal (``die_area_um2``) in the level's sign-off configuration. The base fills the partition's core to 46.8% (commit e61d717), below its band of 49 to 53%, because the outline is sized for the final revision, whose de-randomizer is 19% of the base rather than the planned 8%.
+Each die area stands as a goal (``die_area_um2``) in the level's sign-off configuration. The base fills the partition's core below its band of 49 to 53% (the README's status table gives the figure and its run), because the outline is sized for the final revision, whose de-randomizer is 19% of the base rather than the planned 8%.
 
 Timing
 ------

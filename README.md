@@ -59,7 +59,7 @@ Weaknesses, open:
 
 Earlier runs: the run of 5ab1520 repeated these partitions and base top exactly and did not complete the final top; the run of 9116912 built the final top with SIGNOFF FAIL (setup -13.0 ps, one FF slew); release 1.0 (2dec198) signed off all four configurations with flat timing missing on both revisions. Their records are in `runs/peniche_llr/flat_models.rst` and `runs/peniche_llr/flat_reference.rst`.
 
-The base's RTL was frozen at commit c5aa3fd. The later changes, one before release 1.1, the four repairs after it (482e37c) and the AXI slave's state cast for Icarus (ca69af1, no netlist change), each have their reason in the specification (`doc/spec.rst`, section RTL freeze) or in their commit. The final revision is the base with the patches of `eco/final/` (the de-randomizer, the top's decode of word 0x00A, and its own change orders and tree setting), built in a copy. Both revisions share one floorplan: `llr_part` has a die of 107.892 x 158.220 um (17,071 um2), and `peniche_llr` a die of 467.694 x 231.930 um (108,472 um2). Each die area is a locked goal.
+The base's RTL is frozen at commit c5aa3fd, with later changes whose reasons are given in the specification (`doc/spec.rst`, section RTL freeze). The final revision is the base with the patches of `eco/final/` (the de-randomizer, the top's decode of word 0x00A, and its own change orders and tree setting), built in a copy. Both revisions share one floorplan: `llr_part` has a die of 107.892 x 158.220 um (17,071 um2), and `peniche_llr` a die of 467.694 x 231.930 um (108,472 um2). Each die area is a locked goal.
 
 ## Targets and measured results
 
