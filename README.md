@@ -23,10 +23,10 @@ The layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 from an emp
 
 Open in this state:
 
-- The final top's port-register skew (listed row `peniche_llr_final:clocks`): the 50 ps offset of the rebuild gated group, which closed the rebuild paths' setup, takes the FIFO registers on `rb_ready`'s port paths 45.5 ps (SS) to 52.1 ps (FF) from the mean, against 44.4 ps. A smaller offset, or a tree that delays only the FIFO's capture of the rebuild sums, has not been tried.
+- The final top's port-register skew (listed row `peniche_llr_final:clocks`): the 50 ps offset of the rebuild gated group, which closed the rebuild paths' setup, takes the FIFO registers on `rb_ready`'s port paths 45.5 ps (SS) to 52.1 ps (FF) from the mean, against 44.4 ps. The final revision's tree stage now splits that offset: `u_rs.u_rebuild.capture_index` takes a clock root of its own 30 ps before the other groups, and the gated group stands 25 ps after them (`eco/final/README.rst`). A trial of the tree and global route stages on the final top's placement left the `capture_index` paths at +18.9 ps and every port register within 28.5 ps of the mean; the figures above are of the 50 ps setting, and the routed result of the split comes from the next run.
 - No clean `make signoff` of one commit has produced these figures; release 1.2 needs one. In the build folder the final partition's stages before its route were overwritten by the mistaken run, so the next `make` builds the final partition again from its floorplan.
 - The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
-- The rebuild group's offset and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
+- The rebuild group's offset, `capture_index`'s own clock root and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
 
 Release 1.1 (commit 9a8d67f) remains the released state. Its figures follow; the targets table after them gives the figures of the state above.
 
