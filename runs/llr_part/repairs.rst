@@ -123,3 +123,20 @@ The base top's first sign-off of commit d634ff0 passed every check but ``levels`
 The final top was built again on the final partition of 9a6170b with the rebuild gated group 50 ps late (417cc79). Its placement read -38.5 ps and its global route -158.5 ps at SS (port paths into the partitions and ``rb_ready`` into the rebuild state), its first round of change orders -60.6 ps, and its path round moved ``wire8140`` and ``wire8068`` 24.0 and 23.1 um into their nets' boxes and routed 16 nets on M6 and M7: the finishing stage read setup +7.5 ps at SS and hold +7.6 ps at FF, and flat timing +7.5 ps and +6.1 ps. The offset puts the rebuild FIFO's registers, which lie on ``rb_ready``'s port paths, outside the port-register skew limit (the flow's reading: 45.5 ps at SS, 52.1 ps at FF, at ``u_rs.u_rebuild.fifo[226]``, against 44.4 ps).
 
 A mistake in running these steps: two makes (``final-own-checks`` and ``final-signoff-top``) were started side by side after a commit that changed ``runs/signoff.csv``, which the patched copy holds. Both rebuilt the copy at once, so ``rtl.patch`` was applied twice (the second time reversed), and both went on to synthesize and lay out the final partition again from the base RTL in the same folder. They were stopped at its global route stage. The final partition's ``route.odb``, ``final.odb``, GDS and views, and the final top's databases, were not reached; the final partition's synthesis, floorplan, placement and tree databases in ``build/final/llr_part`` were overwritten, and the final top's ``synth.v`` with the base's netlist. A first sign-off of the final top, started on the overwritten ``synth.v``, failed ``gatesim`` and ``equiv`` against it and was stopped. The copy and both netlists were made again (each netlist byte-identical to the one its layout was built from), and the final top's sign-off and own checks were run by their make recipes' commands. A later ``make`` redoes the final partition from its floorplan, since those stamps no longer match.
+
+The split of the rebuild offset
+-------------------------------
+
+The port-register skew of the final top comes from the rebuild gated group's 50 ps: the FIFO and ``rb_data`` registers, 338 of the top's 503 port registers on ``clk``, stood 45.5 to 52.1 ps from the mean of all 1,176 register clock pins. At FF the gated tree, whose wires run the height of the die, is slower against the rest than at SS, so a smaller offset on the gated group alone would still leave FF near the limit: moved 25 ps earlier at SS, the registers' arrivals on the routed final top of 417cc79 give 42.9 ps at FF.
+
+Commit 4fe8de8 splits the offset between the two ends of the ``capture_index`` paths. The tree stage gives ``u_rs.u_rebuild.capture_index`` a root of its own on the ``clk`` net, as it does each region, and the balance sets that root 30 ps before the other groups and the gated group 25 ps after them. In a trial of the tree and global route stages (4 threads) on the final top's placement in the build of 417cc79, read on global-route parasitics by the same script as the routed database of 417cc79:
+
+.. code-block:: text
+
+                                  417cc79 (gated group +50 ps)   4fe8de8 (capture_index -30, gated group +25 ps)
+   capture_index paths, SS        -30.8 ps                       +18.9 ps
+   port registers from the mean   SS +48.5 / -36.0 ps            SS +23.2 / -25.6 ps
+                                  FF +43.2 / -30.9 ps            FF +28.5 / -21.2 ps
+   flow report after repair       SS -158.5 ps, TNS -29.8 ns     SS -107.1 ps, TNS -8.1 ns
+
+The worst paths at global route are then the port paths into ``u_part0`` and ``u_part3``, as they were on 417cc79 before its route and change orders closed them. The groups' balance itself came out 60 ps later than on 417cc79 (the slowest group, the gated tree, stood at 431.6 ps against 370.8 ps before any group delay), and the top's registers 25 ps after the partitions' (490.7 against 466.0 ps at SS on placement parasitics).
