@@ -127,7 +127,7 @@ A mistake in running these steps: two makes (``final-own-checks`` and ``final-si
 The split of the rebuild offset
 -------------------------------
 
-The port-register skew of the final top comes from the rebuild gated group's 50 ps: the FIFO and ``rb_data`` registers, 338 of the top's 503 port registers on ``clk``, stood 45.5 to 52.1 ps from the mean of all 1,176 register clock pins. At FF the gated tree, whose wires run the height of the die, is slower against the rest than at SS, so a smaller offset on the gated group alone would still leave FF near the limit: moved 25 ps earlier at SS, the registers' arrivals on the routed final top of 417cc79 give 42.9 ps at FF.
+The port-register skew of the final top comes from the rebuild gated group's 50 ps: the FIFO and ``rb_data`` registers, 338 of the top's 503 port registers on ``clk``, stood 45.5 to 52.1 ps from the mean of all 1,176 register clock pins. At FF the gated tree, whose wires run the height of the die, is slower against the rest than at SS, so a smaller offset on the gated group alone would still leave FF near the limit: moving the gated group's registers on the routed final top of 417cc79 25 ps earlier at SS and 15 ps at FF (an estimate on its clock arrivals, not a run) gives 42.9 ps at FF.
 
 Commit 4fe8de8 splits the offset between the two ends of the ``capture_index`` paths. The tree stage gives ``u_rs.u_rebuild.capture_index`` a root of its own on the ``clk`` net, as it does each region, and the balance sets that root 30 ps before the other groups and the gated group 25 ps after them. In a trial of the tree and global route stages (4 threads) on the final top's placement in the build of 417cc79, read on global-route parasitics by the same script as the routed database of 417cc79:
 
