@@ -140,3 +140,14 @@ Commit 4fe8de8 splits the offset between the two ends of the ``capture_index`` p
    flow report after repair       SS -158.5 ps, TNS -29.8 ns     SS -107.1 ps, TNS -8.1 ns
 
 The worst paths at global route are then the port paths into ``u_part0`` and ``u_part3``, as they were on 417cc79 before its route and change orders closed them. The groups' balance itself came out 60 ps later than on 417cc79 (the slowest group, the gated tree, stood at 431.6 ps against 370.8 ps before any group delay), and the top's registers 25 ps after the partitions' (490.7 against 466.0 ps at SS on placement parasitics).
+
+The trial went on through the route and the finishing stage (4 threads). The first round of change orders read -11.9 ps at SS on three ``capture_index`` paths (-60.6 ps on 417cc79); the path round swapped five end registers to SLVT, moved three repeaters into their nets' boxes and routed seven nets on M6 and M7, and the finishing stage read setup +10.4 ps at SS and hold +8.7 ps at FF. ``signoff run --only slack,clocks,electrical`` on that database, with the final partition of the build of 417cc79:
+
+.. code-block:: text
+
+   slack        PASS  setup +8.9 ps, hold +8.7 ps
+   electrical   PASS
+   clocks       port-register skew 25.8 / 29.0 / 31.5 ps at SS / TT / FF against 44.4 ps (fifo[63], fifo[226]);
+                fails only on its pending row: "nothing fails under the pending row peniche_llr_final:clocks: remove the row"
+
+The row ``peniche_llr_final:clocks`` is therefore removed from ``signoff/pending``.
