@@ -6,7 +6,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Not released: the base revision (both levels) and the final partition give SIGNOFF PASS on the repaired RTL; the final top closes timing and fails one sign-off check, the port-register clock skew, which stays listed.** The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
+**Not released: the base revision (both levels) and the final partition give SIGNOFF PASS on the repaired RTL. The final top, as built at commit 417cc79, closes timing and fails the port-register clock skew; commit 4fe8de8 changes its tree stage to remove that miss, and a trial of the changed stages passes timing, electrical and the skew. No clean `make signoff` of one commit has yet produced the figures of a release.** The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
 
 The layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 from an empty `build/` (05:11 to 12:11 on 2026-12-28), whose failures were each repaired at their cause by commits ca69af1 to 417cc79; the stages that those commits change were then built again on the same `build/` (content stamps), and every level was signed off again: the base levels and the final partition at commit 417cc79, the final top at commit 9b5e580 (with the pending list as committed after it), which differs from 417cc79 in records and the pending list alone (`runs/llr_part/repairs.rst`, sections "The third run" and after). These figures are therefore not from one clean `make signoff` of one commit, and the final revision's own checks and the final top's sign-off were started by hand with their make recipes' commands, after a mistaken run overwrote part of the final partition's build folder (described in the record).
 
@@ -15,16 +15,16 @@ The layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 from an emp
 | `llr_part` | SIGNOFF PASS, 28 checks: setup +6.5 ps, hold +6.0 ps, 58.7 mW | SIGNOFF PASS, 29 checks |
 | `peniche_llr` | SIGNOFF PASS, 30 checks: setup +9.6 ps, hold +8.9 ps, 279.0 mW | SIGNOFF PASS, 31 checks |
 | `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.4 ps, hold +4.8 ps, 59.2 mW, utilization 56.42% | SIGNOFF PASS, 29 checks |
-| `peniche_llr_final` (patched copy) | SIGNOFF FAIL on `clocks` alone (listed): 29 checks pass; setup +7.5 ps, hold +7.6 ps, 281.4 mW; port-register skew 45.5 / 48.9 / 52.1 ps at SS / TT / FF against 44.4 ps | not run |
+| `peniche_llr_final` (patched copy, built at 417cc79) | SIGNOFF FAIL on `clocks` alone (then listed): 29 checks pass; setup +7.5 ps, hold +7.6 ps, 281.4 mW; port-register skew 45.5 / 48.9 / 52.1 ps at SS / TT / FF against 44.4 ps | not run |
 
 - Own checks of the base (`make own-checks`): four-state reset, scan shift through all 20 chains, merge latency (5 cycles), boundary slew (49.0 ps against 60 ps) and flat timing (setup +11.2 ps at SS, `rb_ready` into `u_rs.rebuild_busy`; hold +6.1 ps at FF; `shift` met; every register clocked) pass; the targets check fails on the listed row alone (utilization 48.95%, below 49%).
 - Own checks of the final revision (`make final-own-checks`): all pass: four-state reset, scan shift, merge latency (5 cycles), boundary slew (46.5 ps), targets (partition utilization 56.42% in its band of 53 to 57%), and flat timing (setup +7.5 ps at SS, `u_rs.u_rebuild.capture_index` into the rebuild FIFO; hold +6.1 ps at FF; `shift` met; every register clocked). They ran with the commands of `make final-own-checks`, started by hand on the databases described above (see the run record).
-- The final top closes timing in the flow: its finishing stage reads setup +7.5 ps at SS and hold +7.6 ps at FF, after the path round moved two repeaters into their nets' boxes and routed 16 nets on M6 and M7. The rebuild engine forms its sums in the north strip, and the FIFO and `rb_data` registers stand by their ports at the south edge; the final top's synthesized netlist reaches them about 70 ps later than the base's (placement stage, -100.0 against -28.0 ps in the run of b26e5f9, where the final top ended at -88.6 ps). The final revision's tree stage now sets the rebuild gated group 50 ps late (`eco/final/README.rst`). That offset also puts the FIFO registers, which lie on `rb_ready`'s port paths, outside the port-register skew limit: sign-off reads 45.5, 48.9 and 52.1 ps at SS, TT and FF against 44.4 ps (listed row `peniche_llr_final:clocks`). Its sign-off passes every other check, `slack` among them, so the earlier listed rows for its setup and for the final revision's flat timing are dropped.
+- The final top as built at 417cc79 closes timing in the flow: its finishing stage reads setup +7.5 ps at SS and hold +7.6 ps at FF. The rebuild engine forms its sums in the north strip, and the FIFO and `rb_data` registers stand by their ports at the south edge; the final top's synthesized netlist reaches them about 70 ps later than the base's (placement stage, -100.0 against -28.0 ps in the run of b26e5f9). At 417cc79 the tree stage set the rebuild gated group 50 ps late, which put the FIFO and `rb_data` registers, port registers on `rb_ready`'s paths, 45.5, 48.9 and 52.1 ps from the mean at SS, TT and FF against 44.4 ps (the table's failing `clocks`).
 
 Open in this state:
 
-- The final top's port-register skew (listed row `peniche_llr_final:clocks`): the 50 ps offset of the rebuild gated group, which closed the rebuild paths' setup, takes the FIFO registers on `rb_ready`'s port paths 45.5 ps (SS) to 52.1 ps (FF) from the mean, against 44.4 ps. The final revision's tree stage now splits that offset: `u_rs.u_rebuild.capture_index` takes a clock root of its own 30 ps before the other groups, and the gated group stands 25 ps after them (`eco/final/README.rst`). A trial of the tree and global route stages on the final top's placement left the `capture_index` paths at +18.9 ps and every port register within 28.5 ps of the mean; the figures above are of the 50 ps setting, and the routed result of the split comes from the next run.
-- No clean `make signoff` of one commit has produced these figures; release 1.2 needs one. In the build folder the final partition's stages before its route were overwritten by the mistaken run, so the next `make` builds the final partition again from its floorplan.
+- The final top's tree stage since 4fe8de8 splits the offset: `u_rs.u_rebuild.capture_index` takes a clock root of its own 30 ps before the other groups, and the gated group stands 25 ps after them (`eco/final/README.rst`). A trial of the changed stages (4 threads) on the final top's placement in the build of 417cc79 read +10.4 ps setup and +8.7 ps hold in its finishing stage, and `signoff run --only slack,clocks,electrical` on it gave setup +8.9 ps, hold +8.7 ps, electrical passing, and port-register skew 25.8 / 29.0 / 31.5 ps at SS / TT / FF (`runs/llr_part/repairs.rst`, section "The split of the rebuild offset"). The pending row `peniche_llr_final:clocks` is therefore dropped; the whole final top has not been signed off with the split offset.
+- No clean `make signoff` of one commit has produced these figures; release 1.2 needs one of the current commit.
 - The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
 - The rebuild group's offset, `capture_index`'s own clock root and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
 
@@ -69,7 +69,7 @@ The base revision's and the final partition's figures come from `signoff run --r
 |---|---|---|---|
 | core clock 1.125 GHz at SS, setup | partition +6.5 ps; top +9.6 ps | partition +5.4 ps; top +7.5 ps | `signoff run` |
 | hold at FF (and SS, TT) | partition +6.0 ps (SS +15.0, TT +12.3); top +8.9 ps (SS +25.9, TT +17.3) | partition +4.8 ps (SS +13.3, TT +11.9); top +7.6 ps (SS +18.5, TT +14.3) | `signoff run` |
-| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 29.7 ps; top 16.0 ps | partition 34.3 ps; top 45.5 ps at SS, 48.9 ps at TT, 52.1 ps at FF (miss, listed: the rebuild FIFO, 50 ps late) | `signoff run` |
+| port registers within 5% of the period (44.4 ps) of the mean clock arrival | partition 29.7 ps; top 16.0 ps | partition 34.3 ps; top 45.5 ps at SS, 48.9 ps at TT, 52.1 ps at FF (miss at 417cc79: the rebuild FIFO, 50 ps late; 25.8 / 29.0 / 31.5 ps in the trial of 4fe8de8's split offset) | `signoff run` |
 | clock-pin slew at TT at most 60 ps | partition 36.3 ps; top 24.1 ps | partition 32.8 ps; top 26.5 ps | `signoff run` |
 | AXI4-Lite clock 562.5 MHz, synchronous | aclk port registers within 2.2 ps of their mean; aclk's mean 36.8 ps after clk's at SS | aclk port registers within 3.8 ps of their mean; aclk's mean 15.7 ps after clk's at SS | `signoff run` |
 | port budgets (355, 445, 400, 480, 890 ps) | in the SDC from the mean clock arrival; the partition's south budgets add 200 ps (sequencer, feedback) or 150 ps (LLR) for the strip; sign-off's `sdc` check passes | the same SDC; `sdc` passes at the partition, passes at the top | `signoff run` |
