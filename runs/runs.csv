@@ -61,4 +61,4 @@ llr_part.repairs_signoff,417cc79,llr_part,final,8.9,0.0,6.0,,0,49.0,4737.3,"sign
 peniche_llr.repairs_signoff,417cc79,peniche_llr,final,10.8,0.0,8.9,,0,7.8,2788.0,"sign-off of the finishing stage of d634ff0 after the partition's: SIGNOFF PASS --record (setup +9.59 ps, hold +8.90 ps) and --release; own checks pass but the listed utilization"
 llr_part_final.repairs_signoff,417cc79,llr_part,final,5.7,0.0,4.8,,0,56.4,5460.5,"sign-off of the finishing stage of 9a6170b: SIGNOFF PASS --record (setup +5.39 ps, hold +4.84 ps, utilization 56.424%) and --release"
 peniche_llr_final.rebuild_split_trial,4fe8de8,peniche_llr,global_route,-107.1,-8088.6,18.1,,,,,"trial: tree and global route stages (4 threads) on the final top's placement in the build of 417cc79 with capture_index on a clock root of its own 30 ps early and the rebuild gated group 25 ps late; capture_index paths +18.9 ps at SS (-30.8 ps on the global route of 417cc79); port registers within 23.2/-25.6 ps of the all-register mean at SS and 28.5/-21.2 ps at FF (48.5 and 43.2 ps on 417cc79); worst path scan_in[2] into u_part0; flow report and explore script on global-route parasitics"
-peniche_llr_final.rebuild_split_trial_final,4fe8de8,peniche_llr,final,10.4,0.0,8.7,,,,,"trial continued (4 threads) from its global route: route, then the finishing stage (first round -11.9 ps on three capture_index paths, path round swapped 5 end registers to SLVT, moved 3 repeaters, routed 7 nets on M6/M7): flow report +10.4 ps SS, hold +8.7 ps FF; signoff run --only slack,clocks,electrical on it (with the final partition of the build of 417cc79): slack PASS (setup +8.9 ps, hold +8.7 ps), electrical PASS, port-register skew 25.8/29.0/31.5 ps at SS/TT/FF against 44.4 ps; the clocks check fails only on its pending row, under which nothing fails"
+peniche_llr_final.rebuild_split_trial_final,4fe8de8,peniche_llr,final,10.4,0.0,8.7,,,,,"trial continued (4 threads) from its global route: route, then the finishing stage (first round -11.9 ps on three capture_index paths, path round swapped 5 end registers to SLVT, moved 3 repeaters, routed 7 nets on M6/M7): flow report +10.4 ps SS, hold +8.7 ps FF; signoff run --only slack,clocks,electrical on it (with the final partition of the build of 417cc79): slack PASS (setup +8.9 ps, hold +8.7 ps), electrical PASS, port-register skew 25.8/29.0/31.5 ps at SS/TT/FF against 44.4 ps; the clocks check fails only on its pending row, under which nothing fails; signoff run --only placement,routing,antenna,equiv,structure,power,ir: all pass (antenna N/A); no GDS, so drc and lvs not run"

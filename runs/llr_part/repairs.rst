@@ -151,3 +151,5 @@ The trial went on through the route and the finishing stage (4 threads). The fir
                 fails only on its pending row: "nothing fails under the pending row peniche_llr_final:clocks: remove the row"
 
 The row ``peniche_llr_final:clocks`` is therefore removed from ``signoff/pending``.
+
+A second partial run on the same database, ``--only placement,routing,antenna,equiv,structure,power,ir``, passed ``equiv``, ``structure``, ``placement``, ``power``, ``routing`` and ``ir`` (``antenna`` not applicable in the kit). The trial has no GDS, so ``drc`` and ``lvs`` were not run on it, nor were the function checks, ``gatesim`` or the own checks.
