@@ -554,3 +554,29 @@ file delete $out/eco_round1.odb
 
 # third round: paths and pins on the routed extraction
 path_round
+
+# last step: Vt swaps on the path round's routed extraction
+# The path round's route and moved repeaters change the wires of the paths
+# it mends and of their neighbours, and nothing times them before the
+# finishing report. In the run of 67556d4 the base top ended at -1.9 ps at
+# SS on two rebuild paths (u_rs.u_rebuild.q_coef[6] into fifo[243], through
+# the XOR sums and three repeaters down the east channel), where sign-off
+# read the same. Swaps keep each cell's footprint, so no wire moves. Hold is
+# judged anew on this extraction: a cell refused in an earlier round may
+# be taken now, and the floor is the hold margin or the worst hold as it
+# stands, whichever is lower.
+write_db $out/eco_round3.odb
+read_routed_timing $out/eco_round3.odb $out/eco_round3.spef
+file delete $out/eco_round3.odb
+report_timing_now eco_round3
+set worst_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst_setup < $eco_setup_margin} {
+    puts [format "eco: setup after the path round %.1f ps" $worst_setup]
+    set swapped_before [dict size $::swapped]
+    set ::refused {}
+    set ::swap_hold_floor [expr {min($::hold_margin, [worst_hold])}]
+    swap_setup $eco_setup_margin
+    swap_port_paths
+    puts "eco: last step, [expr {[dict size $::swapped] - $swapped_before}] cells swapped to SLVT"
+    swap_report
+}
