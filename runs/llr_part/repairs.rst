@@ -153,3 +153,30 @@ The trial went on through the route and the finishing stage (4 threads). The fir
 The row ``peniche_llr_final:clocks`` is therefore removed from ``signoff/pending``.
 
 A second partial run on the same database, ``--only placement,routing,antenna,equiv,structure,power,ir``, passed ``equiv``, ``structure``, ``placement``, ``power``, ``routing`` and ``ir`` (``antenna`` not applicable in the kit). The trial has no GDS, so ``drc`` and ``lvs`` were not run on it, nor were the function checks, ``gatesim`` or the own checks.
+
+The run of 67556d4
+------------------
+
+``make signoff NUM_THREADS=8`` of commit 67556d4 from an empty ``build/`` started at 01:33 on 2026-12-29. It was stopped at 03:30 by the end of the working session, when the base partition had passed ``--record`` and the base top and the final partition were in their stages; the run was resumed at 03:37 on the same commit and the same ``build/`` (content stamps: the interrupted stages ran again from their inputs) and ended at 08:12 with exit code 2. The base partition's sign-off ran again on resuming and gave the same figures. Two earlier clean starts, of 961f25b and of 4fe8de8, were stopped by hand within their first hour, for the tree-stage change of 4fe8de8 and for the pending row that 67556d4 removes.
+
+.. code-block:: text
+
+   llr_part           --record SIGNOFF PASS, 28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW   --release PASS, 29 checks (run beside)
+                      flow report: SS +2.1 ps, FF hold +5.0 ps, utilization 48.9%
+   peniche_llr        --record SIGNOFF FAIL on slack alone (29 checks pass): setup -1.9 ps at SS
+                      (u_rs.u_rebuild.q_coef[6] into u_rs.u_rebuild.fifo[243]), hold +8.0 ps
+                      flow report: SS -1.9 ps on 2 endpoints, FF hold +8.0 ps
+   llr_part_final     --record SIGNOFF PASS, 28 checks: setup +5.47 ps, hold +6.18 ps, 59.24 mW,
+                      utilization 56.23%; flow report: SS +4.5 ps, FF hold +6.2 ps
+   peniche_llr_final  --record SIGNOFF FAIL on slack alone (29 checks pass): setup -75.8 ps at SS on 262
+                      endpoints (u_rs.u_rebuild.capture_index into the rebuild FIFO), hold +8.7 ps
+   own checks, base   reset, scan shift (20 chains), merge latency (5 cycles), boundary slew (49.6 ps) pass;
+                      flat timing fails (SS setup -1.9 ps, the base top's path above; FF hold +5.6 ps);
+                      targets fail on the listed utilization (48.92%)
+   own checks, final  flat timing fails (SS setup -75.8 ps, capture_index into fifo[194])
+
+No release comes from this run.
+
+The base top: the path round (third round of ``flow/peniche_llr/eco.tcl``) took setup from -17.4 to -1.9 ps, and nothing timed its routed result before the finishing report. Commit b0ab02a adds a last step to the change orders: the path round's result is extracted, and where setup is under the 5 ps margin the cells of those paths and of the port paths are swapped to SLVT, with hold judged anew. Run alone on this run's routed base top (``final.odb``, its extraction, the step's own text with the procedures of ``eco.tcl``; 4 threads), it swapped 41 cells, none refused for hold, and the report read setup +8.3 ps at SS with hold unchanged (+8.0 ps at FF). That is a trial on the finished database, not a sign-off.
+
+The final top: on the routed database the split offset of 4fe8de8 did not hold. The tree stage built the delay chain of ``clk_rebuild_index_root`` to 395.2 ps against its target of 401.7 ps, and once routed ``u_rs.u_rebuild.capture_index`` is clocked at 416.6 ps at SS and ``fifo[194]`` at 402.8 ps: the launch stands 13.8 ps after the capture, where the setting asked for it 55 ps before. Placement read -102.1 ps, global route -209.0 ps, the first round of change orders -196.2 ps, and the path round (200 paths, 102 nets to M6 and M7, nine repeaters moved) ended at -75.8 ps. In the trial on the placement of 417cc79 the same setting gave +18.9 ps at global route. Why the group targets of this build differ from the trial's has not yet been traced; it is the next item of work on the final top, and a clean run of the repaired commit follows it.
