@@ -65,5 +65,5 @@ peniche_llr_final.rebuild_split_trial_final,4fe8de8,peniche_llr,final,10.4,0.0,8
 llr_part.run_67556d4,67556d4,llr_part,final,2.1,0.0,5.0,,0,48.9,4734.8,"make signoff NUM_THREADS=8 of 67556d4 from an empty build/ (stopped at 03:30, resumed at 03:37 on the same build/ by content stamps); sign-off SIGNOFF PASS --record (setup +8.61 ps, hold +4.96 ps, 58.70 mW) twice with the same figures, --release PASS"
 peniche_llr.run_67556d4,67556d4,peniche_llr,final,-1.9,-3.5,8.0,,0,7.9,2842.9,"same run: first round -19.5 ps, second -17.4 ps, path round (21 nets to M6/M7, place4921 moved) -1.9 ps on 2 endpoints (u_rs.u_rebuild.q_coef[6] into fifo[243]); sign-off SIGNOFF FAIL on slack alone (setup -1.9 ps, hold +8.0 ps); flat timing SS -1.9 ps, FF hold +5.6 ps"
 llr_part_final.run_67556d4,67556d4,llr_part,final,4.5,0.0,6.2,,0,56.2,5441.5,"same run: change orders routed 39,189 signal nets again; sign-off SIGNOFF PASS --record (setup +5.47 ps, hold +6.18 ps, utilization 56.23%)"
-peniche_llr_final.run_67556d4,67556d4,peniche_llr,final,-75.8,-5338.2,8.7,,0,7.9,2811.5,"same run: placement -102.1 ps, global route -209.0 ps, first round -196.2 ps, path round (200 paths, 102 nets to M6/M7, 9 repeaters moved) -75.8 ps on 262 endpoints, u_rs.u_rebuild.capture_index into the rebuild FIFO; capture_index clocked at 416.6 ps, fifo[194] at 402.8 ps at SS (the split offset did not hold); sign-off SIGNOFF FAIL on slack alone (setup -75.8 ps, hold +8.7 ps)"
+peniche_llr_final.run_67556d4,67556d4,peniche_llr,final,-75.8,-5338.2,8.7,,0,7.9,2811.5,"same run: placement -102.1 ps, global route -209.0 ps, first round -196.2 ps, path round (200 paths, 102 nets to M6/M7, 9 repeaters moved) -75.8 ps on 262 endpoints, u_rs.u_rebuild.capture_index into the rebuild FIFO; clock relation as set (capture_index 392.2 ps, FIFO registers 421.8 to 464.5 ps at SS without derates); data path 925 ps at SS, all SLVT, one 99 ps hop (wire7879) down the east channel; sign-off SIGNOFF FAIL on slack alone (setup -75.8 ps, hold +8.7 ps)"
 peniche_llr.last_step_trial,b0ab02a,peniche_llr,final,8.3,0.0,8.0,,,,,"trial: the last step of b0ab02a (Vt swaps on the path round's routed extraction) run alone on the routed base top of the run of 67556d4, 4 threads: 41 cells to SLVT, none refused for hold; flow report +8.3 ps SS, hold +8.0 ps FF; no sign-off"

@@ -6,7 +6,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Not released. The last clean `make signoff NUM_THREADS=8`, of commit 67556d4 (01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/` by content stamps), passes both partitions and fails `slack` at both tops: the base top by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into the rebuild FIFO), the final top by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths, where the split rebuild offset of 4fe8de8 did not hold once routed. Commit b0ab02a adds Vt swaps on the path round's routed extraction, which take the base top of that run to +8.3 ps in a trial; the final top's miss is not yet traced to its cause. The table below still gives the build of 417cc79.** Figures of the run of 67556d4: `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW; `--release` PASS), `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%), `peniche_llr` SIGNOFF FAIL on `slack` alone (setup -1.9 ps, hold +8.0 ps), `peniche_llr_final` SIGNOFF FAIL on `slack` alone (setup -75.8 ps, hold +8.7 ps); the base's own checks fail flat timing (-1.9 ps) and the listed utilization (48.92%), the final revision's flat timing (-75.8 ps) (`runs/llr_part/repairs.rst`, section "The run of 67556d4"; `runs/runs.csv`). The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
+**Not released. The last clean `make signoff NUM_THREADS=8`, of commit 67556d4 (01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/` by content stamps), passes both partitions and fails `slack` at both tops: the base top by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into the rebuild FIFO), the final top by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO, whose data path (925 ps at SS, every cell SLVT) is longer than on the placement of the trial of 4fe8de8. Commit b0ab02a adds Vt swaps on the path round's routed extraction, which take the base top of that run to +8.3 ps in a trial; the final top's miss is not yet traced to its cause. The table below still gives the build of 417cc79.** Figures of the run of 67556d4: `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW; `--release` PASS), `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%), `peniche_llr` SIGNOFF FAIL on `slack` alone (setup -1.9 ps, hold +8.0 ps), `peniche_llr_final` SIGNOFF FAIL on `slack` alone (setup -75.8 ps, hold +8.7 ps); the base's own checks fail flat timing (-1.9 ps) and the listed utilization (48.92%), the final revision's flat timing (-75.8 ps) (`runs/llr_part/repairs.rst`, section "The run of 67556d4"; `runs/runs.csv`). The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
 
 The table's layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 from an empty `build/` (05:11 to 12:11 on 2026-12-28), whose failures were each repaired at their cause by commits ca69af1 to 417cc79; the stages that those commits change were then built again on the same `build/` (content stamps), and every level was signed off again: the base levels and the final partition at commit 417cc79, the final top at commit 9b5e580 (with the pending list as committed after it), which differs from 417cc79 in records and the pending list alone (`runs/llr_part/repairs.rst`, sections "The third run" and after). These figures are therefore not from one clean `make signoff` of one commit, and the final revision's own checks and the final top's sign-off were started by hand with their make recipes' commands, after a mistaken run overwrote part of the final partition's build folder (described in the record).
 
@@ -23,7 +23,7 @@ The table's layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 fro
 
 Open in this state:
 
-- The final top's `capture_index` paths: on the routed final top of 67556d4 `u_rs.u_rebuild.capture_index` is clocked at 416.6 ps at SS and the FIFO register `fifo[194]` at 402.8 ps, so the launch stands 13.8 ps after the capture where the tree stage's setting (`eco/final/README.rst`) asks for it 55 ps before; the tree stage reports the index root's delay chain at 395.2 ps against a target of 401.7 ps. In the trial on the placement of 417cc79 the same setting gave +18.9 ps at global route and +8.9 ps in sign-off. The cause of the difference is not yet traced.
+- The final top's `capture_index` paths: on the routed final top of 67556d4 the clock relation of the split offset holds (without derates, `capture_index` at 392.2 ps at SS, the FIFO registers at 421.8 to 464.5 ps), and the miss lies in the data path, 925 ps from `capture_index` to `fifo[194]` with every cell SLVT and one 99 ps hop down the east channel. On the placement of 417cc79 the same setting gave +18.9 ps at global route and +8.9 ps in sign-off. Why this placement lays the rebuild paths longer is not yet traced.
 - The base top's last-step swaps (b0ab02a) are tried on the finished database of 67556d4 only; no run has signed them off.
 - Release 1.2 needs one clean `make signoff` of the commit that repairs both tops.
 - The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
