@@ -180,3 +180,8 @@ No release comes from this run.
 The base top: the path round (third round of ``flow/peniche_llr/eco.tcl``) took setup from -17.4 to -1.9 ps, and nothing timed its routed result before the finishing report. Commit b0ab02a adds a last step to the change orders: the path round's result is extracted, and where setup is under the 5 ps margin the cells of those paths and of the port paths are swapped to SLVT, with hold judged anew. Run alone on this run's routed base top (``final.odb``, its extraction, the step's own text with the procedures of ``eco.tcl``; 4 threads), it swapped 41 cells, none refused for hold, and the report read setup +8.3 ps at SS with hold unchanged (+8.0 ps at FF). That is a trial on the finished database, not a sign-off.
 
 The final top: the clock relation that 4fe8de8 sets holds on the routed database. Without derates, read on its final extraction (a script of its own), ``u_rs.u_rebuild.capture_index`` is clocked at 392.2 ps at SS and the 271 rebuild FIFO registers at 421.8 to 464.5 ps (mean 444.9 ps); on the trial's database of 417cc79 they stood at 399.2 ps and 414.1 to 465.3 ps. The miss lies in the data path: from ``capture_index`` to ``fifo[194]`` it takes 925 ps at SS with every cell on it already SLVT, through the index's select fan-out, the XOR sums, and a chain of repeaters down the east channel of which one hop (``wire7879``, 35.5 fF) takes 99 ps. The report's path reads the launch at 416.6 ps and the capture at 402.8 ps because it carries the timing derates. Placement read -102.1 ps, global route -209.0 ps, the first round of change orders -196.2 ps, and the path round (200 paths, 102 nets to M6 and M7, nine repeaters moved) ended at -75.8 ps. In the trial on the placement of 417cc79 the same paths read +18.9 ps at global route. This top was placed on the final partition of this run, whose views differ from those of 417cc79. In the two placed databases the registers of these paths stand at the same places (``capture_index`` 2.8 um apart, the FIFO and ``rb_data`` registers identical, the syndrome registers within 3 um), so the difference lies in the logic and repeaters between them. Timed on each routed database (a script of its own, SS), the path from ``capture_index`` to ``fifo[194]`` takes 817.1 ps of data delay on the final top of 417cc79 and 925.1 ps on this one. The first part, from ``capture_index``'s output through the buffering of its select fan-out to the first NOR of the sums, takes 251 ps here against 114 ps there: here ``_14042_`` is an ``INVx13`` behind a ``BUFx16f`` repeater and takes 84.6 ps, then a ``BUFx24`` 43.6 ps, where on 417cc79 an ``INVx4`` took 9.7 ps. Why repair built that fan-out so differently on this placement has not yet been traced, it is the next item of work on the final top, and a clean run of the repaired commit follows it.
+
+The base partition's tree stage does not repeat
+-----------------------------------------------
+
+The clean runs of b26e5f9, 4fe8de8, 67556d4 and b0ab02a built the base partition from the same inputs on 8 threads: their synthesis, floorplan, global placement and placement databases are byte-identical, and so are the tree stage's stamps (inputs and thread count). The tree stage's databases are not: the runs of 4fe8de8 and 67556d4 wrote one database, those of b26e5f9 and b0ab02a two others, and every stage reported the same setup slack at the tree stage (-3.5 ps). From there the runs fall into two courses: global route -8.3 ps against -1.4 ps, and a finished partition with setup +2.1 ps (runs of 4fe8de8 and 67556d4) or +8.9 ps (runs of b26e5f9 and b0ab02a) at SS in the flow's report. Both courses pass sign-off (+8.61 ps and +6.52 ps). The tree stage of this level is therefore not repeatable at a fixed thread count, and a stage after it can differ between two clean runs of the same scripts; the cause inside the stage (tree building or its hold repair) has not been traced. The base top and the final partition are built on it, so their results in a run depend on which course the partition took.

@@ -26,6 +26,7 @@ Open in this state:
 - The final top's `capture_index` paths: on the routed final top of 67556d4 the clock relation of the split offset holds (without derates, `capture_index` at 392.2 ps at SS, the FIFO registers at 421.8 to 464.5 ps), and the miss lies in the data path, 925 ps from `capture_index` to `fifo[194]` with every cell SLVT and one 99 ps hop down the east channel. On the placement of 417cc79 the same setting gave +18.9 ps at global route and +8.9 ps in sign-off. Why this placement lays the rebuild paths longer is not yet traced.
 - The base top's last-step swaps (b0ab02a) are tried on the finished database of 67556d4 only; no run has signed them off.
 - Release 1.2 needs one clean `make signoff` of the commit that repairs both tops.
+- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat"). The make table's statement that a stage's result does not depend on what runs beside it holds for the other stages compared, not for this one.
 - The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
 - The rebuild group's offset, `capture_index`'s own clock root and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
 
