@@ -26,7 +26,7 @@ Open in this state:
 - The final top's `capture_index` paths: on the routed final top of 67556d4 the clock relation of the split offset holds (without derates, `capture_index` at 392.2 ps at SS, the FIFO registers at 421.8 to 464.5 ps), and the miss lies in the data path, 925 ps from `capture_index` to `fifo[194]` with every cell SLVT and one 99 ps hop down the east channel. On the placement of 417cc79 the same setting gave +18.9 ps at global route and +8.9 ps in sign-off. Why this placement lays the rebuild paths longer is not yet traced.
 - The base top's last-step swaps (b0ab02a) are tried on the finished database of 67556d4 only; no run has signed them off.
 - Release 1.2 needs one clean `make signoff` of the commit that repairs both tops.
-- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat"). The make table's statement that a stage's result does not depend on what runs beside it holds for the other stages compared, not for this one.
+- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
 - The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
 - The rebuild group's offset, `capture_index`'s own clock root and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
 
@@ -103,7 +103,7 @@ The test command is `make ci`. It runs the reference model's tests, the testbenc
 | `make part-views` | the partition's LEF, Liberty (SS, TT, FF, each in a session of its own), netlist, SPEF and SDC |
 | `make top-place`, `make top-final` | `peniche_llr` on the partition's routed views, through placement, clock tree, routing, fill and GDS (`TOP_EARLY=1` starts from the placed partition's abstract instead) |
 | `make top-views` | the top's netlist, SPEF and SDC, for flat timing |
-| `make signoff NUM_THREADS=8` | both revisions from a clean checkout to GDS, as one make with up to four recipes at once: the base partition, then the base top beside the final partition (built on the base's routed databases), then the final top; `signoff run --record` on all four configurations (the final ones in the patched copy, their rows carried into `runs/signoff.csv`) and the project's own checks on both revisions, each as soon as its inputs stand and under `nice`. A failing level does not stop the rest. Every stage runs on the 8 threads that its stamp holds, so its result does not depend on what runs beside it; the run of commit f1c9e99's scripts took about 3.5 hours from the base partition's floorplan, and the run above about 5 hours from an empty `build/`, with the top's stages redone as its scripts changed. A run beside other work can run out of memory: two top finishing stages in detailed routing take about 14 GB each. |
+| `make signoff NUM_THREADS=8` | both revisions from a clean checkout to GDS, as one make with up to four recipes at once: the base partition, then the base top beside the final partition (built on the base's routed databases), then the final top; `signoff run --record` on all four configurations (the final ones in the patched copy, their rows carried into `runs/signoff.csv`) and the project's own checks on both revisions, each as soon as its inputs stand and under `nice`. A failing level does not stop the rest. Every stage runs on the 8 threads that its stamp holds, yet the tree stages of the base partition and of the final top have given different results from the same inputs (see Status); the run of commit f1c9e99's scripts took about 3.5 hours from the base partition's floorplan, and the run above about 5 hours from an empty `build/`, with the top's stages redone as its scripts changed. A run beside other work can run out of memory: two top finishing stages in detailed routing take about 14 GB each. |
 | `make own-checks`, `make final-own-checks` | four-state reset simulation, scan shift through every chain of both final netlists, merge latency, flat timing across both levels, and the targets that `signoff` does not measure (utilization, channels, outline, SLVT share), on the base and on the final revision |
 | `make handoff` | the hand-off views of each level and revision under `build/handoff/NAME`: GDS, abstract LEF, Liberty at SS, TT and FF (each from a session of its own), netlist, SPEF per corner, SDC per mode, and a manifest (`doc/integration.rst`) |
 | `make congestion-image LEVEL=...` | the global route's congestion map of a level, as `runs/LEVEL/congestion.png` |
