@@ -171,7 +171,7 @@ RS engine
 
 The accumulation loop is one cycle by architecture. A word is read from its bank in one cycle, and in the next cycle the read data passes the XOR with the incoming word and the write-back mux (which selects the incoming word alone for the first die of a stripe) and is written back to the same macro. In that second cycle the next word of the stripe is read from the other bank, so each bank alternates between a read and a write and the engine takes a beat every cycle. The XOR and mux of each bank are placed at its pin edge. The two contexts use separate SRAMs and may interleave beat by beat. A restart by ``rs_first`` can land on the bank that is being written back, and ``rs_ready`` then drops for one cycle. An RTL assertion checks that no bank is read and written back in one cycle.
 
-A rebuild reads S_P and S_Q word by word and forms one or two lost codewords. The coefficients (``g^-x`` and ``1 / (g^x + g^y)``) are computed once per command from log and antilog tables in logic, and eight general GF(2^8) multipliers then serve each word. A context is locked from its command to its last ``rb`` beat. The rebuild issues a read only against free space in a short output buffer that holds as many beats as the read pipeline can have in flight, so ``rb_ready`` can stall at any time. The output is 64 bits wide, so the buffer is cheap here, unlike on the 256-bit LLR port.
+A rebuild reads S_P and S_Q word by word and forms one or two lost codewords. The coefficients (``g^-x`` and ``1 / (g^x + g^y)``) are computed once per command from log and antilog tables in logic, and eight general GF(2^8) multipliers then serve each word. The coefficients of a beat are selected into registers a cycle ahead, because each coefficient bit drives 64 gates of the multipliers. A context is locked from its command to its last ``rb`` beat. The rebuild issues a read only against free space in a short output buffer that holds as many beats as the read pipeline can have in flight, so ``rb_ready`` can stall at any time. The output is 64 bits wide, so the buffer is cheap here, unlike on the 256-bit LLR port.
 
 Configuration path and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -385,6 +385,7 @@ Changes after the freeze:
 - ``rtl/top/axi_slave.sv``: the next-state assignment is cast to the state type. Reason: Icarus Verilog did not compile the top without it, which stopped the four-state reset simulation. The synthesized netlist does not change.
 - ``rtl/part/retry_ctl.sv``: the count pass and the port's rate come from one decision at the first beat. Reason: with the first beat taken together with the last LLR beat, or in the cycle of a ``COUNT_READS`` write, a pass ran with ``fb_ready`` held high and lost 64 cells.
 - ``rtl/part/lane_path.sv``, ``rtl/part/llr_part.sv``, ``rtl/part/count_store.sv``: the pass accumulators are 24 bits (under Count pass). Reason: at 15 bits a pass of 512 beats of one category read 0.
+- ``rtl/top/rs_rebuild.sv``: the coefficients of the next beat are registered, selected with the condition that sets ``capture_index``, where a mux behind ``capture_index`` had fed the multipliers. Reason: sign-off of the top failed setup on both revisions in the clean run of commit 67556d4, by 1.9 ps from ``q_coef[6]`` in the base and by 75.8 ps from ``capture_index`` in the final revision, both through the select and its fan-out into the rebuild FIFO. The beats do not change.
 - ``rtl/part/recal.sv``, ``rtl/part/count_store.sv``: a ``RECAL`` takes ``COUNT_READS`` and ``RECAL_SHIFT`` at its command, and its rows read goes ahead of a later clear or update. Reason: a ``RECAL`` that waited behind a clear or an update wrote an entry from a later ``COUNT_READS``, ``RECAL_SHIFT`` or clear.
 
 Each die area stands as a goal (``die_area_um2``) in the level's sign-off configuration. The base fills the partition's core below its band of 49 to 53% (the README's status table gives the figure and its run), because the outline is sized for the final revision, whose de-randomizer is 19% of the base rather than the planned 8%.

@@ -13,7 +13,7 @@ The final revision adds the de-randomizer of ``doc/derandomizer.rst`` to every p
    * - ``tb.patch``
      - the testbench and model changes, when present
    * - ``flow.patch``
-     - the final revision's changes to the base's stage scripts, in the copy: the partition's change-order script, ``flow/llr_part/eco.tcl``, sources ``part_eco.tcl`` once the slew and hold round's incremental global route has started, counts the cells that it removes as changed, so that the round routes the partition again, and calls its pass on the routed result; the top's tree stage (``flow/peniche_llr/cts.tcl``, ``clock_balance.tcl``, ``clock.tcl``) gives ``u_rs.u_rebuild.capture_index`` a clock root of its own 30 ps before the other groups and sets the rebuild engine's gated group 25 ps after them (below)
+     - the final revision's changes to the base's stage scripts, in the copy: the partition's change-order script, ``flow/llr_part/eco.tcl``, sources ``part_eco.tcl`` once the slew and hold round's incremental global route has started, counts the cells that it removes as changed, so that the round routes the partition again, and calls its pass on the routed result; the top's tree stage (``flow/peniche_llr/cts.tcl``, ``clock_balance.tcl``, ``clock.tcl``) gives the rebuild engine's coefficient registers and ``u_rs.u_rebuild.capture_index`` a clock root of their own 30 ps before the other groups and sets the rebuild engine's gated group 25 ps after them (below)
    * - ``part_eco.tcl``
      - the final partition's own change orders on the routed database (below)
    * - ``rules.mk``
@@ -67,7 +67,7 @@ Final top
 
 The final top keeps the base top's floorplan and is built on the final partition's views. Its own RTL change, the ``axi_slave`` decode of word 0x00A, comes with ``rtl.patch``. Like the partition, it is built as an ECO on the base's routed database (``FINAL_BASE_TOP``, by default ``build/peniche_llr/final.odb``) into ``build/final/peniche_llr``.
 
-Its tree stage (``flow.patch``) gives the register ``u_rs.u_rebuild.capture_index`` a clock root of its own, which the balance sets 30 ps before the other groups, and sets the rebuild engine's gated group (``u_rs.u_rebuild.u_gate.u_icg``) 25 ps after them. The rebuild FIFO and the ``rb_data`` registers stand beside their ports at the south edge, since ``rb_ready`` reaches them with 445 ps of its cycle gone, and they capture the rebuild sums that the engine forms in the north strip from ``capture_index``. The final top's synthesized netlist reaches them about 70 ps later than the base's (placement stage of b26e5f9: -100.0 ps against -28.0 ps), so those paths need their capture clock about 50 ps after the launch clock. The FIFO and ``rb_data`` registers are port registers, which sign-off holds within 44.4 ps of the mean clock arrival: with the whole 50 ps on the gated group, the routed final top met setup but its port registers stood up to 52.1 ps from the mean at FF. The offset is therefore split between the launch and the capture side. In a trial of the tree and global route stages on the final top's placement in the build of 417cc79, the split left the ``capture_index`` paths at +18.9 ps (-30.8 ps with 50 ps on the gated group) and every port register within 25.6 ps of the mean at SS and 28.5 ps at FF (48.5 and 43.2 ps), on global-route parasitics.
+Its tree stage (``flow.patch``) gives the rebuild engine's coefficient registers (``u_rs.u_rebuild.p_coef`` and ``q_coef``) and ``u_rs.u_rebuild.capture_index``, which selects them, a clock root of their own, which the balance sets 30 ps before the other groups, and sets the rebuild engine's gated group (``u_rs.u_rebuild.u_gate.u_icg``) 25 ps after them. The rebuild FIFO and the ``rb_data`` registers stand beside their ports at the south edge, since ``rb_ready`` reaches them with 445 ps of its cycle gone, and they capture the rebuild sums that the engine forms in the north strip from the coefficient registers. The final top's synthesized netlist reaches them later than the base's (placement stage of b26e5f9: -100.0 ps against -28.0 ps, when a mux behind ``capture_index`` still fed the multipliers), so those paths take their capture clock after the launch clock. The FIFO and ``rb_data`` registers are port registers, which sign-off holds within 44.4 ps of the mean clock arrival: with a 50 ps offset on the gated group alone, the routed final top met setup but its port registers stood up to 52.1 ps from the mean at FF. The offset is therefore split between the launch and the capture side.
 
 .. list-table::
    :header-rows: 1

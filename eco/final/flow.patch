@@ -27,23 +27,25 @@
 +part_eco_routed
 --- a/flow/peniche_llr/clock.tcl
 +++ b/flow/peniche_llr/clock.tcl
-@@ -46,3 +46,17 @@
+@@ -46,3 +46,19 @@
  set hold_margin 10
  set route_setup_margin 40
  set route_slew_margin 10
 +
 +# Final revision: the rebuild engine's FIFO and rb_data registers, held
 +# beside their ports at the south edge, capture the rebuild sums that the
-+# engine forms in the north strip from u_rs.u_rebuild.capture_index. Those
-+# paths need their capture clock about 50 ps after the launch clock. The FIFO
-+# and rb_data registers are port registers, which must stand within 44.4 ps
-+# of the mean clock arrival, so the rebuild engine's gated group stands only
-+# 25 ps after the others, and capture_index takes a root of its own that
-+# stands 30 ps before them. In a trial of the tree and global route stages
-+# on the final top's placement in the build of 417cc79, this left the
-+# capture_index paths at +18.9 ps and every port register within 25.6 ps of
-+# the mean at SS and 28.5 ps at FF, on global-route parasitics.
-+set clock_own_roots {u_rs.u_rebuild.capture_index* rebuild_index}
++# engine forms in the north strip from its coefficient registers, which
++# capture_index selects. Those paths need their capture clock after the
++# launch clock. The FIFO and rb_data registers are port registers, which
++# must stand within 44.4 ps of the mean clock arrival, so the rebuild
++# engine's gated group stands only 25 ps after the others, and the
++# coefficient registers and capture_index take a root of their own that
++# stands 30 ps before them.
++set clock_own_roots {
++    u_rs.u_rebuild.capture_index* rebuild_index
++    {u_rs.u_rebuild.p_coef\\\[*} rebuild_index
++    {u_rs.u_rebuild.q_coef\\\[*} rebuild_index
++}
 +set clock_group_late {u_rs.u_rebuild.u_gate.u_icg/CLK 25.0 clk_rebuild_index_root/A -30.0}
 --- a/flow/peniche_llr/clock_balance.tcl
 +++ b/flow/peniche_llr/clock_balance.tcl
@@ -63,7 +65,7 @@
          foreach name $early {
 --- a/flow/peniche_llr/cts.tcl
 +++ b/flow/peniche_llr/cts.tcl
-@@ -53,11 +53,28 @@
+@@ -53,11 +53,32 @@
      if {$y <= $::part_bottom} { return south }
      return channel
  }
@@ -71,6 +73,7 @@
 +# root of its own under that name, so that the balance below can set it
 +# apart from its region (clock_group_late).
  set region_sinks [dict create]
++set own_matched [dict create]
  foreach iterm [$port_net getITerms] {
      if {![$iterm isInputSignal] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
 -    lassign [$iterm getAvgXY] ok x y
@@ -78,7 +81,10 @@
 +    set region ""
 +    if {[info exists clock_own_roots]} {
 +        dict for {pattern name} $clock_own_roots {
-+            if {[string match $pattern [[$iterm getInst] getName]]} { set region $name }
++            if {[string match $pattern [[$iterm getInst] getName]]} {
++                set region $name
++                dict set own_matched $pattern 1
++            }
 +        }
 +    }
 +    if {$region eq ""} {
@@ -89,7 +95,7 @@
 +}
 +if {[info exists clock_own_roots]} {
 +    dict for {pattern name} $clock_own_roots {
-+        if {![dict exists $region_sinks $name]} { error "cts: no register on the clk net matches $pattern" }
++        if {![dict exists $own_matched $pattern]} { error "cts: no register on the clk net matches $pattern" }
 +    }
  }
  set tree_nets {}

@@ -217,9 +217,22 @@ module rs_rebuild
     end
   end
 
+  // Coefficients of the next beat
+  // They are selected a cycle ahead, with the same condition that sets
+  // capture_index, so that the multipliers start from flops. Each coefficient
+  // bit drives 64 gates of the multipliers, and a select in front of that
+  // fan-out made the longest path of the top.
+  always_ff @(posedge clk) begin
+    if (capture_valid && two_dies_q && !capture_index) begin
+      p_coef <= p_coef_b;
+      q_coef <= q_coef_b;
+    end else begin
+      p_coef <= p_coef_a;
+      q_coef <= q_coef_a;
+    end
+  end
+
   // Rebuilt word
-  assign p_coef = capture_index ? p_coef_b : p_coef_a;
-  assign q_coef = capture_index ? q_coef_b : q_coef_a;
   assign beat_data = multiply_word(p_coef, s_p) ^ multiply_word(q_coef, s_q);
   assign beat_last = capture_last && (capture_index || !two_dies_q);
   assign beat_done = capture_valid;
