@@ -67,3 +67,7 @@ peniche_llr.run_67556d4,67556d4,peniche_llr,final,-1.9,-3.5,8.0,,0,7.9,2842.9,"s
 llr_part_final.run_67556d4,67556d4,llr_part,final,4.5,0.0,6.2,,0,56.2,5441.5,"same run: change orders routed 39,189 signal nets again; sign-off SIGNOFF PASS --record (setup +5.47 ps, hold +6.18 ps, utilization 56.23%)"
 peniche_llr_final.run_67556d4,67556d4,peniche_llr,final,-75.8,-5338.2,8.7,,0,7.9,2811.5,"same run: placement -102.1 ps, global route -209.0 ps, first round -196.2 ps, path round (200 paths, 102 nets to M6/M7, 9 repeaters moved) -75.8 ps on 262 endpoints, u_rs.u_rebuild.capture_index into the rebuild FIFO; clock relation as set (capture_index 392.2 ps, FIFO registers 421.8 to 464.5 ps at SS without derates); data path 925 ps at SS, all SLVT, one 99 ps hop (wire7879) down the east channel; sign-off SIGNOFF FAIL on slack alone (setup -75.8 ps, hold +8.7 ps)"
 peniche_llr.last_step_trial,b0ab02a,peniche_llr,final,8.3,0.0,8.0,,,,,"trial: the last step of b0ab02a (Vt swaps on the path round's routed extraction) run alone on the routed base top of the run of 67556d4, 4 threads: 41 cells to SLVT, none refused for hold; flow report +8.3 ps SS, hold +8.0 ps FF; no sign-off"
+llr_part.run_9bf7672,9bf7672,llr_part,final,2.1,0.0,5.0,,0,48.9,4734.8,"make signoff NUM_THREADS=8 of 9bf7672 from an empty build/ (started 15:08 on 2026-12-29); tree stage as in the run of 67556d4 (same database); sign-off SIGNOFF PASS --record (setup +8.61 ps, hold +4.96 ps, 58.70 mW), --release PASS (29 checks)"
+peniche_llr.run_9bf7672,9bf7672,peniche_llr,final,5.2,0.0,9.0,,0,7.9,2834.5,"same run: first round -19.5 ps (rb_ready into the rebuild state), second -11.1 ps, path round -19.9 ps (u_rs.head_first into u_rs.status[5]), last step 21 cells to SLVT +5.2 ps; sign-off SIGNOFF PASS --record (setup +5.15 ps, hold +9.01 ps, 279.23 mW); flat timing SS +5.2 ps, FF hold +5.6 ps"
+llr_part_final.run_9bf7672,9bf7672,llr_part,final,4.5,0.0,6.2,,0,56.2,5441.5,"same run: sign-off SIGNOFF PASS --record (setup +5.47 ps, hold +6.18 ps, 59.24 mW), the same figures as the run of 67556d4"
+peniche_llr_final.run_9bf7672,9bf7672,peniche_llr,global_route,-907.3,-30454.2,-8.4,0,,7.8,2802.8,"same run, stopped in the detailed route at the end of the working session: placement -74.4 ps (u_rs.u_rebuild.two_dies_q into credits; the rebuild FIFO paths not among the 20 worst), tree stage -2.5 ps after repair, global route -487.5 ps before repair and -907.3 ps after it on u_rs.x_data[34] into u_rs.g_bank[0].u_q_bank.contribution: the net _01305_ (35 um between its pins at the east edge) has guides over 118 x 181 um and 102.6 fF"

@@ -181,7 +181,30 @@ The base top: the path round (third round of ``flow/peniche_llr/eco.tcl``) took 
 
 The final top: the clock relation that 4fe8de8 sets holds on the routed database. Without derates, read on its final extraction (a script of its own), ``u_rs.u_rebuild.capture_index`` is clocked at 392.2 ps at SS and the 271 rebuild FIFO registers at 421.8 to 464.5 ps (mean 444.9 ps); on the trial's database of 417cc79 they stood at 399.2 ps and 414.1 to 465.3 ps. The miss lies in the data path: from ``capture_index`` to ``fifo[194]`` it takes 925 ps at SS with every cell on it already SLVT, through the index's select fan-out, the XOR sums, and a chain of repeaters down the east channel of which one hop (``wire7879``, 35.5 fF) takes 99 ps. The report's path reads the launch at 416.6 ps and the capture at 402.8 ps because it carries the timing derates. Placement read -102.1 ps, global route -209.0 ps, the first round of change orders -196.2 ps, and the path round (200 paths, 102 nets to M6 and M7, nine repeaters moved) ended at -75.8 ps. In the trial on the placement of 417cc79 the same paths read +18.9 ps at global route. This top was placed on the final partition of this run, whose views differ from those of 417cc79. In the two placed databases the registers of these paths stand at the same places (``capture_index`` 2.8 um apart, the FIFO and ``rb_data`` registers identical, the syndrome registers within 3 um), so the difference lies in the logic and repeaters between them. Timed on each routed database (a script of its own, SS), the path from ``capture_index`` to ``fifo[194]`` takes 817.1 ps of data delay on the final top of 417cc79 and 925.1 ps on this one. The first part, from ``capture_index``'s output through the buffering of its select fan-out to the first NOR of the sums, takes 251 ps here against 114 ps there: here ``_14042_`` is an ``INVx13`` behind a ``BUFx16f`` repeater and takes 84.6 ps, then a ``BUFx24`` 43.6 ps, where on 417cc79 an ``INVx4`` took 9.7 ps. Why repair built that fan-out so differently on this placement has not yet been traced, it is the next item of work on the final top, and a clean run of the repaired commit follows it.
 
+The run of 9bf7672
+------------------
+
+Both tops of 67556d4 missed setup through the coefficient select of the rebuild engine: ``capture_index`` chose between the coefficients of die a and die b, and each selected bit drove 64 gates of the multipliers on the way to the rebuild FIFO. The buffering that repair builds for that fan-out differed from one placement to the next (251 ps against 114 ps on 417cc79). Commit 9bf7672 registers the selected coefficients (``p_coef``, ``q_coef``), loaded a cycle ahead with the condition that sets ``capture_index``, so the multipliers start from flops and the select is off these paths. The beats do not change: the top's bench passes on both revisions, and the top's coverage and mutants pass with the three survivors already listed in the specification. The final revision's tree setting gives the coefficient registers ``capture_index``'s early root. The databases of 67556d4 were lost with the machine, so why repair built the select's fan-out differently was not traced further.
+
+``make signoff NUM_THREADS=8`` of 9bf7672 started from an empty ``build/`` at 15:08 on 2026-12-29. At the end of the working session (about 20:30) it had finished three levels:
+
+.. code-block:: text
+
+   llr_part           --record SIGNOFF PASS, 28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW   --release PASS, 29 checks
+                      flow report: SS +2.1 ps, FF hold +5.0 ps (the tree stage wrote the database of 67556d4's run)
+   peniche_llr        --record SIGNOFF PASS, 30 checks: setup +5.15 ps, hold +9.01 ps, 279.23 mW
+                      flow report: first round -19.5 ps, second -11.1 ps, path round -19.9 ps, last step +5.2 ps
+   llr_part_final     --record SIGNOFF PASS, 28 checks: setup +5.47 ps, hold +6.18 ps, 59.24 mW
+   own checks, base   reset, scan shift (20 chains), merge latency (5 cycles), boundary slew (53.5 ps) pass;
+                      flat timing passes (SS setup +5.2 ps, u_rs.head_first into u_rs.status[5]; FF hold +5.6 ps);
+                      targets fail on the listed utilization (48.92%)
+   peniche_llr_final  placement -74.4 ps, tree stage -2.5 ps, global route -907.3 ps; stopped in the route
+
+The base top: the rebuild paths are no longer among its worst. Its path round made setup worse (-11.1 to -19.9 ps, on ``u_rs.head_first`` into ``u_rs.status[5]``, after five nets went to M6 and M7), and the last step of b0ab02a, timed on the path round's extraction, swapped 21 cells to SLVT with none refused for hold and ended at +5.2 ps, which sign-off read as +5.15 ps.
+
+The final top: at placement the rebuild FIFO paths are not among the 20 worst, and the worst path is ``u_rs.u_rebuild.two_dies_q`` into the credit count (-74.4 ps, three crossings between the north strip and the credit count by ``rb_ready``), which the tree stage's repair took to -2.5 ps. The global route then read -487.5 ps before repair and -907.3 ps after it, at SS and at FF (-452.2 ps), on ``u_rs.x_data`` into the Q bank's contribution registers. Those registers stand in the strip at the east edge of the die: the net from ``x_data[34]`` (``_01305_``, 35 um between its pins) has guides over 118 by 181 um and 102.6 fF, with no overflow reported. This is the same kind of detour beside the rebuild engine's inputs that ended the run of 5ab1520 at -960 ps (``runs/peniche_llr/flat_models.rst``). Its cause in the global route is not yet traced, and no sign-off of the final top comes from this run.
+
 The base partition's tree stage does not repeat
 -----------------------------------------------
 
-The clean runs of b26e5f9, 4fe8de8, 67556d4 and b0ab02a built the base partition from the same inputs on 8 threads: their synthesis, floorplan, global placement and placement databases are byte-identical, and so are the tree stage's stamps (inputs and thread count). The tree stage's databases are not: the runs of 4fe8de8 and 67556d4 wrote one database, those of b26e5f9 and b0ab02a two others, and every stage reported the same setup slack at the tree stage (-3.5 ps). From there the runs fall into two courses: global route -8.3 ps against -1.4 ps, and a finished partition with setup +2.1 ps (runs of 4fe8de8 and 67556d4) or +8.9 ps (runs of b26e5f9 and b0ab02a) at SS in the flow's report. Both courses pass sign-off (+8.61 ps and +6.52 ps). The tree stage of this level is therefore not repeatable at a fixed thread count, and a stage after it can differ between two clean runs of the same scripts; the cause inside the stage (tree building or its hold repair) has not been traced. The base top and the final partition are built on it, so their results in a run depend on which course the partition took.
+The clean runs of b26e5f9, 4fe8de8, 67556d4 and b0ab02a (and later 9bf7672, which took the course of 67556d4) built the base partition from the same inputs on 8 threads: their synthesis, floorplan, global placement and placement databases are byte-identical, and so are the tree stage's stamps (inputs and thread count). The tree stage's databases are not: the runs of 4fe8de8 and 67556d4 wrote one database, those of b26e5f9 and b0ab02a two others, and every stage reported the same setup slack at the tree stage (-3.5 ps). From there the runs fall into two courses: global route -8.3 ps against -1.4 ps, and a finished partition with setup +2.1 ps (runs of 4fe8de8 and 67556d4) or +8.9 ps (runs of b26e5f9 and b0ab02a) at SS in the flow's report. Both courses pass sign-off (+8.61 ps and +6.52 ps). The tree stage of this level is therefore not repeatable at a fixed thread count, and a stage after it can differ between two clean runs of the same scripts; the cause inside the stage (tree building or its hold repair) has not been traced. The base top and the final partition are built on it, so their results in a run depend on which course the partition took.

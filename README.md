@@ -6,9 +6,20 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Not released. The last clean `make signoff NUM_THREADS=8`, of commit 67556d4 (01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/` by content stamps), passes both partitions and fails `slack` at both tops: the base top by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into the rebuild FIFO), the final top by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO, whose data path (925 ps at SS, every cell SLVT) is longer than on the placement of the trial of 4fe8de8. Commit b0ab02a adds Vt swaps on the path round's routed extraction, which take the base top of that run to +8.3 ps in a trial; the final top's miss is not yet traced to its cause. The table below still gives the build of 417cc79.** Figures of the run of 67556d4: `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW; `--release` PASS), `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%), `peniche_llr` SIGNOFF FAIL on `slack` alone (setup -1.9 ps, hold +8.0 ps), `peniche_llr_final` SIGNOFF FAIL on `slack` alone (setup -75.8 ps, hold +8.7 ps); the base's own checks fail flat timing (-1.9 ps) and the listed utilization (48.92%), the final revision's flat timing (-75.8 ps) (`runs/llr_part/repairs.rst`, section "The run of 67556d4"; `runs/runs.csv`). The RTL carries four repairs made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), and a RECAL uses the register values and rows as they stood at its command. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100).
+**Not released. Release 1.1 (commit 9a8d67f) remains the released state.** Commit 9bf7672 registers the rebuild engine's coefficients a cycle ahead, which takes the coefficient select off the paths into the rebuild FIFO on which both tops of 67556d4 missed setup (`doc/spec.rst`, RTL freeze). `make signoff NUM_THREADS=8` of 9bf7672 started from an empty `build/` at 15:08 on 2026-12-29 and had finished three levels when the working session ended at about 20:30. The final top had not finished: its global route fell to -907.3 ps at SS on nets detoured at the east edge of the die, and the run was stopped in its detailed route (`runs/llr_part/repairs.rst`, section "The run of 9bf7672"; `runs/runs.csv`).
 
-The table's layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 from an empty `build/` (05:11 to 12:11 on 2026-12-28), whose failures were each repaired at their cause by commits ca69af1 to 417cc79; the stages that those commits change were then built again on the same `build/` (content stamps), and every level was signed off again: the base levels and the final partition at commit 417cc79, the final top at commit 9b5e580 (with the pending list as committed after it), which differs from 417cc79 in records and the pending list alone (`runs/llr_part/repairs.rst`, sections "The third run" and after). These figures are therefore not from one clean `make signoff` of one commit, and the final revision's own checks and the final top's sign-off were started by hand with their make recipes' commands, after a mistaken run overwrote part of the final partition's build folder (described in the record).
+| configuration (run of 9bf7672) | `signoff run --record` (make signoff) | `signoff run --release` |
+|---|---|---|
+| `llr_part` | SIGNOFF PASS, 28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW | SIGNOFF PASS, 29 checks |
+| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +5.15 ps, hold +9.01 ps, 279.23 mW | RELEASE_TOP |
+| `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.47 ps, hold +6.18 ps, 59.24 mW | RELEASE_PART_FINAL |
+| `peniche_llr_final` (patched copy) | not reached: placement -74.4 ps, tree stage -2.5 ps, global route -907.3 ps at SS in the flow's report; stopped in the detailed route | not run |
+
+- Own checks of the base in that run: four-state reset, scan shift through all 20 chains, merge latency (5 cycles), boundary slew (53.5 ps against 60 ps) and flat timing (setup +5.2 ps at SS, `u_rs.head_first` into `u_rs.status[5]`; hold +5.6 ps at FF; `shift` met; every register clocked) pass; the targets check fails on the listed utilization row alone (48.92%). The final revision's own checks did not run.
+- The last layout of all four configurations is of commit 67556d4 (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). It passes both partitions (`llr_part` setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS; `llr_part_final` setup +5.47 ps, hold +6.18 ps, utilization 56.23%) and fails `slack` at both tops: `peniche_llr` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`, hold +8.0 ps), `peniche_llr_final` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO (hold +8.7 ps). Flat timing fails on both revisions with the same figures, and the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
+- The RTL carries five changes made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), a RECAL uses the register values and rows as they stood at its command, and the rebuild coefficients are registered. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each functional repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100), the base top to 12,480.
+
+The targets table further below, and the table that follows here, come from `make signoff NUM_THREADS=8` of commit b26e5f9 from an empty `build/` (05:11 to 12:11 on 2026-12-28), whose failures were each repaired at their cause by commits ca69af1 to 417cc79; the stages that those commits change were then built again on the same `build/` (content stamps), and every level was signed off again: the base levels and the final partition at commit 417cc79, the final top at commit 9b5e580 (with the pending list as committed after it), which differs from 417cc79 in records and the pending list alone (`runs/llr_part/repairs.rst`, sections "The third run" and after). These figures are therefore not from one clean `make signoff` of one commit, and the final revision's own checks and the final top's sign-off were started by hand with their make recipes' commands, after a mistaken run overwrote part of the final partition's build folder (described in the record).
 
 | configuration | `signoff run --record` | `signoff run --release` |
 |---|---|---|
@@ -23,14 +34,15 @@ The table's layout comes from `make signoff NUM_THREADS=8` of commit b26e5f9 fro
 
 Open in this state:
 
-- The final top's `capture_index` paths: on the routed final top of 67556d4 the clock relation of the split offset holds (without derates, `capture_index` at 392.2 ps at SS, the FIFO registers at 421.8 to 464.5 ps), and the miss lies in the data path, 925 ps from `capture_index` to `fifo[194]` with every cell SLVT and one 99 ps hop down the east channel. On the placement of 417cc79 the same setting gave +18.9 ps at global route and +8.9 ps in sign-off. Why this placement lays the rebuild paths longer is not yet traced.
-- The base top's last-step swaps (b0ab02a) are tried on the finished database of 67556d4 only; no run has signed them off.
-- Release 1.2 needs one clean `make signoff` of the commit that repairs both tops.
-- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
-- The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it (there: hold +4.8 ps at FF in sign-off).
-- The rebuild group's offset, `capture_index`'s own clock root and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
+- The final top's global route at 9bf7672: nets of the RS engine's input registers in the strip at the east edge of the die were laid far beyond their pins' span (`x_data[34]`'s net, 35 um between its pins, has guides over 118 by 181 um and 102.6 fF), and setup read -907.3 ps at SS and -452.2 ps at FF, with no overflow reported. A map of the router's usage on the same database (a fresh global route) shows the strip at 55 to 80% on average, about as on the base top, where no such detour appeared. The run of 5ab1520 ended at -960 ps on the same kind of detour. The cause in the global route is not traced.
+- The final top's placement at 9bf7672 read -74.4 ps on `u_rs.u_rebuild.two_dies_q` into the credit count, whose logic crosses three times between the north strip and the credit count by `rb_ready`; the tree stage's repair took it to -2.5 ps.
+- Release 1.2 needs one clean `make signoff` of a commit whose final top closes.
+- The base top's path round made setup worse in the run of 9bf7672 (-11.1 to -19.9 ps, `u_rs.head_first` into `u_rs.status[5]`); the last step's swaps recovered it to +5.2 ps.
+- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built; the run of 9bf7672 took the +2.1 ps course (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
+- The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it.
+- The rebuild group's offset, the early clock root of `capture_index` and the coefficient registers, and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
 
-Release 1.1 (commit 9a8d67f) remains the released state. Its figures follow; the targets table after them gives the figures of the state above.
+Release 1.1's figures follow. The targets table after them gives the figures of the build of 417cc79 described above.
 
 **Released: 1.1. `signoff run --release` and `make signoff` (`--record`) give SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and flat timing across both levels (`scripts/checks/flat_timing.sh`) passes on both revisions at SS and FF in `func` and `shift`, with every register clocked. One own-check row stays listed: the base partition's utilization (46.73%, below its band, since the outline is sized for the final revision).** Every figure below comes from one `make signoff NUM_THREADS=8` of commit 3ad23d1 in a new working copy whose `build/` began empty (02:36 to 07:25 on 2026-12-27, 4 h 49 min, exit code 2 on the listed row alone), and `signoff run --release` of each configuration on that run's databases, started as each level's `--record` run passed (`runs/peniche_llr/flat_models.rst`, section "The run of 3ad23d1").
 
