@@ -202,7 +202,7 @@ Both tops of 67556d4 missed setup through the coefficient select of the rebuild 
 
 The base top: the rebuild paths are no longer among its worst. Its path round made setup worse (-11.1 to -19.9 ps, on ``u_rs.head_first`` into ``u_rs.status[5]``, after five nets went to M6 and M7), and the last step of b0ab02a, timed on the path round's extraction, swapped 21 cells to SLVT with none refused for hold and ended at +5.2 ps, which sign-off read as +5.15 ps.
 
-The final top: at placement the rebuild FIFO paths are not among the 20 worst, and the worst path is ``u_rs.u_rebuild.two_dies_q`` into the credit count (-74.4 ps, three crossings between the north strip and the credit count by ``rb_ready``), which the tree stage's repair took to -2.5 ps. The global route then read -487.5 ps before repair and -907.3 ps after it, at SS and at FF (-452.2 ps), on ``u_rs.x_data`` into the Q bank's contribution registers. Those registers stand in the strip at the east edge of the die: the net from ``x_data[34]`` (``_01305_``, 35 um between its pins) has guides over 118 by 181 um and 102.6 fF, with no overflow reported. This is the same kind of detour beside the rebuild engine's inputs that ended the run of 5ab1520 at -960 ps (``runs/peniche_llr/flat_models.rst``). Its cause in the global route is not yet traced, and no sign-off of the final top comes from this run.
+The final top: at placement the rebuild FIFO paths are not among the 20 worst, and the worst path is ``u_rs.u_rebuild.two_dies_q`` into the credit count (-74.4 ps, three crossings between the north strip and the credit count by ``rb_ready``), which the tree stage's repair took to -2.5 ps. The global route then read -487.5 ps before repair and -907.3 ps after it, at SS and at FF (-452.2 ps), on ``u_rs.x_data`` into the Q bank's contribution registers. Those registers stand in the strip at the east edge of the die: the net from ``x_data[34]`` (``_01305_``, 35 um between its pins) has guides over 118 by 181 um and 102.6 fF, with no overflow reported. Both of that net's pins stand in the strip between ``u_part3`` (east edge at 457.8 um) and the die's east edge (467.7 um), 34 um apart, yet its guides run north on M5 past the partition's top, west on M6, and back east along the south strip at y = 22 um: the route goes around ``u_part3``. The database holds no routing obstruction there, so the strip's vertical tracks were taken by other nets when this one was routed. The strip carries about the same vertical load on both tops: at y = 60 um, 195 vertical guides on M3, M5 and M7 in the final top and 198 in the base (a script of its own on each ``global_route.odb``). This is the same kind of detour beside the rebuild engine's inputs that ended the run of 5ab1520 at -960 ps (``runs/peniche_llr/flat_models.rst``). Before that repair the worst path was ``u_rs.u_rebuild.q_coef[6]`` into ``rb_data[56]`` (-487.5 ps): its logic, from the coefficient register through the multiplier's XOR sums, ends 481 ps after the launch edge, and then one repeater hop down the east strip (``wire7545``, behind an 83.2 fF net) takes 632 ps. So the coefficient registers shortened the logic as intended, and the routes in that strip now decide the final top. The final partition's abstract blocks no more of the channel than the base's (its obstructions run from 0.853 to 106.812 um against 0.469 to 106.812 um). A map of the router's usage, from a fresh global route on the same database, shows the strip east of ``u_part3`` at 55 to 80% on average and up to 100% in single cells, about as on the base top, which kept its routes short. The cause of the detours is not yet traced, and no sign-off of the final top comes from this run.
 
 The base partition's tree stage does not repeat
 -----------------------------------------------

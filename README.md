@@ -11,8 +11,8 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 | configuration (run of 9bf7672) | `signoff run --record` (make signoff) | `signoff run --release` |
 |---|---|---|
 | `llr_part` | SIGNOFF PASS, 28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW | SIGNOFF PASS, 29 checks |
-| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +5.15 ps, hold +9.01 ps, 279.23 mW | RELEASE_TOP |
-| `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.47 ps, hold +6.18 ps, 59.24 mW | RELEASE_PART_FINAL |
+| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +5.15 ps, hold +9.01 ps, 279.23 mW | no verdict: 26 checks had passed and none had failed when the session ended |
+| `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.47 ps, hold +6.18 ps, 59.24 mW | SIGNOFF PASS, 29 checks (`lock` not applicable in the copy) |
 | `peniche_llr_final` (patched copy) | not reached: placement -74.4 ps, tree stage -2.5 ps, global route -907.3 ps at SS in the flow's report; stopped in the detailed route | not run |
 
 - Own checks of the base in that run: four-state reset, scan shift through all 20 chains, merge latency (5 cycles), boundary slew (53.5 ps against 60 ps) and flat timing (setup +5.2 ps at SS, `u_rs.head_first` into `u_rs.status[5]`; hold +5.6 ps at FF; `shift` met; every register clocked) pass; the targets check fails on the listed utilization row alone (48.92%). The final revision's own checks did not run.
@@ -34,7 +34,7 @@ The targets table further below, and the table that follows here, come from `mak
 
 Open in this state:
 
-- The final top's global route at 9bf7672: nets of the RS engine's input registers in the strip at the east edge of the die were laid far beyond their pins' span (`x_data[34]`'s net, 35 um between its pins, has guides over 118 by 181 um and 102.6 fF), and setup read -907.3 ps at SS and -452.2 ps at FF, with no overflow reported. A map of the router's usage on the same database (a fresh global route) shows the strip at 55 to 80% on average, about as on the base top, where no such detour appeared. The run of 5ab1520 ended at -960 ps on the same kind of detour. The cause in the global route is not traced.
+- The final top's global route at 9bf7672: nets of the RS engine's input registers in the strip at the east edge of the die were laid far beyond their pins' span (`x_data[34]`'s net, 35 um between its pins, has guides over 118 by 181 um and 102.6 fF: the route goes around `u_part3`), and setup read -907.3 ps at SS and -452.2 ps at FF, with no overflow reported. A map of the router's usage on the same database (a fresh global route) shows the strip at 55 to 80% on average, about as on the base top, where no such detour appeared. Before that repair the worst path ran from the coefficient register `q_coef[6]` into `rb_data[56]`: its logic ends 481 ps after the launch edge, and one repeater hop down the same strip took 632 ps. The run of 5ab1520 ended at -960 ps on the same kind of detour. The cause in the global route is not traced.
 - The final top's placement at 9bf7672 read -74.4 ps on `u_rs.u_rebuild.two_dies_q` into the credit count, whose logic crosses three times between the north strip and the credit count by `rb_ready`; the tree stage's repair took it to -2.5 ps.
 - Release 1.2 needs one clean `make signoff` of a commit whose final top closes.
 - The base top's path round made setup worse in the run of 9bf7672 (-11.1 to -19.9 ps, `u_rs.head_first` into `u_rs.status[5]`); the last step's swaps recovered it to +5.2 ps.
