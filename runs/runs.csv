@@ -71,3 +71,5 @@ llr_part.run_9bf7672,9bf7672,llr_part,final,2.1,0.0,5.0,,0,48.9,4734.8,"make sig
 peniche_llr.run_9bf7672,9bf7672,peniche_llr,final,5.2,0.0,9.0,,0,7.9,2834.5,"same run: first round -19.5 ps (rb_ready into the rebuild state), second -11.1 ps, path round -19.9 ps (u_rs.head_first into u_rs.status[5]), last step 21 cells to SLVT +5.2 ps; sign-off SIGNOFF PASS --record (setup +5.15 ps, hold +9.01 ps, 279.23 mW); flat timing SS +5.2 ps, FF hold +5.6 ps"
 llr_part_final.run_9bf7672,9bf7672,llr_part,final,4.5,0.0,6.2,,0,56.2,5441.5,"same run: sign-off SIGNOFF PASS --record (setup +5.47 ps, hold +6.18 ps, 59.24 mW), the same figures as the run of 67556d4"
 peniche_llr_final.run_9bf7672,9bf7672,peniche_llr,global_route,-907.3,-30454.2,-8.4,0,,7.8,2802.8,"same run, stopped in the detailed route at the end of the working session: placement -74.4 ps (u_rs.u_rebuild.two_dies_q into credits; the rebuild FIFO paths not among the 20 worst), tree stage -2.5 ps after repair, global route -487.5 ps before repair and -907.3 ps after it on u_rs.x_data[34] into u_rs.g_bank[0].u_q_bank.contribution: the net _01305_ (35 um between its pins at the east edge) has guides over 118 x 181 um and 102.6 fF"
+peniche_llr.channel_hops_before,6e12842,peniche_llr,global_route,-158.1,-32552.1,-13.2,0,,,,"build of 6e12842 from an empty build/ (2026-12-30), stopped in the top's route: 43 top cells in the P2/P3 channel; first global-route pass has 8 nets straight across u_part3 west to east; before repair -229.8 ps (two_dies_q into credits[1] through wire8163 in the channel and wire8162 in the east channel) (runs/peniche_llr/channel_hops.rst)"
+peniche_llr.channel_hops_trial,6e12842,peniche_llr,global_route,-93.4,-5643.1,10.1,0,,,,"trial: the channel blockages of the next commit applied to 6e12842, on the same base partition: no cell between partitions, no net across u_part3 west to east in the first pass; placement -51.1 ps, tree stage +10.9 ps, before repair -103.2 ps (two_dies_q into state[1]), after repair -93.4 ps (scan_in[3] into u_part0)"

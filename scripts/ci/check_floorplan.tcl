@@ -181,6 +181,34 @@ if {$design eq "peniche_llr"} {
         result "channel $k" [expr {$channel > 0 && $channel <= $max_channel + 1e-6}] \
             [format "u_part%d to u_part%d: %.3f um apart, at most %.1f" [expr {$k - 1}] $k $channel $max_channel]
     }
+    # no standard cell and no row between two partitions, beside their
+    # extent (a hop from there to the east channel is routed around a
+    # partition)
+    set row [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $row]
+    set in_channels {}
+    set channel_rows 0
+    for {set k 1} {$k < [llength $row]} {incr k} {
+        set west [lindex $row $k-1]
+        set east [lindex $row $k]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+            set box [$inst getBBox]
+            if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]
+                && [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax]} {
+                lappend in_channels [$inst getName]
+            }
+        }
+        foreach grid_row [$block getRows] {
+            set box [$grid_row getBBox]
+            if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]
+                && [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax]} {
+                lappend in_channels "row [$grid_row getName]"
+                incr channel_rows
+            }
+        }
+    }
+    result "channel cells" [expr {![llength $in_channels]}] \
+        [expr {[llength $in_channels] ? "[expr {[llength $in_channels] - $channel_rows}] cells and $channel_rows rows between partitions, first [lindex $in_channels 0]" : "no cell or row between partitions"}]
     set row_top [um [tcl::mathfunc::max {*}[lmap box $row { $box yMax }]]]
     set low_srams {}
     foreach inst [macros_of $rs_sram] {
@@ -298,6 +326,20 @@ proc follow {net} {
     }
     return $loads
 }
+# whether a net is the port's net, or reaches it through the port buffer
+# and other buffers
+proc drives_port {net port_net} {
+    if {$net eq $port_net} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![regexp {^(BUF|HB)} [$master getName]] || [$master isSequential]} continue
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [drives_port [$other getNet] $port_net]} { return 1 }
+        }
+    }
+    return 0
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
@@ -349,7 +391,8 @@ for {set k [scan_first_port]} {$k < [scan_first_port] + $scan_chains} {incr k} {
         foreach iterm [follow $net] {
             if {[string match AND* [[[$iterm getInst] getMaster] getName]]} {
                 foreach other [[$iterm getInst] getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] eq [$end getNet]} { set ends 1 }
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"
+                        && [drives_port [$other getNet] [$end getNet]]} { set ends 1 }
                 }
             }
         }
