@@ -343,7 +343,7 @@ The four partitions stand in one row, P0 to P3 from west to east, with their bus
 
 The widest south cut lies just east of the P2/P3 channel, where ``seq3`` and most of ``llr3`` run west and ``fb0`` to ``fb2`` run east. The three channels themselves carry 404, 327 and 501 bits. The RS engine's eight SRAMs stand as four facing pairs (P even and odd, Q even and odd of each context) flush with the north edge, ending over the east edge of ``u_part3``, with each pair's XOR and write-back logic between their pin edges. The RS port registers stand beside their ports at the east end of the south strip, and the stripe input's head stage in the lower 40 um of the east channel (``runs/peniche_llr/place.rst``). These figures are from the floorplan at commit f016231. Off that grid, the partitions' M5 pins lay off the top's tracks, and ``cfg_ack`` had no access point (``runs/peniche_llr/pin_access.rst``).
 
-No cell of the top stands in the three channels between partitions: a placement blockage covers each from one partition's blockage to the next, and the rows under it are cut (``flow/peniche_llr/floorplan.tcl``). The top routes nothing across a partition below M7, and M7 runs north and south only, while placement and repair estimate every wire as a straight line. A repeater or gate legalized into the P2/P3 channel, with the next cell of its net in the east channel, left a hop that could only be routed around ``u_part3``'s north or south end, through the east channel's tracks; the rebuild engine's control nets between the north strip and the credit count took such hops (``runs/peniche_llr/channel_hops.rst``).
+No repeater or gate of the top in a channel between partitions connects to a cell beyond the next partition east or west (``flow/peniche_llr/channel_hops.tcl``). The top routes nothing across a partition below M7, and M7 runs north and south only, while placement and repair estimate every wire as a straight line. A net between the north strip and the east channel was buffered along a line through ``u_part3``, and legalization put some repeaters in the P2/P3 channel and the next ones in the east channel: such a hop could only be routed around the partition's north or south end, through the east channel's tracks. After its repair, the placement stage moves each such cell to the far side of the partition it crosses and legalizes it again, until none is left; the channels keep the repeaters of the nets that run north and south through them (``runs/peniche_llr/channel_hops.rst``).
 
 The outline follows from the partition. With ``w`` and ``h`` the partition's core, the top is
 

@@ -295,7 +295,7 @@ $(FINAL_TOP)/$(2).odb: $(FINAL_TOP)/$(2).stamp
 endef
 
 $(eval $(call final_top_stage,flow/peniche_llr/global_place.tcl,global_place,floorplan))
-$(eval $(call final_top_stage,flow/peniche_llr/place.tcl,place,global_place))
+$(eval $(call final_top_stage,flow/peniche_llr/place.tcl,place,global_place,$(FINAL_SRC)/flow/peniche_llr/channel_hops.tcl))
 $(eval $(call final_top_stage,flow/peniche_llr/cts.tcl,cts,place,$(FINAL_TOP_BACKEND) \
     $(FINAL_SRC)/flow/peniche_llr/clock_balance.tcl))
 $(eval $(call final_top_stage,flow/peniche_llr/global_route.tcl,global_route,cts,$(FINAL_TOP_BACKEND)))

@@ -209,32 +209,6 @@ foreach inst $partitions x $part_x {
     put $inst $x [expr {$y0 + $south_strip}] R0
 }
 
-# No cell stands in the channels between two partitions. The top routes
-# nothing across a partition below M7, which runs north and south only, but
-# placement and repair estimate each wire as a straight line. A repeater or
-# gate legalized into a channel, with the next one of its net in the east
-# channel, then left a hop that the router can only lay around the
-# partition's north or south end. The blockage spans the channel from the
-# blockage of one partition to that of the next, over the same rows, and the
-# rows under it are cut below.
-set part_blockages [lsort -integer -index 0 [lmap blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-}]]
-if {[llength $part_blockages] != [llength $partitions]} {
-    error "[llength $part_blockages] blockages for [llength $partitions] partitions"
-}
-foreach west [lrange $part_blockages 0 end-1] east [lrange $part_blockages 1 end] {
-    lassign $west west_x0 west_y0 west_x1 west_y1
-    lassign $east east_x0 east_y0 east_x1 east_y1
-    if {$west_y0 != $east_y0 || $west_y1 != $east_y1 || $east_x0 <= $west_x1} {
-        error "partition blockages ($west) and ($east) do not bound a channel"
-    }
-    odb::dbBlockage_create $block $west_x1 $west_y0 $east_x0 $west_y1
-    puts [format "floorplan: channel blockage %.3f to %.3f um" [expr {$west_x1 / double($unit)}] \
-        [expr {$east_x0 / double($unit)}]]
-}
-
 # RS banks as facing pairs, P mirrored west of its Q, the cluster ending
 # over the east edge of the last partition
 set pair_w [expr {2 * $sram_w + 2 * $macro_halo + $rs_pin_channel}]

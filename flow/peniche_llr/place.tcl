@@ -41,6 +41,12 @@ repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 detailed_placement
+
+# No repeater or gate in a channel between partitions may connect across a
+# partition (flow/peniche_llr/channel_hops.tcl).
+source flow/$design/channel_hops.tcl
+set hops_left [move_channel_hops]
+if {$hops_left} { puts "place: WARNING $hops_left cells in the channels still connect across a partition" }
 optimize_mirroring
 check_placement -verbose
 

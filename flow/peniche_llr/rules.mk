@@ -34,7 +34,7 @@ $(TOP)/global_place.odb: $(TOP)/global_place.stamp
 
 $(TOP)/place.stamp: FORCE | $(TOP)/global_place.odb
 	@$(STAMP) $@ $(TOP)/global_place.odb $(TOP_SDC) $(TOP_VIEWS) $(COMMON) flow/peniche_llr/place.tcl \
-	    flow/peniche_llr/setup.tcl -- $(TOOLS)
+	    flow/peniche_llr/channel_hops.tcl flow/peniche_llr/setup.tcl -- $(TOOLS)
 
 $(TOP)/place.odb: $(TOP)/place.stamp
 	DESIGN=peniche_llr BUILD_DIR=$(TOP) $(OPENROAD) -exit -no_init -no_splash -threads $(NUM_THREADS) \

@@ -181,34 +181,37 @@ if {$design eq "peniche_llr"} {
         result "channel $k" [expr {$channel > 0 && $channel <= $max_channel + 1e-6}] \
             [format "u_part%d to u_part%d: %.3f um apart, at most %.1f" [expr {$k - 1}] $k $channel $max_channel]
     }
-    # no standard cell and no row between two partitions, beside their
-    # extent (a hop from there to the east channel is routed around a
-    # partition)
+    # no connection from a cell to a cell on the far side of a partition,
+    # both beside the partitions' extent: the top has no horizontal track
+    # across a partition, so such a hop is routed around its north or south
+    # end (a repeater in a channel and the next one in the east channel)
     set row [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $row]
-    set in_channels {}
-    set channel_rows 0
-    for {set k 1} {$k < [llength $row]} {incr k} {
-        set west [lindex $row $k-1]
-        set east [lindex $row $k]
-        foreach inst [$block getInsts] {
+    set row_y0 [[lindex $row 0] yMin]
+    set row_y1 [[lindex $row 0] yMax]
+    set hops {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set beside {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
             if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
             set box [$inst getBBox]
-            if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]
-                && [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax]} {
-                lappend in_channels [$inst getName]
-            }
+            if {[$box yMax] <= $row_y0 || [$box yMin] >= $row_y1} continue
+            lappend beside [list [$box xMin] [$box xMax] [$inst getName]]
         }
-        foreach grid_row [$block getRows] {
-            set box [$grid_row getBBox]
-            if {[$box xMax] > [$west xMax] && [$box xMin] < [$east xMin]
-                && [$box yMax] > [$west yMin] && [$box yMin] < [$west yMax]} {
-                lappend in_channels "row [$grid_row getName]"
-                incr channel_rows
+        foreach a $beside {
+            foreach b $beside {
+                foreach part $row {
+                    if {[lindex $a 1] <= [$part xMin] && [lindex $b 0] >= [$part xMax]} {
+                        lappend hops "[$net getName] ([lindex $a 2] to [lindex $b 2])"
+                    }
+                }
             }
         }
     }
-    result "channel cells" [expr {![llength $in_channels]}] \
-        [expr {[llength $in_channels] ? "[expr {[llength $in_channels] - $channel_rows}] cells and $channel_rows rows between partitions, first [lindex $in_channels 0]" : "no cell or row between partitions"}]
+    set hops [lsort -unique $hops]
+    result "channel hops" [expr {![llength $hops]}] \
+        [expr {[llength $hops] ? "[llength $hops] connections across a partition, first [lindex $hops 0]" : "no connection across a partition beside the partitions"}]
     set row_top [um [tcl::mathfunc::max {*}[lmap box $row { $box yMax }]]]
     set low_srams {}
     foreach inst [macros_of $rs_sram] {
