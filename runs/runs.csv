@@ -73,3 +73,5 @@ llr_part_final.run_9bf7672,9bf7672,llr_part,final,4.5,0.0,6.2,,0,56.2,5441.5,"sa
 peniche_llr_final.run_9bf7672,9bf7672,peniche_llr,global_route,-907.3,-30454.2,-8.4,0,,7.8,2802.8,"same run, stopped in the detailed route at the end of the working session: placement -74.4 ps (u_rs.u_rebuild.two_dies_q into credits; the rebuild FIFO paths not among the 20 worst), tree stage -2.5 ps after repair, global route -487.5 ps before repair and -907.3 ps after it on u_rs.x_data[34] into u_rs.g_bank[0].u_q_bank.contribution: the net _01305_ (35 um between its pins at the east edge) has guides over 118 x 181 um and 102.6 fF"
 peniche_llr.channel_hops_before,6e12842,peniche_llr,global_route,-158.1,-32552.1,-13.2,0,,,,"build of 6e12842 from an empty build/ (2026-12-30), stopped in the top's route: 43 top cells in the P2/P3 channel; first global-route pass has 8 nets straight across u_part3 west to east; before repair -229.8 ps (two_dies_q into credits[1] through wire8163 in the channel and wire8162 in the east channel) (runs/peniche_llr/channel_hops.rst)"
 peniche_llr.channel_hops_trial,6e12842,peniche_llr,global_route,-93.4,-5643.1,10.1,0,,,,"trial: the channel blockages of the next commit applied to 6e12842, on the same base partition: no cell between partitions, no net across u_part3 west to east in the first pass; placement -51.1 ps, tree stage +10.9 ps, before repair -103.2 ps (two_dies_q into state[1]), after repair -93.4 ps (scan_in[3] into u_part0)"
+peniche_llr.channel_hops_moves,93659e5,peniche_llr,global_route,-157.1,-30369.4,-13.1,0,,,,"trial: base top of 6e12842's build placed again with the hop moves (8 cells with a hop, 20 moves in four rounds, none left), same partition: placement -16.6 ps, tree stage -1.2 ps, before repair -127.2 ps, after repair -157.1 ps on port paths (seq3_data[31] into u_part3, against the tree stage's port reference at 559 ps), worst register to register -31.9 ps (two_dies_q into capture_index) (runs/peniche_llr/channel_hops.rst)"
+peniche_llr_final.channel_hops_moves,93659e5,peniche_llr,global_route,-94.3,-7012.5,8.6,0,,,,"trial: final top with the hop moves on the final partition of 6e12842's build: 1 cell moved, no connection across a partition; placement -26.3 ps, tree stage +11.2 ps, before repair -43.6 ps, after repair -94.3 ps on port paths (fb0_valid into u_part0), worst register to register +25.5 ps (u_rs.head_stripe); the run of 9bf7672 read -487.5 and -907.3 ps"

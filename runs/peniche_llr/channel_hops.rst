@@ -1,5 +1,5 @@
-Top: repeaters in the channels between partitions
-=================================================
+Top: hops across a partition
+============================
 
 The final top of 9bf7672 read -907.3 ps at SS after the global route's repair, on nets in the east channel whose guides ran around ``u_part3`` (``runs/llr_part/repairs.rst``, section "The run of 9bf7672"). That run's databases were lost with the machine, so the cause was looked for on a new build of 6e12842, whose stage scripts and RTL are those of 9bf7672: ``make signoff NUM_THREADS=8`` from an empty ``build/``, started at 00:47 on 2026-12-30 and stopped once the pieces below were built.
 
@@ -22,29 +22,47 @@ No signal of the top belongs in those channels: the partitions' pins are on thei
 
 Timing on the base top of that build: global route -229.8 ps at SS before repair, on ``two_dies_q`` into ``credits[1]``, through the hop above, and -158.1 ps after repair with 724 endpoints below zero.
 
-Repair
+First repair: no cell in the channels (c6e2e2b)
+----------------------------------------------
+
+The first repair laid a placement blockage over each channel between two partitions and cut the rows under it. It was tried on the base top, built again from its synthesis on the same base partition (the partition's build copied), in a working copy of 6e12842 with the change, at 8 threads. No cell then stood between two partitions, and no net crossed ``u_part3`` from west to east in the first pass. But six nets that run north and south through the P2/P3 channel lost the repeater that stood there: legalization put it in the north or south strip, which left hops of about 162 um across ``u_part3`` (x 356 to 381 um). One of them, on ``scan_in[19]``'s path into ``u_rs.u_rebuild.fifo[53]``, ended the finishing stage at -17.8 ps at SS: the path round split the unbuffered hop with a ``BUFx2`` in the north strip, which then drove 43.6 fF. The next commit replaced the blockages.
+
+Repair (93659e5)
+----------------
+
+After its repair, the placement stage finds each cell in a channel between two partitions with a net that reaches a cell beyond the next partition east or west, both beside the partitions' extent, moves it to the far side of that partition at its own height and legalizes it, and repeats while cells move (``flow/peniche_llr/channel_hops.tcl``, called from ``flow/peniche_llr/place.tcl``). The channels keep the repeaters of nets that run north and south through them. On the placement of 6e12842's build it found 8 such cells and made 20 moves in four rounds, after which no connection crossed a partition in either direction (``runs/peniche_llr/channel_cells.tcl`` and a count of driver-to-load pairs on opposite sides of a partition).
+
+The placed-floorplan check (``make top-check``, ``scripts/ci/check_floorplan.tcl``) has an item ``channel hops`` that fails on any connection between two cells beside the partitions' extent with a partition between them: on the base top's ``place.odb`` of 6e12842 it fails with 8, and after the moves it passes. On the placed tops of this build the check also failed its four scan chain items, since it sought the chain's end on the ``scan_out`` net itself while placement puts a buffer at each port; it now follows the port buffer. ``make top-check`` then passes 103 items and fails one, ``unconstrained``, with 2 unconstrained endpoints on both placements; they are not traced here.
+
+Trials
 ------
 
-The floorplan stage lays a placement blockage over each channel between two partitions, from one partition's blockage to the next over the same rows, and cuts the rows under it (``flow/peniche_llr/floorplan.tcl``). No cell of the top can then stand between two partitions, so a chain between the north strip and the east channel keeps its repeaters in the strips, where a route can follow the straight estimate round the partition's corner. The final top copies the base's blockages and rows, so it gets the same channels. The placed-floorplan check (``make top-check``, ``scripts/ci/check_floorplan.tcl``) has an item ``channel cells`` that fails if any cell or row stands between two partitions: on the base top's ``place.odb`` of 6e12842 it fails with 3,561 cells (taps included) and 1,758 rows, and on the repaired one it passes.
-
-On the placed tops of this build the check also failed its four scan chain items: the chain's end was sought as the AND gate's output on the ``scan_out`` net itself, while placement puts a buffer at each port. The check now follows the port buffer.
-
-Trial of the repair
--------------------
-
-The base top was built again from its synthesis with the repair, on the same base partition (its build copied), in a working copy of 6e12842 with the change applied, at 8 threads:
+Base top, built again from the same synthesis, floorplan and global placement, on the same base partition, at 8 threads. The worst register-to-register path is timed on each global route database with its own global-routing parasitics; the port paths at that stage are timed against the tree stage's port reference (``u_rs.x_context``, clocked at 559 ps at SS in the last column), which the finishing stage replaces.
 
 .. code-block:: text
 
-                                    build of 6e12842       with the channel blockages
-   cells in the P2/P3 channel       43                     0
-   first pass: nets across u_part3  8 west to east         none west to east; 4 north to south at x 360 to 380 um
-   placement, SS setup              -87.0 ps               -51.1 ps
-   tree stage, SS setup             -1.2 ps                +10.9 ps
-   global route before repair       -229.8 ps              -103.2 ps (two_dies_q into state[1])
-   global route after repair        -158.1 ps, 724 viol.   -93.4 ps, 189 viol. (scan_in[3] into u_part0)
-   finishing stage                  (not run)              routed extraction -9.8 ps, first round -19.9 ps
+                                       6e12842            blockages (c6e2e2b)     hop moves (93659e5)
+   connections across u_part3, place   8 west-east        6 north-south           none
+   placement, SS setup                 -87.0 ps           -51.1 ps                -16.6 ps
+   tree stage                          -1.2 ps            +10.9 ps                -1.2 ps
+   global route before repair          -229.8 ps          -103.2 ps               -127.2 ps
+   global route after repair           -158.1 ps          -93.4 ps                -157.1 ps (port path seq3_data[31])
+   worst register to register, SS      -117.5 ps          -2.4 ps                 -31.9 ps
+   finishing stage                     not run            -17.8 ps (scan_in[19])  (running)
 
-The four nets that still cross ``u_part3`` in the first pass run north to south 10 to 30 um east of its west edge, and reach the P2/P3 channel within that distance.
+The worst register-to-register path at global route is the rebuild engine's credit count in all three: ``two_dies_q`` in the north strip, the credit logic in the east channel and back, three times; with the hop moves its wires follow the strips round ``u_part3``'s corner.
 
-``make top-check`` on the repaired base top's ``place.odb`` passes 103 items and fails one, ``unconstrained``, with 2 unconstrained endpoints (the build of 6e12842 gives the same 2); they are not traced here.
+Final top, built with the hop moves from its synthesis in the patched copy of 93659e5, on the final partition of 6e12842's build (its routed views; the final partition's scripts did not change) and in the base top's floorplan of the trial, at 8 threads. The run of 9bf7672 is the comparison: its stage scripts and RTL are those of 6e12842.
+
+.. code-block:: text
+
+                                       run of 9bf7672                       hop moves (93659e5)
+   cells moved, connections left       (not counted)                        1 moved in one round; none left
+   placement, SS setup                 -74.4 ps (two_dies_q into credits)   -26.3 ps
+   tree stage                          -2.5 ps                              +11.2 ps
+   global route before repair          -487.5 ps (q_coef[6] into rb_data)   -43.6 ps (port path seq3_page_type[1] into u_part3)
+   global route after repair           -907.3 ps (x_data[34] detour)        -94.3 ps (port path fb0_valid into u_part0)
+   worst register to register, SS      (database lost)                      +25.5 ps (u_rs.head_stripe)
+   connections across a partition      (database lost)                      none at placement and at global route
+
+The global route no longer detours the east channel's nets: no connection crosses a partition, and the worst path between registers has 25.5 ps to spare at that stage. The port paths at global route are timed against the tree stage's port reference, as on the base top; the finishing stage moves the port budgets to the mean clock arrival.
