@@ -6,43 +6,31 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 ## Status
 
-**Not released. Release 1.1 (commit 9a8d67f) remains the released state.** Commit 9bf7672 registers the rebuild engine's coefficients a cycle ahead, which takes the coefficient select off the paths into the rebuild FIFO on which both tops of 67556d4 missed setup (`doc/spec.rst`, RTL freeze). `make signoff NUM_THREADS=8` of 9bf7672 started from an empty `build/` at 15:08 on 2026-12-29 and had finished three levels when the working session ended at about 20:30. The final top had not finished: its global route fell to -907.3 ps at SS on nets detoured at the east edge of the die, and the run was stopped in its detailed route (`runs/llr_part/repairs.rst`, section "The run of 9bf7672"; `runs/runs.csv`).
+**Not released. Release 1.1 (commit 9a8d67f) remains the released state; its figures follow below.** No clean `make signoff` of a commit after it has finished all four configurations with SIGNOFF PASS.
 
-| configuration (run of 9bf7672) | `signoff run --record` (make signoff) | `signoff run --release` |
+- **Last finished layout of all four configurations: commit 67556d4** (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS); `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%). Misses: `peniche_llr` fails `slack` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`); `peniche_llr_final` fails `slack` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO; flat timing fails on both revisions with the same figures; the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
+- **Run of 9bf7672** (`make signoff NUM_THREADS=8` from an empty `build/`, 2026-12-29; the working session ended before the final top finished):
+
+| configuration (run of 9bf7672) | `signoff run --record` | `signoff run --release` |
 |---|---|---|
 | `llr_part` | SIGNOFF PASS, 28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW | SIGNOFF PASS, 29 checks |
-| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +5.15 ps, hold +9.01 ps, 279.23 mW | no verdict: 26 checks had passed and none had failed when the session ended |
+| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +5.15 ps, hold +9.01 ps, 279.23 mW | no verdict (26 checks passed, none failed, when the session ended) |
 | `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.47 ps, hold +6.18 ps, 59.24 mW | SIGNOFF PASS, 29 checks (`lock` not applicable in the copy) |
-| `peniche_llr_final` (patched copy) | not reached: placement -74.4 ps, tree stage -2.5 ps, global route -907.3 ps at SS in the flow's report; stopped in the detailed route | not run |
+| `peniche_llr_final` (patched copy) | not reached: global route -907.3 ps at SS on nets detoured round `u_part3` | not run |
 
-- Own checks of the base in that run: four-state reset, scan shift through all 20 chains, merge latency (5 cycles), boundary slew (53.5 ps against 60 ps) and flat timing (setup +5.2 ps at SS, `u_rs.head_first` into `u_rs.status[5]`; hold +5.6 ps at FF; `shift` met; every register clocked) pass; the targets check fails on the listed utilization row alone (48.92%). The final revision's own checks did not run.
-- The last layout of all four configurations is of commit 67556d4 (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). It passes both partitions (`llr_part` setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS; `llr_part_final` setup +5.47 ps, hold +6.18 ps, utilization 56.23%) and fails `slack` at both tops: `peniche_llr` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`, hold +8.0 ps), `peniche_llr_final` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO (hold +8.7 ps). Flat timing fails on both revisions with the same figures, and the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
-- The RTL carries five changes made after release 1.1, each with its reason in `doc/spec.rst` (RTL freeze): the AXI slave takes a transaction only while its valids stand at the ready edge, the feedback port's rate and the count pass come from one decision at the first beat, a count pass counts exactly up to 262,143 beats (24-bit pass accumulators), a RECAL uses the register values and rows as they stood at its command, and the rebuild coefficients are registered. The shift SDCs hold the ICG test enables at 0, so that every register behind a clock gate is timed in `shift`. The testbench has cases for each functional repair, which fail on release 1.1's RTL and pass on the repaired RTL, on both revisions. The repaired partition synthesizes to 27,981 cells (33,541 in the final revision, against the plan of 34,100), the base top to 12,480.
+  Own checks of the base in that run pass (four-state reset, scan shift through all 20 chains, merge latency 5 cycles, boundary slew 53.5 ps, flat timing setup +5.2 ps at SS and hold +5.6 ps at FF), except the listed utilization row (48.92%). The final revision's own checks did not run.
+- **The final top's detours, mended at 93659e5.** Placement and repair estimate each wire as a straight line, and the top has no horizontal track across a partition. Nets between the north strip and the east channel were buffered along lines through `u_part3`, with some repeaters legalized into the P2/P3 channel and the next ones in the east channel; each such hop was routed round the partition's end through the east channel. The placement stage now moves every cell in a channel that connects across a partition to the partition's far side (`flow/peniche_llr/channel_hops.tcl`), and `make top-check` fails on any such connection. In a trial on the partitions of a build of 6e12842, the final top's global route read -43.6 ps at SS before repair (-487.5 ps in the run of 9bf7672), its worst path between registers had +25.5 ps, and no connection crossed a partition (`runs/peniche_llr/channel_hops.rst`). These are flow figures of a trial, not sign-off.
 
-The targets table further below, and the table that follows here, come from `make signoff NUM_THREADS=8` of commit b26e5f9 from an empty `build/` (05:11 to 12:11 on 2026-12-28), whose failures were each repaired at their cause by commits ca69af1 to 417cc79; the stages that those commits change were then built again on the same `build/` (content stamps), and every level was signed off again: the base levels and the final partition at commit 417cc79, the final top at commit 9b5e580 (with the pending list as committed after it), which differs from 417cc79 in records and the pending list alone (`runs/llr_part/repairs.rst`, sections "The third run" and after). These figures are therefore not from one clean `make signoff` of one commit, and the final revision's own checks and the final top's sign-off were started by hand with their make recipes' commands, after a mistaken run overwrote part of the final partition's build folder (described in the record).
+Open:
 
-| configuration | `signoff run --record` | `signoff run --release` |
-|---|---|---|
-| `llr_part` | SIGNOFF PASS, 28 checks: setup +6.5 ps, hold +6.0 ps, 58.7 mW | SIGNOFF PASS, 29 checks |
-| `peniche_llr` | SIGNOFF PASS, 30 checks: setup +9.6 ps, hold +8.9 ps, 279.0 mW | SIGNOFF PASS, 31 checks |
-| `llr_part_final` (patched copy) | SIGNOFF PASS, 28 checks: setup +5.4 ps, hold +4.8 ps, 59.2 mW, utilization 56.42% | SIGNOFF PASS, 29 checks |
-| `peniche_llr_final` (patched copy, built at 417cc79) | SIGNOFF FAIL on `clocks` alone (then listed): 29 checks pass; setup +7.5 ps, hold +7.6 ps, 281.4 mW; port-register skew 45.5 / 48.9 / 52.1 ps at SS / TT / FF against 44.4 ps | not run |
-
-- Own checks of the base (`make own-checks`): four-state reset, scan shift through all 20 chains, merge latency (5 cycles), boundary slew (49.0 ps against 60 ps) and flat timing (setup +11.2 ps at SS, `rb_ready` into `u_rs.rebuild_busy`; hold +6.1 ps at FF; `shift` met; every register clocked) pass; the targets check fails on the listed row alone (utilization 48.95%, below 49%).
-- Own checks of the final revision (`make final-own-checks`): all pass: four-state reset, scan shift, merge latency (5 cycles), boundary slew (46.5 ps), targets (partition utilization 56.42% in its band of 53 to 57%), and flat timing (setup +7.5 ps at SS, `u_rs.u_rebuild.capture_index` into the rebuild FIFO; hold +6.1 ps at FF; `shift` met; every register clocked). They ran with the commands of `make final-own-checks`, started by hand on the databases described above (see the run record).
-- The final top as built at 417cc79 closes timing in the flow: its finishing stage reads setup +7.5 ps at SS and hold +7.6 ps at FF. The rebuild engine forms its sums in the north strip, and the FIFO and `rb_data` registers stand by their ports at the south edge; the final top's synthesized netlist reaches them about 70 ps later than the base's (placement stage, -100.0 against -28.0 ps in the run of b26e5f9). At 417cc79 the tree stage set the rebuild gated group 50 ps late, which put the FIFO and `rb_data` registers, port registers on `rb_ready`'s paths, 45.5, 48.9 and 52.1 ps from the mean at SS, TT and FF against 44.4 ps (the table's failing `clocks`).
-
-Open in this state:
-
-- The final top's global route at 9bf7672: nets of the RS engine's input registers in the strip at the east edge of the die were laid far beyond their pins' span (`x_data[34]`'s net, 35 um between its pins, has guides over 118 by 181 um and 102.6 fF: the route goes around `u_part3`), and setup read -907.3 ps at SS and -452.2 ps at FF, with no overflow reported. A map of the router's usage on the same database (a fresh global route) shows the strip at 55 to 80% on average, about as on the base top, where no such detour appeared. Before that repair the worst path ran from the coefficient register `q_coef[6]` into `rb_data[56]`: its logic ends 481 ps after the launch edge, and one repeater hop down the same strip took 632 ps. The run of 5ab1520 ended at -960 ps on the same kind of detour. The cause in the global route is not traced.
-- The final top's placement at 9bf7672 read -74.4 ps on `u_rs.u_rebuild.two_dies_q` into the credit count, whose logic crosses three times between the north strip and the credit count by `rb_ready`; the tree stage's repair took it to -2.5 ps.
-- Release 1.2 needs one clean `make signoff` of a commit whose final top closes.
-- The base top's path round made setup worse in the run of 9bf7672 (-11.1 to -19.9 ps, `u_rs.head_first` into `u_rs.status[5]`); the last step's swaps recovered it to +5.2 ps.
-- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built; the run of 9bf7672 took the +2.1 ps course (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
+- Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has run on 93659e5 or later. On this machine a clean run takes about six to seven hours (the run of 67556d4 took 6 h 39 min).
+- The base top's finishing stage has closed setup only through its last step of Vt swaps, and its path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672). With the hop moves, the base top's trial had not finished its route when this was written.
+- The rebuild engine's credit count crosses between the north strip and the east channel three times on `two_dies_q`'s paths (-31.9 ps between registers at the base top's global route in the trial), which the repair of later stages has to close.
+- The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
+- `make top-check` fails `unconstrained` with 2 endpoints on the placed top, not traced.
 - The final partition's hold-buffer removal judges each buffer by its path's slack less the buffer's own delay; the joined net's new wire is only measured by the route and extraction after it.
 - The rebuild group's offset, the early clock root of `capture_index` and the coefficient registers, and the final partition's change orders are settings of the final revision alone (`eco/final/flow.patch`); the base's stage scripts do not carry them.
 
-Release 1.1's figures follow. The targets table after them gives the figures of the build of 417cc79 described above.
 
 **Released: 1.1. `signoff run --release` and `make signoff` (`--record`) give SIGNOFF PASS on all four configurations (`llr_part`, `peniche_llr`, `llr_part_final`, `peniche_llr_final`), and flat timing across both levels (`scripts/checks/flat_timing.sh`) passes on both revisions at SS and FF in `func` and `shift`, with every register clocked. One own-check row stays listed: the base partition's utilization (46.73%, below its band, since the outline is sized for the final revision).** Every figure below comes from one `make signoff NUM_THREADS=8` of commit 3ad23d1 in a new working copy whose `build/` began empty (02:36 to 07:25 on 2026-12-27, 4 h 49 min, exit code 2 on the listed row alone), and `signoff run --release` of each configuration on that run's databases, started as each level's `--record` run passed (`runs/peniche_llr/flat_models.rst`, section "The run of 3ad23d1").
 
@@ -77,7 +65,7 @@ The base's RTL is frozen at commit c5aa3fd, with later changes whose reasons are
 
 ## Targets and measured results
 
-The base revision's and the final partition's figures come from `signoff run --record` of each level at commit 417cc79 on the databases described under Status (`runs/signoff.csv`), and from `make own-checks` and `make final-own-checks` on them; the final top's column gives its `signoff run --record` at commit 9b5e580 on the final top built at 417cc79 (the FIFO's port-register skew fails). Flow figures are in `runs/runs.csv`.
+The base revision's and the final partition's figures come from `signoff run --record` of each level at commit 417cc79 on the build of `make signoff NUM_THREADS=8` of commit b26e5f9 (from an empty `build/`, 2026-12-28) whose changed stages were built again at 417cc79 on the same `build/`, so not from one clean run of one commit (`runs/signoff.csv`; `runs/llr_part/repairs.rst`, sections "The third run" and after), and from `make own-checks` and `make final-own-checks` on them; the final top's column gives its `signoff run --record` at commit 9b5e580 on the final top built at 417cc79 (the FIFO's port-register skew fails). Flow figures are in `runs/runs.csv`.
 
 | target (specification) | base: measured | final revision: measured | run |
 |---|---|---|---|
@@ -103,7 +91,7 @@ The base revision's and the final partition's figures come from `signoff run --r
 | power | partition 58.7 mW, top 279.0 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
 | scan shift through all 20 chains, four-state reset | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) | pass (`make final-own-checks` on the routed netlists and the patched RTL) | `scripts/checks/run_all.sh` |
 
-Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
+Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/channel_hops.rst` (hops across a partition: the final top's detours and their repair), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
 ## Building and testing
 
