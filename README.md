@@ -23,6 +23,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 
 Open:
 
+- `signoff/pending` lists the checks that the last measurements fail: the final top's `slack` and the final revision's flat timing, from the run of 67556d4 (the last finished final top), and the base partition's utilization (48.92%, run of 9bf7672).
 - Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has run on 93659e5 or later. On this machine a clean run takes about six to seven hours (the run of 67556d4 took 6 h 39 min).
 - The base top's finishing stage has closed setup only through its last step of Vt swaps, and its path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672). With the hop moves, the base top's trial had not finished its route when this was written.
 - The rebuild engine's credit count crosses between the north strip and the east channel three times on `two_dies_q`'s paths (-31.9 ps between registers at the base top's global route in the trial), which the repair of later stages has to close.
