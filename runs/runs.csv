@@ -75,3 +75,5 @@ peniche_llr.channel_hops_before,6e12842,peniche_llr,global_route,-158.1,-32552.1
 peniche_llr.channel_hops_trial,6e12842,peniche_llr,global_route,-93.4,-5643.1,10.1,0,,,,"trial: the channel blockages of the next commit applied to 6e12842, on the same base partition: no cell between partitions, no net across u_part3 west to east in the first pass; placement -51.1 ps, tree stage +10.9 ps, before repair -103.2 ps (two_dies_q into state[1]), after repair -93.4 ps (scan_in[3] into u_part0)"
 peniche_llr.channel_hops_moves,93659e5,peniche_llr,global_route,-157.1,-30369.4,-13.1,0,,,,"trial: base top of 6e12842's build placed again with the hop moves (8 cells with a hop, 20 moves in four rounds, none left), same partition: placement -16.6 ps, tree stage -1.2 ps, before repair -127.2 ps, after repair -157.1 ps on port paths (seq3_data[31] into u_part3, against the tree stage's port reference at 559 ps), worst register to register -31.9 ps (two_dies_q into capture_index) (runs/peniche_llr/channel_hops.rst)"
 peniche_llr_final.channel_hops_moves,93659e5,peniche_llr,global_route,-94.3,-7012.5,8.6,0,,,,"trial: final top with the hop moves on the final partition of 6e12842's build: 1 cell moved, no connection across a partition; placement -26.3 ps, tree stage +11.2 ps, before repair -43.6 ps, after repair -94.3 ps on port paths (fb0_valid into u_part0), worst register to register +25.5 ps (u_rs.head_stripe); the run of 9bf7672 read -487.5 and -907.3 ps"
+peniche_llr.channel_hops_moves_final,93659e5,peniche_llr,final,10.0,0.0,9.0,,,,,"trial continued from its global route: routed extraction -7.1 ps, first round hold +2.1 ps, second round +9.7 ps, path round with no path under its margins; finished +10.0 ps SS setup, +9.0 ps FF hold, no violation in the flow's report; not signed off"
+peniche_llr_final.channel_hops_moves_final,93659e5,peniche_llr,final,5.4,0.0,9.2,,,,,"trial continued from its global route: first step -1.8 ps, first round -18.5 ps, path round 3 nets to M6-M7; finished +5.4 ps SS setup, +9.2 ps FF hold, no violation in the flow's report; the run of 9bf7672 read -781.8 ps after its first round; not signed off"

@@ -48,7 +48,7 @@ Base top, built again from the same synthesis, floorplan and global placement, o
    global route before repair          -229.8 ps          -103.2 ps               -127.2 ps
    global route after repair           -158.1 ps          -93.4 ps                -157.1 ps (port path seq3_data[31])
    worst register to register, SS      -117.5 ps          -2.4 ps                 -31.9 ps
-   finishing stage                     not run            -17.8 ps (scan_in[19])  (running)
+   finishing stage, SS setup / FF hold not run            -17.8 ps (scan_in[19])  +10.0 ps / +9.0 ps, no violation
 
 The worst register-to-register path at global route is the rebuild engine's credit count in all three: ``two_dies_q`` in the north strip, the credit logic in the east channel and back, three times; with the hop moves its wires follow the strips round ``u_part3``'s corner.
 
@@ -64,5 +64,8 @@ Final top, built with the hop moves from its synthesis in the patched copy of 93
    global route after repair           -907.3 ps (x_data[34] detour)        -94.3 ps (port path fb0_valid into u_part0)
    worst register to register, SS      (database lost)                      +25.5 ps (u_rs.head_stripe)
    connections across a partition      (database lost)                      none at placement and at global route
+   finishing stage, SS setup / FF hold (not reached)                        first round -18.5 ps; finished +5.4 ps / +9.2 ps, no violation
 
 The global route no longer detours the east channel's nets: no connection crosses a partition, and the worst path between registers has 25.5 ps to spare at that stage. The port paths at global route are timed against the tree stage's port reference, as on the base top; the finishing stage moves the port budgets to the mean clock arrival.
+
+Both trial tops finished their flow (route, fill and the change-order rounds) with no setup or hold violation in the flow's report: the base top at +10.0 ps of setup at SS and +9.0 ps of hold at FF, the final top at +5.4 ps and +9.2 ps. These are the flow's figures on trial databases; they are not a sign-off, and no clean ``make signoff`` of 93659e5 or later has run. ``signoff run --only slack`` was started on both trial databases at the end of the working session and had not reported when this was written.

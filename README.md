@@ -19,13 +19,13 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 | `peniche_llr_final` (patched copy) | not reached: global route -907.3 ps at SS on nets detoured round `u_part3` | not run |
 
   Own checks of the base in that run pass (four-state reset, scan shift through all 20 chains, merge latency 5 cycles, boundary slew 53.5 ps, flat timing setup +5.2 ps at SS and hold +5.6 ps at FF), except the listed utilization row (48.92%). The final revision's own checks did not run.
-- **The final top's detours, mended at 93659e5.** Placement and repair estimate each wire as a straight line, and the top has no horizontal track across a partition. Nets between the north strip and the east channel were buffered along lines through `u_part3`, with some repeaters legalized into the P2/P3 channel and the next ones in the east channel; each such hop was routed round the partition's end through the east channel. The placement stage now moves every cell in a channel that connects across a partition to the partition's far side (`flow/peniche_llr/channel_hops.tcl`), and `make top-check` fails on any such connection. In a trial on the partitions of a build of 6e12842, the final top's global route read -43.6 ps at SS before repair (-487.5 ps in the run of 9bf7672), its worst path between registers had +25.5 ps, and no connection crossed a partition (`runs/peniche_llr/channel_hops.rst`). These are flow figures of a trial, not sign-off.
+- **The final top's detours, mended at 93659e5.** Placement and repair estimate each wire as a straight line, and the top has no horizontal track across a partition. Nets between the north strip and the east channel were buffered along lines through `u_part3`, with some repeaters legalized into the P2/P3 channel and the next ones in the east channel; each such hop was routed round the partition's end through the east channel. The placement stage now moves every cell in a channel that connects across a partition to the partition's far side (`flow/peniche_llr/channel_hops.tcl`), and `make top-check` fails on any such connection. In a trial on the partitions of a build of 6e12842, the final top's global route read -43.6 ps at SS before repair (-487.5 ps in the run of 9bf7672), its worst path between registers had +25.5 ps, and no connection crossed a partition; the trial tops finished their flow with no violation (final top setup +5.4 ps at SS, hold +9.2 ps at FF; base top +10.0 ps and +9.0 ps) (`runs/peniche_llr/channel_hops.rst`). These are flow figures of trial databases, not sign-off.
 
 Open:
 
 - `signoff/pending` lists the checks that the last measurements fail: the final top's `slack` and the final revision's flat timing, from the run of 67556d4 (the last finished final top), and the base partition's utilization (48.92%, run of 9bf7672).
 - Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has run on 93659e5 or later. On this machine a clean run takes about six to seven hours (the run of 67556d4 took 6 h 39 min).
-- The base top's finishing stage has closed setup only through its last step of Vt swaps, and its path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672). With the hop moves, the base top's trial had not finished its route when this was written.
+- The base top's path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672); in the trial with the hop moves it found no path under its margins.
 - The rebuild engine's credit count crosses between the north strip and the east channel three times on `two_dies_q`'s paths (-31.9 ps between registers at the base top's global route in the trial), which the repair of later stages has to close.
 - The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
 - `make top-check` fails `unconstrained` with 2 endpoints on the placed top, not traced.
