@@ -68,4 +68,4 @@ Final top, built with the hop moves from its synthesis in the patched copy of 93
 
 The global route no longer detours the east channel's nets: no connection crosses a partition, and the worst path between registers has 25.5 ps to spare at that stage. The port paths at global route are timed against the tree stage's port reference, as on the base top; the finishing stage moves the port budgets to the mean clock arrival.
 
-Both trial tops finished their flow (route, fill and the change-order rounds) with no setup or hold violation in the flow's report: the base top at +10.0 ps of setup at SS and +9.0 ps of hold at FF, the final top at +5.4 ps and +9.2 ps. These are the flow's figures on trial databases; they are not a sign-off, and no clean ``make signoff`` of 93659e5 or later has run. ``signoff run --only slack`` was started on both trial databases at the end of the working session and had not reported when this was written.
+Both trial tops finished their flow (route, fill and the change-order rounds) with no setup or hold violation in the flow's report: the base top at +10.0 ps of setup at SS and +9.0 ps of hold at FF, the final top at +5.4 ps and +9.2 ps. These are the flow's figures on trial databases; they are not a sign-off, and no clean ``make signoff`` of 93659e5 or later has run. ``signoff run --only slack`` on the two trial databases (the final top in its patched copy, on the final partition of 6e12842's build) passes the ``slack`` check alone, SIGNOFF PARTIAL: base top setup +9.96 ps, hold +9.04 ps; final top setup +7.30 ps, hold +9.47 ps. Every other check was left out, so neither is signed off.

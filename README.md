@@ -19,7 +19,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 | `peniche_llr_final` (patched copy) | not reached: global route -907.3 ps at SS on nets detoured round `u_part3` | not run |
 
   Own checks of the base in that run pass (four-state reset, scan shift through all 20 chains, merge latency 5 cycles, boundary slew 53.5 ps, flat timing setup +5.2 ps at SS and hold +5.6 ps at FF), except the listed utilization row (48.92%). The final revision's own checks did not run.
-- **The final top's detours, mended at 93659e5.** Placement and repair estimate each wire as a straight line, and the top has no horizontal track across a partition. Nets between the north strip and the east channel were buffered along lines through `u_part3`, with some repeaters legalized into the P2/P3 channel and the next ones in the east channel; each such hop was routed round the partition's end through the east channel. The placement stage now moves every cell in a channel that connects across a partition to the partition's far side (`flow/peniche_llr/channel_hops.tcl`), and `make top-check` fails on any such connection. In a trial on the partitions of a build of 6e12842, the final top's global route read -43.6 ps at SS before repair (-487.5 ps in the run of 9bf7672), its worst path between registers had +25.5 ps, and no connection crossed a partition; the trial tops finished their flow with no violation (final top setup +5.4 ps at SS, hold +9.2 ps at FF; base top +10.0 ps and +9.0 ps) (`runs/peniche_llr/channel_hops.rst`). These are flow figures of trial databases, not sign-off.
+- **The final top's detours, mended at 93659e5.** Placement and repair estimate each wire as a straight line, and the top has no horizontal track across a partition. Nets between the north strip and the east channel were buffered along lines through `u_part3`, with some repeaters legalized into the P2/P3 channel and the next ones in the east channel; each such hop was routed round the partition's end through the east channel. The placement stage now moves every cell in a channel that connects across a partition to the partition's far side (`flow/peniche_llr/channel_hops.tcl`), and `make top-check` fails on any such connection. In a trial on the partitions of a build of 6e12842, the final top's global route read -43.6 ps at SS before repair (-487.5 ps in the run of 9bf7672), its worst path between registers had +25.5 ps, and no connection crossed a partition; the trial tops finished their flow with no violation (final top setup +5.4 ps at SS, hold +9.2 ps at FF; base top +10.0 ps and +9.0 ps) (`runs/peniche_llr/channel_hops.rst`). On those trial databases `signoff run --only slack` passes the `slack` check alone (final top setup +7.30 ps, hold +9.47 ps; base top +9.96 ps and +9.04 ps); every other check was left out, so this is no sign-off.
 
 Open:
 
