@@ -137,7 +137,7 @@ ci:
 	    ci-final $(CI_EXTRA)
 
 ci-tests:
-	$(PYTHON) -m pytest -q model
+	$(PYTHON) -m pytest -q model tests/checks
 
 # testbench on the RTL, coverage and mutants; the partition is tested where it stands
 ci-bench: ci-bench-top ci-bench-part

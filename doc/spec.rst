@@ -727,4 +727,6 @@ Sign-off is the installed ``signoff`` command, configured in ``signoff/`` for ea
 
 ``scripts/checks/run_all.sh`` runs the reset simulation, the scan shift on the end-of-flow netlists of both levels (``build/*/views``), the merge latency, flat timing and the targets. ``tests/checks/broken_inputs.sh`` shows each of them failing on a broken input: ``fifo_count`` of ``lane_path`` without its reset, a cut scan input, two swapped scan inputs and a scan enable tied low in the partition's ``place.odb``, a latency limit of 4, a partition SPEF with one flop input net slowed down or left out (timed alone at SS in ``func``), the partition timed alone at FF in ``shift`` with its ICG test enables held at 1, as ``scan_en`` alone would hold them (4,532 registers without a clock on the routed base partition of the repaired RTL, finished by commit c8842cd), and the top with ``u_part1`` moved 5 um east. The last case fails only the channel item, so the utilization, outline and SLVT items of ``targets.sh`` have not yet been seen to fail. With the routed views, the top's unconstrained endpoints are ``scan_out[15:0]``, since the partition's views have no arc to ``scan_out``.
 
+Each own check's verdict is judged against the project's rows in ``signoff/pending`` (``scripts/checks/pending.py``), as ``signoff`` judges its own: PASS; OPEN when the check exited with code 1 and every failing item that it printed is covered by a listed row; FAIL otherwise, and FAIL when a listed row of that revision has nothing failing under it. A row covers only a measured ``targets.sh`` item (``targets-ITEM``) or the setup slack items of ``flat_timing.sh`` (``flat_timing``), with ``-final`` for the final revision; a crash, a missing file or tool, a time-out, an unmeasured item or any other failing item is FAIL whatever is listed. ``run_all.sh`` exits with 0 only when no check has FAIL, so ``make signoff`` exits with 0 only when every configuration has SIGNOFF PASS or OPEN and every own check PASS or OPEN. ``tests/checks/test_pending.py`` (in ``make ci``) shows the FAIL cases on made-up check outputs.
+
 The SDC sets no limit on clock-path slew, so no clock-slew check exists.

@@ -101,8 +101,9 @@ wait
 
 # results
 status=0
+# Each failing item ends in ': FAIL', as run_all.sh reads them
 bad() {
-    echo "flat_timing: $*"
+    echo "flat_timing: $*: FAIL"
     status=1
 }
 for session in "${sessions[@]}"; do

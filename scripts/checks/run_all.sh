@@ -28,18 +28,26 @@ for ((i = 0; i < ${#flat[@]}; i += 2)); do
     esac
 done
 
+# Each check's verdict is judged against the project's rows in signoff/pending
+# (scripts/checks/pending.py): PASS, OPEN where every failing item is listed,
+# FAIL otherwise, and FAIL where a listed row has nothing failing under it.
+# The exit code is 0 only when no check has FAIL, as signoff's own is for OPEN.
+revision=base
+for arg in "${targets[@]}"; do [[ $arg == --final ]] && revision=final; done
+logs=build/checks/own/logs
+mkdir -p $logs
 summary=()
 status=0
 run() {
     local name=$1
     shift
     echo "== $name"
-    if "$@"; then
-        summary+=("$name PASS")
-    else
-        summary+=("$name FAIL")
-        status=1
-    fi
+    "$@" 2>&1 | tee $logs/$name.log
+    local code=${PIPESTATUS[0]}
+    local verdict
+    verdict=$(python3 scripts/checks/pending.py $name $revision $code $logs/$name.log) || status=1
+    [[ -n $verdict ]] || { verdict="$name FAIL (scripts/checks/pending.py gave no verdict)"; status=1; }
+    summary+=("$verdict")
 }
 
 run reset_x scripts/checks/reset_x.sh
@@ -59,6 +67,8 @@ echo "== summary"
 printf '%s\n' "${summary[@]}"
 if ((status)); then
     echo "checks: FAIL"
+elif printf '%s\n' "${summary[@]}" | grep -q " OPEN "; then
+    echo "checks: OPEN (every failing item is listed in signoff/pending)"
 else
     echo "checks: PASS"
 fi

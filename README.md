@@ -104,8 +104,8 @@ The test command is `make ci`. It runs the reference model's tests, the testbenc
 | `make part-views` | the partition's LEF, Liberty (SS, TT, FF, each in a session of its own), netlist, SPEF and SDC |
 | `make top-place`, `make top-final` | `peniche_llr` on the partition's routed views, through placement, clock tree, routing, fill and GDS (`TOP_EARLY=1` starts from the placed partition's abstract instead) |
 | `make top-views` | the top's netlist, SPEF and SDC, for flat timing |
-| `make signoff NUM_THREADS=8` | both revisions from a clean checkout to GDS, as one make with up to four recipes at once: the base partition, then the base top beside the final partition (built on the base's routed databases), then the final top; `signoff run --record` on all four configurations (the final ones in the patched copy, their rows carried into `runs/signoff.csv`) and the project's own checks on both revisions, each as soon as its inputs stand and under `nice`. A failing level does not stop the rest. Every stage runs on the 8 threads that its stamp holds, yet the tree stages of the base partition and of the final top have given different results from the same inputs (see Status); the run of commit f1c9e99's scripts took about 3.5 hours from the base partition's floorplan, and the run above about 5 hours from an empty `build/`, with the top's stages redone as its scripts changed. A run beside other work can run out of memory: two top finishing stages in detailed routing take about 14 GB each. |
-| `make own-checks`, `make final-own-checks` | four-state reset simulation, scan shift through every chain of both final netlists, merge latency, flat timing across both levels, and the targets that `signoff` does not measure (utilization, channels, outline, SLVT share), on the base and on the final revision |
+| `make signoff NUM_THREADS=8` | both revisions from a clean checkout to GDS, as one make with up to four recipes at once: the base partition, then the base top beside the final partition (built on the base's routed databases), then the final top; `signoff run --record` on all four configurations (the final ones in the patched copy, their rows carried into `runs/signoff.csv`) and the project's own checks on both revisions, each as soon as its inputs stand and under `nice`. A failing level does not stop the rest. It exits with 0 only when every configuration has SIGNOFF PASS or OPEN and every own check PASS or OPEN. Every stage runs on the 8 threads that its stamp holds, yet the tree stages of the base partition and of the final top have given different results from the same inputs (see Status); the run of commit f1c9e99's scripts took about 3.5 hours from the base partition's floorplan, and the run above about 5 hours from an empty `build/`, with the top's stages redone as its scripts changed. A run beside other work can run out of memory: two top finishing stages in detailed routing take about 14 GB each. |
+| `make own-checks`, `make final-own-checks` | four-state reset simulation, scan shift through every chain of both final netlists, merge latency, flat timing across both levels, and the targets that `signoff` does not measure (utilization, channels, outline, SLVT share), on the base and on the final revision; each check is PASS, OPEN (every failing item listed in `signoff/pending`) or FAIL, and the target exits with 0 only when none is FAIL (`doc/spec.rst`, section "Verification and sign-off") |
 | `make handoff` | the hand-off views of each level and revision under `build/handoff/NAME`: GDS, abstract LEF, Liberty at SS, TT and FF (each from a session of its own), netlist, SPEF per corner, SDC per mode, and a manifest (`doc/integration.rst`) |
 | `make congestion-image LEVEL=...` | the global route's congestion map of a level, as `runs/LEVEL/congestion.png` |
 | `make final-src`, `make final-synth`, `make final-bench` | the final revision: the patches of `eco/final/` applied to a copy in `build/final`, its partition synthesized, and the bench, coverage and mutants of both final levels under `signoff` |
