@@ -9,6 +9,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 **Not released. Release 1.1 (commit 9a8d67f) remains the released state; its figures follow below.** No clean `make signoff` of a commit after it has finished all four configurations with SIGNOFF PASS.
 
 - **Last finished layout of all four configurations: commit 67556d4** (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS); `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%). Misses: `peniche_llr` fails `slack` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`); `peniche_llr_final` fails `slack` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO; flat timing fails on both revisions with the same figures; the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
+- **Clean runs of a72a62c.** On two other machines, `make signoff` of a72a62c from a clean checkout exited with 2 with `llr_part_final`'s rows recorded and neither top signed off; which stage or check of the tops failed there is not known. On this machine a clean run of a72a62c (`make signoff NUM_THREADS=8` from an empty `build/`, started at 18:43 on 2026-12-30) gave `llr_part` SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW; its tree stage took the course of the runs of 67556d4 and 9bf7672), and the base top's flow had run placement, tree, global route and detailed route without an error and was in its finishing stage (routed: setup -11.2 ps at SS before the change orders) when the working session ended at 00:40; neither top was signed off in it, so the cause is not found.
 - **Run of 9bf7672** (`make signoff NUM_THREADS=8` from an empty `build/`, 2026-12-29; the working session ended before the final top finished):
 
 | configuration (run of 9bf7672) | `signoff run --record` | `signoff run --release` |
@@ -24,6 +25,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 Open:
 
 - `signoff/pending` lists the checks that the last measurements fail: the final top's `slack` and the final revision's flat timing, from the run of 67556d4 (the last finished final top), and the base partition's utilization (48.92%, run of 9bf7672).
+- Neither top is signed off by a clean `make signoff` of a72a62c (two other machines; the run on this machine ended before the tops' sign-off), and the cause is not found.
 - Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has run on 93659e5 or later. On this machine a clean run takes about six to seven hours (the run of 67556d4 took 6 h 39 min).
 - The base top's path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672); in the trial with the hop moves it found no path under its margins.
 - The rebuild engine's credit count crosses between the north strip and the east channel three times on `two_dies_q`'s paths (-31.9 ps between registers at the base top's global route in the trial), which the repair of later stages has to close.
