@@ -9,7 +9,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 **Not released. Release 1.1 (commit 9a8d67f) remains the released state; its figures follow below.** No clean `make signoff` of a commit after it has finished all four configurations with SIGNOFF PASS.
 
 - **Last finished layout of all four configurations: commit 67556d4** (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS); `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%). Misses: `peniche_llr` fails `slack` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`); `peniche_llr_final` fails `slack` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO; flat timing fails on both revisions with the same figures; the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
-- **Clean runs of a72a62c.** On two other machines, `make signoff` of a72a62c from a clean checkout exited with 2 with `llr_part_final`'s rows recorded and neither top signed off; which stage or check of the tops failed there is not known. On this machine a clean run of a72a62c (`make signoff NUM_THREADS=8` from an empty `build/`, started at 18:43 on 2026-12-30) gave `llr_part` SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW; its tree stage took the course of the runs of 67556d4 and 9bf7672), and the base top's flow had run placement, tree, global route and detailed route without an error and was in its finishing stage (routed: setup -11.2 ps at SS before the change orders) when the working session ended at 00:40; neither top was signed off in it, so the cause is not found.
+- **Clean runs of a72a62c.** On two other machines, `make signoff` of a72a62c from a clean checkout exited with 2 with `llr_part_final`'s rows recorded and neither top signed off; which stage or check of the tops failed there is not known. On this machine a clean run of a72a62c (`make signoff NUM_THREADS=8` from an empty `build/`, started at 18:43 on 2026-12-30) gave `llr_part` SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW; its tree stage took the course of the runs of 67556d4 and 9bf7672), and the base top's flow had run placement, tree, global route and detailed route without an error and was in its finishing stage (routed: setup -11.2 ps at SS before the change orders) when the working session ended at about 01:00 on 2026-12-31; neither top was signed off in it, so the cause is not found.
 - **Run of 9bf7672** (`make signoff NUM_THREADS=8` from an empty `build/`, 2026-12-29; the working session ended before the final top finished):
 
 | configuration (run of 9bf7672) | `signoff run --record` | `signoff run --release` |
