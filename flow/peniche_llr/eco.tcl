@@ -490,7 +490,7 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margi
 place_changed $snapshot
 puts "eco: [unroute_changed $snapshot] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
-detailed_route -output_drc $out/eco.drc.rpt -verbose 1
+route_with_retries $out/eco.drc.rpt
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
 # second round on the routed change orders
