@@ -9,7 +9,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 **Not released. Release 1.1 (commit 9a8d67f) remains the released state; its figures follow below.** No clean `make signoff` of a commit after it has finished all four configurations with SIGNOFF PASS.
 
 - **Last finished layout of all four configurations: commit 67556d4** (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS); `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%). Misses: `peniche_llr` fails `slack` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`); `peniche_llr_final` fails `slack` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO; flat timing fails on both revisions with the same figures; the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
-- **Clean runs of a72a62c.** On two other machines, `make signoff` of a72a62c from a clean checkout exited with 2 with `llr_part_final`'s rows recorded and neither top signed off; which stage or check of the tops failed there is not known. On this machine a clean run of a72a62c (`make signoff NUM_THREADS=8` from an empty `build/`, started at 18:43 on 2026-12-30) gave `llr_part` SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW; its tree stage took the course of the runs of 67556d4 and 9bf7672), and the base top's flow had run placement, tree, global route and detailed route without an error and was in its finishing stage (routed: setup -11.2 ps at SS before the change orders) when the working session ended at about 01:00 on 2026-12-31; neither top was signed off in it, so the cause is not found.
+- **Clean runs of a72a62c** signed off neither top, on two other machines and on this one. On this machine the run's log holds the cause: the base top's finishing stage stopped with DRT-1231 (a pin without an access point) in the detailed route of its first change-order round, which called the router directly instead of through `route_with_retries`, so the base top's `final.odb`, from which the final top starts, was never written (`runs/peniche_llr/eco_route.rst`). In that run `llr_part` gave SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW). c7c01bc routes the round through `route_with_retries`, and `tests/checks/test_eco_route.py` in `make ci` fails on a change-order route outside it. On the same build resumed at c7c01bc (not a clean run), the base top's finishing stage ran through: its flow report reads setup -3.1 ps at SS (`u_part2/seq_ready` to the output `seq2_ready`) and hold +9.3 ps at FF, and the change orders' detailed route left 53 router violations (20 of them between clock nets and the rails, 2 shorts). cc298d0 routes every signal and clock net of the top again in the first round, as the partition's change orders do. Neither commit has been through a finished run: the clean run of cc298d0 (`make signoff NUM_THREADS=8` from an empty `build/`, started at 06:27 on 2026-12-31) was in the base partition's stages when the working session ended, and a trial of cc298d0's finishing stage on the base top above had not finished either.
 - **Run of 9bf7672** (`make signoff NUM_THREADS=8` from an empty `build/`, 2026-12-29; the working session ended before the final top finished):
 
 | configuration (run of 9bf7672) | `signoff run --record` | `signoff run --release` |
@@ -25,8 +25,8 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 Open:
 
 - `signoff/pending` lists the checks that the last measurements fail: the final top's `slack` and the final revision's flat timing, from the run of 67556d4 (the last finished final top), and the base partition's utilization (48.92%, run of 9bf7672).
-- Neither top is signed off by a clean `make signoff` of a72a62c (two other machines; the run on this machine ended before the tops' sign-off), and the cause is not found.
-- Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has run on 93659e5 or later. On this machine a clean run takes about six to seven hours (the run of 67556d4 took 6 h 39 min).
+- Neither top has a finished layout after 67556d4. The base top's finishing stage at c7c01bc ends with setup -3.1 ps at SS in the flow's report and 53 router violations; cc298d0's change to its first round has not finished a run, and nothing in it addresses the -3.1 ps path.
+- Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has finished on 93659e5 or later. On this machine a clean run takes longer than a working session: the run of a72a62c spent 3.5 hours on the base partition and reached the base top's finishing stage after 5 hours, so such a run has to be resumed on the same `build/`.
 - The base top's path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672); in the trial with the hop moves it found no path under its margins.
 - The rebuild engine's credit count crosses between the north strip and the east channel three times on `two_dies_q`'s paths (-31.9 ps between registers at the base top's global route in the trial), which the repair of later stages has to close.
 - The base partition's tree stage does not repeat at a fixed thread count: four clean runs with byte-identical placements and identical stamps wrote three different tree databases and finished in two courses (+2.1 and +8.9 ps at SS in the flow's report), on which the base top and the final partition are built (`runs/llr_part/repairs.rst`, section "The base partition's tree stage does not repeat").
@@ -94,7 +94,7 @@ The base revision's and the final partition's figures come from `signoff run --r
 | power | partition 58.7 mW, top 279.0 mW on the workload at TT | partition 59.2 mW; top 281.4 mW | `signoff run` |
 | scan shift through all 20 chains, four-state reset | pass (scan shift on the routed netlists, four-state reset on the RTL, of both levels) | pass (`make final-own-checks` on the routed netlists and the patched RTL) | `scripts/checks/run_all.sh` |
 
-Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/channel_hops.rst` (hops across a partition: the final top's detours and their repair), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
+Records: `runs/peniche_llr/flat_models.rst` (this run and the two before it: the boundary-slew contract, the clock balance against the flat mean and the top's change orders), `runs/peniche_llr/flat_reference.rst` (release 1.0: flat timing's reference, the wide clock leaves and the top's change orders), `runs/peniche_llr/budgets.rst` (the partition budgets and the port-path repeaters), `runs/peniche_llr/closure.rst` (the base top's closure), `runs/peniche_llr/final_edge.rst` (the final partition's abstract and the top's east strip), `runs/peniche_llr/channel_hops.rst` (hops across a partition: the final top's detours and their repair), `runs/peniche_llr/eco_route.rst` (the change orders' detailed route: the stop of the run of a72a62c and the violations after it), `runs/peniche_llr/clock_tree.rst`, `runs/peniche_llr/ir.rst`, `runs/llr_part/final_route.rst` and `runs/llr_part/final_frozen_check.rst`, and the layout pictures `runs/*/routed.png` and `runs/*/routed_final.png` (from the run of 3ad23d1) and `runs/*/congestion.png`. Chip integration is described in `doc/integration.rst`.
 
 ## Building and testing
 
