@@ -488,20 +488,8 @@ puts "eco: [repeat_long_port_hops $port_hop_limit BUFx12f_ASAP7_75t_SL] repeater
 repair_design -slew_margin $route_slew_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 5 -verbose
 place_changed $snapshot
-puts "eco: [unroute_changed $snapshot] nets around the changed cells"
+puts "eco: [unroute_changed $snapshot] nets to route again"
 global_route -end_incremental -congestion_report_file $out/eco.congestion.rpt
-# Every signal and clock net is routed again on its global route (the
-# changed nets' from the incremental global route above), as in the
-# partition's change orders: a detailed route of the changed nets alone can
-# keep spacing violations between kept clock wires and the rails, which its
-# iterations do not remove (runs/peniche_llr/eco_route.rst).
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-}
-puts "eco: $unrouted signal and clock nets to route again"
 route_with_retries $out/eco.drc.rpt
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
