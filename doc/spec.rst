@@ -508,6 +508,8 @@ Each 10 ps of slew at a pin adds about 2.6 ps to the first stage behind it (15.6
 
 The top's change orders end with a round on the routed extraction of the second (``flow/peniche_llr/eco_paths.tcl``). The rounds before it repair on the resizer's estimates, which size and buffer each net on a Steiner tree of its own, and the router may lay a long hop on M2, whose wire is about twice as slow as the same length on M4 to M6. On every path under the setup margin of 5 ps (port paths with the port-path margins of the swaps, which add the distance from the port reference to the flat mean), each net with more than 15 ps of wire delay is routed again on M6 and M7 (12 ohm/um, against 20 on M4 and 46 on M2; the global router takes a net there while it is marked as a clock net that clocks no register and the clock layers are set to M6 and M7; the mark comes off after the detailed route), and each hold buffer whose removal leaves the hold paths through it at least the 10 ps hold margin at SS and FF is removed. The removal is an edit of the database (the buffer's loads move to its input net), since ``remove_buffers`` keeps a buffer that it takes for a port buffer, as it did with all 15 that the round chose on the final top of 5ab1520's run; each buffer's hold is read again after the removals before it, since buffers on one path share its slack. A net with a load pin over 95% of the 320 ps slew limit puts the half of its loads furthest from its driver behind a buffer of their own at their centroid; a net of fewer than four loads goes to M6 and M7 instead. The second round also marks for a new route each net on a path under the setup margin whose detailed route is longer than twice its pins' half-perimeter plus 20 um and carries more than 15 ps of wire delay: in the run of 5ab1520 the first round's incremental route laid about ten nets beside the rebuild engine's inputs 10 to 12 times longer than before it (8 fF to about 100 fF), and setup read -960 ps at SS. The mark (the driver's pin reconnected inside the incremental global route) did not change the marked nets' routes in the run of 3ad23d1 or in its trial; there the path round's global route, which routes its nets afresh, mended the detours. In the run of 9116912 the final top's ``fb0_ok`` reached ``u_part0`` over two hops of about 85 um that lay almost wholly on M2 (34 ps and 23 ps of wire at SS), and one scan-enable net of 69 pins in a column reached 324 ps at its far pins at FF, while the resizer's estimate saw neither (``runs/peniche_llr/flat_models.rst``).
 
+Every detailed route of the change orders, at both levels and in every round, runs through ``route_with_retries`` (``flow/scripts/finish.tcl``). The router can stop with DRT-1231 (a pin without an access point) on a net near the changed cells that kept its wires; the wires of the nets around that pin then come off and the route runs again, up to four times. ``tests/checks/test_eco_route.py`` (in ``make ci``) fails on a change-order script that calls the detailed router in any other way.
+
 Placed results
 ~~~~~~~~~~~~~~
 

@@ -79,4 +79,4 @@ peniche_llr.channel_hops_moves_final,93659e5,peniche_llr,final,10.0,0.0,9.0,,,,,
 peniche_llr_final.channel_hops_moves_final,93659e5,peniche_llr,final,5.4,0.0,9.2,,,,,"trial continued from its global route: first step -1.8 ps, first round -18.5 ps, path round 3 nets to M6-M7; finished +5.4 ps SS setup, +9.2 ps FF hold, no violation in the flow's report; the run of 9bf7672 read -781.8 ps after its first round; not signed off"
 llr_part.run_a72a62c,a72a62c,llr_part,final,2.1,0.0,5.0,,0,48.9,4734.8,"make signoff NUM_THREADS=8 of a72a62c from an empty build/ (started 18:43 on 2026-12-30); tree stage as in the runs of 67556d4 and 9bf7672 (global route -8.3 ps at SS); sign-off SIGNOFF PASS --record (setup +8.61 ps, hold +4.96 ps, 58.70 mW)"
 peniche_llr.run_a72a62c,a72a62c,peniche_llr,route,-11.2,-24.3,-24.9,0,0,,,"same run: placement -33.6 ps, tree stage -4.3 ps, global route -63.2 ps before repair and -127.7 ps after it (port paths), detailed route 0 violations; routed extraction before the change orders -11.2 ps SS setup, -24.9 ps FF hold; the finishing stage stopped with DRT-1231 on u_rs.u_rebuild.fifo[171]/SI in the first round's detailed route (runs/peniche_llr/eco_route.rst)"
-peniche_llr.resumed_c7c01bc,c7c01bc,peniche_llr,final,-3.1,-3.1,9.3,,53,8.0,2879.4,"the build of a72a62c resumed at c7c01bc (not a clean run): first round -13.6 ps (its route retried once after DRT-1231), second -13.3 ps, path round -8.7 ps, last step 31 cells to SLVT -3.1 ps on u_part2/seq_ready to seq2_ready; 53 router violations left by the first round's route and kept by the later rounds (runs/peniche_llr/eco_route.rst)"
+peniche_llr.resumed_c7c01bc,c7c01bc,peniche_llr,final,-3.1,-3.1,9.3,,53,8.0,2879.4,"sign-off SIGNOFF PASS --record (setup +2.9 ps, hold +6.4 ps, 279.32 mW, routing and drc pass); the build of a72a62c resumed at c7c01bc (not a clean run): first round -13.6 ps (its route retried once after DRT-1231), second -13.3 ps, path round -8.7 ps, last step 31 cells to SLVT -3.1 ps on u_part2/seq_ready to seq2_ready; 53 router violations left by the first round's route and kept by the later rounds (runs/peniche_llr/eco_route.rst)"

@@ -39,7 +39,9 @@ The first round's route stopped with DRT-1231 on the same pin after about an hou
 
 The final partition's finishing stage in the same make was stopped by the kernel for want of memory (15.9 GB resident) while the base top's finishing stage, the base partition's route of a second run and the base partition's sign-off ran beside it; it did not finish.
 
-Second mend (cc298d0)
----------------------
+Sign-off of that base top, and a trial that routes every net again
+-------------------------------------------------------------------
 
-The partition's change orders met the same kind of violations after a route of the changed nets alone (394, many between a clock net and a rail, ``runs/llr_part/repairs.rst``) and take the wires off every signal net and route the whole partition again on its global routes. The top's first round now does the same: after the incremental global route, every signal and clock net loses its wires and the detailed route runs through ``route_with_retries``. The second round and the path round route their few nets alone, as before. The check that fails without it is sign-off's ``routing`` on the top. A clean ``make signoff NUM_THREADS=8`` of cc298d0 from an empty ``build/`` started at 06:27 on 2026-12-31, and a trial of its finishing stage on the routed base top above (a copy of that build, 8 threads) at 06:27; neither had finished when the working session ended.
+``signoff run signoff/peniche_llr.toml --record`` on that base top (c7c01bc, the resumed build) gave SIGNOFF PASS: setup +2.9 ps at SS, hold +6.4 ps at SS and +9.3 ps at FF, 279.32 mW; its ``routing`` and ``drc`` checks pass, so the router's 53 violations are not found by them, and sign-off reads the ``seq2_ready`` path 6 ps better than the flow's report. This is not a clean run and not a release figure.
+
+Commit cc298d0 made the first round take the wires off every signal and clock net and route the whole top again, as the partition's change orders do. A trial of it on a copy of that build (8 threads, from 06:27) routed 20,336 nets to 0 violations in the first round; it had not finished its later rounds when the working session ended. Since sign-off passes the top without it, cc298d0 was reverted, and the flow is that of c7c01bc.

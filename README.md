@@ -9,7 +9,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 **Not released. Release 1.1 (commit 9a8d67f) remains the released state; its figures follow below.** No clean `make signoff` of a commit after it has finished all four configurations with SIGNOFF PASS.
 
 - **Last finished layout of all four configurations: commit 67556d4** (`make signoff NUM_THREADS=8` from an empty `build/`, 01:33 to 08:12 on 2026-12-29, stopped once and resumed on the same `build/`). `llr_part` SIGNOFF PASS (setup +8.61 ps, hold +4.96 ps, 58.70 mW, `--release` PASS); `llr_part_final` SIGNOFF PASS (setup +5.47 ps, hold +6.18 ps, utilization 56.23%). Misses: `peniche_llr` fails `slack` by 1.9 ps (`u_rs.u_rebuild.q_coef[6]` into `fifo[243]`); `peniche_llr_final` fails `slack` by 75.8 ps on 262 `u_rs.u_rebuild.capture_index` paths into the rebuild FIFO; flat timing fails on both revisions with the same figures; the base's listed utilization reads 48.92% (`runs/llr_part/repairs.rst`, section "The run of 67556d4").
-- **Clean runs of a72a62c** signed off neither top, on two other machines and on this one. On this machine the run's log holds the cause: the base top's finishing stage stopped with DRT-1231 (a pin without an access point) in the detailed route of its first change-order round, which called the router directly instead of through `route_with_retries`, so the base top's `final.odb`, from which the final top starts, was never written (`runs/peniche_llr/eco_route.rst`). In that run `llr_part` gave SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW). c7c01bc routes the round through `route_with_retries`, and `tests/checks/test_eco_route.py` in `make ci` fails on a change-order route outside it. On the same build resumed at c7c01bc (not a clean run), the base top's finishing stage ran through: its flow report reads setup -3.1 ps at SS (`u_part2/seq_ready` to the output `seq2_ready`) and hold +9.3 ps at FF, and the change orders' detailed route left 53 router violations (20 of them between clock nets and the rails, 2 shorts). cc298d0 routes every signal and clock net of the top again in the first round, as the partition's change orders do. Neither commit has been through a finished run: the clean run of cc298d0 (`make signoff NUM_THREADS=8` from an empty `build/`, started at 06:27 on 2026-12-31) was in the base partition's stages when the working session ended, and a trial of cc298d0's finishing stage on the base top above had not finished either.
+- **Clean runs of a72a62c** signed off neither top, on two other machines and on this one. On this machine the run's log holds the cause: the base top's finishing stage stopped with DRT-1231 (a pin without an access point) in the detailed route of its first change-order round, which called the router directly instead of through `route_with_retries`, so the base top's `final.odb`, from which the final top starts, was never written (`runs/peniche_llr/eco_route.rst`). In that run `llr_part` gave SIGNOFF PASS (28 checks: setup +8.61 ps, hold +4.96 ps, 58.70 mW). c7c01bc routes the round through `route_with_retries`, and `tests/checks/test_eco_route.py` in `make ci` fails on a change-order route outside it. On the same build resumed at c7c01bc (not a clean run), the base top's finishing stage ran through (flow report: setup -3.1 ps at SS on `u_part2/seq_ready` to `seq2_ready`, hold +9.3 ps at FF, 53 router violations after the change orders' route), and `signoff run --record` gave SIGNOFF PASS (setup +2.9 ps, hold +6.4 ps, 279.32 mW; `routing` and `drc` pass). The final partition's finishing stage in that make was stopped by the kernel for want of memory beside other runs, so the final top was not built. No clean run of c7c01bc or later has finished.
 - **Run of 9bf7672** (`make signoff NUM_THREADS=8` from an empty `build/`, 2026-12-29; the working session ended before the final top finished):
 
 | configuration (run of 9bf7672) | `signoff run --record` | `signoff run --release` |
@@ -25,7 +25,7 @@ Peniche-LLR is the soft-read LLR generator and cross-die RS rebuild engine of a 
 Open:
 
 - `signoff/pending` lists the checks that the last measurements fail: the final top's `slack` and the final revision's flat timing, from the run of 67556d4 (the last finished final top), and the base partition's utilization (48.92%, run of 9bf7672).
-- Neither top has a finished layout after 67556d4. The base top's finishing stage at c7c01bc ends with setup -3.1 ps at SS in the flow's report and 53 router violations; cc298d0's change to its first round has not finished a run, and nothing in it addresses the -3.1 ps path.
+- No clean run has finished after 67556d4. The base top at c7c01bc signs off on a resumed build with 2.9 ps of setup margin; the final top after 93659e5 has not been built.
 - Release 1.2 needs one clean `make signoff` of one commit that passes all four configurations, flat timing and the own checks; none has finished on 93659e5 or later. On this machine a clean run takes longer than a working session: the run of a72a62c spent 3.5 hours on the base partition and reached the base top's finishing stage after 5 hours, so such a run has to be resumed on the same `build/`.
 - The base top's path round can make setup worse (-11.1 to -19.9 ps in the run of 9bf7672); in the trial with the hop moves it found no path under its margins.
 - The rebuild engine's credit count crosses between the north strip and the east channel three times on `two_dies_q`'s paths (-31.9 ps between registers at the base top's global route in the trial), which the repair of later stages has to close.
